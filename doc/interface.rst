@@ -1,0 +1,478 @@
+Interface
+=========
+
+Vinson-TC is seen from outside through five interfaces: four texture unit request ports, four return ports (one per slice), the L2 link, an AHB-Lite slave for configuration and status, and the test ports. Everything except the AHB-Lite slave runs on the core clock ``clk``. This chapter states what a user sees at these ports and registers, fully enough to build a testbench from it. Where two requests can meet on one address or resource, it gives the outcome or states that the order is free.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 0.888 ns in functional and MBIST operation, 10 ns in scan shift. Enters at the south-west corner.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asynchronous assertion. Hold low for at least 4 ``clk`` cycles.
+   * - ``hclk``
+     - in
+     - Fabric clock, 2.0 ns, asynchronous to ``clk``.
+   * - ``hresetn``
+     - in
+     - Fabric reset, active low, asynchronous assertion. Hold low for at least 4 ``hclk`` cycles.
+
+Each reset is synchronized to its own clock. The synchronized reset passes through two more flops before it reaches any logic, so a reset takes effect within four cycles after its pin falls and ends within six cycles after its pin rises.
+
+A core reset alone clears the slices, the crossbar, the return path, the fill and miss paths and the L2 link state. Requests accepted before the core reset are dropped, a return in progress stops, and no return beat appears until the reset has ended. After the reset each slice walks its 32 sets to mark every line invalid. ``tu_req_ready`` stays low until every slice has finished that walk and the core domain has received a complete copy of the AHB configuration registers (the copy is sent again after every core reset, so the registers never need to be rewritten). The AHB registers keep their values. The L2 link restarts by the handshake described under `L2 link restart`_.
+
+A fabric reset alone returns every AHB register to its default. The core domain keeps its lines and in-flight work and takes the default configuration through its normal configuration transfer. Since ``CTRL.enable`` resets to 0, the crossbar stops granting once that copy has arrived, and requests that were already accepted wait in the port buffers until software sets ``CTRL.enable`` again. A command that the core had already received (invalidate-all, MBIST) runs to completion.
+
+While a domain is in reset, none of its ports accepts a transfer. ``tu_req_ready``, ``l2_req_valid``, ``l2_fill_credit`` and ``l2_link_active`` are low from the cycle in which the core reset takes effect. In fabric reset ``ahb_hreadyout`` is high and the slave ignores every transfer.
+
+Texture unit requests
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``tu_req_valid[p]``
+     - 1 per port
+     - in
+     - Request valid on port p (0 to 3)
+   * - ``tu_req_ready[p]``
+     - 1 per port
+     - out
+     - The port can take a request in this cycle (registered)
+   * - ``tu_req_addr[33p+32:33p]``
+     - 33 per port
+     - in
+     - Line address of a 128-byte line
+   * - ``tu_req_mask[4p+3:4p]``
+     - 4 per port
+     - in
+     - Sectors wanted (bit k is sector k)
+
+A request is transferred in every cycle in which ``tu_req_valid[p]`` and ``tu_req_ready[p]`` are both high. ``tu_req_ready`` may fall in any cycle and does not depend on ``tu_req_valid`` in the same cycle. Each port has a two-entry buffer, so a port keeps accepting one request a cycle as long as its requests are granted. A zero mask is taken as 4'b1111.
+
+The line address ``a`` selects slice ``a[1:0]`` (0 NW, 1 NE, 2 SW, 3 SE), set ``a[6:2]`` inside the slice and tag ``a[32:7]``. Every slice grants at most one request a cycle, round-robin over the ports whose oldest request maps to it. A port's requests are granted in the order in which they were accepted, so a request waiting for a busy slice also holds back the port's later requests to other slices.
+
+A request is sparse when its line address lies in an enabled sparse range (see ``SPARSE_BASE_n``) at the time it passes the crossbar. A sparse request fetches from L2 only its own missing sectors. Any other request fetches a whole line.
+
+Texture unit returns
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``tu_rsp_valid[s]``
+     - 1 per slice
+     - out
+     - Return beat valid from slice s
+   * - ``tu_rsp_data[256s+255:256s]``
+     - 256 per slice
+     - out
+     - Eight texels of one sector
+   * - ``tu_rsp_port[2s+1:2s]``
+     - 2 per slice
+     - out
+     - Request port of the beat
+   * - ``tu_rsp_sector[2s+1:2s]``
+     - 2 per slice
+     - out
+     - Sector index of the beat
+   * - ``tu_rsp_last[s]``
+     - 1 per slice
+     - out
+     - Last beat of the return
+
+Each accepted request gets exactly one return on the port of the slice that holds its line. The return carries exactly the requested sectors, in ascending sector order, one beat per sector, with ``tu_rsp_last`` on the final beat. Beats of one return can have idle cycles between them, but returns of one slice never interleave. There is no back-pressure.
+
+Returns of one request port from one slice keep request order. Returns from different slices have no mutual order, and returns to different ports from one slice are in the order in which that slice granted them, which is free.
+
+Hit latency
+^^^^^^^^^^^
+
+The request handshake is cycle 0. The hit latency is the cycle in which the first return beat is valid on ``tu_rsp``, for a request that hits and meets no contention. With ``s`` the segment of the line's stream that holds the last bit of the first requested sector's second sub-block (0 to 3), it is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line format
+     - First requested sector
+     - Latency at ``DECODE_TEXELS`` 8
+     - Latency at ``DECODE_TEXELS`` 4
+   * - Raw or sparse
+     - The head sector (sector 0 of a whole raw line, the lowest stored sector of a sparse line)
+     - 9
+     - 9
+   * - Raw or sparse
+     - Any other sector
+     - 10
+     - 10
+   * - Compressed
+     - Any
+     - 9 + s, at most 12
+     - 10 + s, at most 13
+
+Under sustained hits one slice returns a whole raw line every four cycles (one beat a cycle), and a whole compressed line every four cycles at ``DECODE_TEXELS`` 8 and every eight at 4.
+
+Line format
+-----------
+
+A line is an 8x4 tile of RGBA8 texels, 128 bytes. Sector k (32 bytes) holds a 4x2 block of texels. Sectors 0 and 1 are the upper two rows, left and right, and sectors 2 and 3 the lower two rows. A sector is two 2x2 quads, the left one first. Inside a quad, texel t is numbered 0 top left, 1 top right, 2 bottom left, 3 bottom right. Sub-block j of a line is the quad j, so sector k holds sub-blocks 2k and 2k+1.
+
+A texel is 32 bits with R in bits 7:0, G in 15:8, B in 23:16 and A in 31:24. A return beat, a raw fill beat and a raw segment all carry one sector in the same layout: texel t of sub-block 2k in bits [32t+31:32t], and texel t of sub-block 2k+1 in bits [128+32t+31:128+32t].
+
+A compressed line is a bit stream of eight sub-blocks, sub-block j starting at bit
+
+    offset(j) = sum over i < j of (32 + 16 w(i))
+
+where w(i) is sub-block i's delta width. A sub-block is a 32-bit base texel in bits [offset+31:offset], followed by sixteen deltas: the delta of texel t, channel c (0 R, 1 G, 2 B, 3 A) is a w-bit two's-complement field at offset + 32 + (4t + c) w. Each channel of texel t is base + delta modulo 256, and w = 0 means all four texels equal the base. The width codes 0 to 7 mean w = 0, 1, 2, 3, 4, 5, 6 and 8. The stream takes 256 + 16 (w(0) + ... + w(7)) bits, at most 1,024, so a compressed line fills one to four 256-bit segments. Bit n of the stream is bit n mod 256 of segment n / 256. L2 stores a line that would need more than 1,024 bits as raw.
+
+The 25-bit line metadata ``l2_fill_meta`` holds the format in bit 24 (1 compressed, 0 raw) and the header in bits 23:0, with sub-block j's width code in bits [3j+2:3j]. The header is ignored for a raw line.
+
+L2 link
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``l2_req_valid``
+     - 1
+     - out
+     - Miss request, one cycle per request
+   * - ``l2_req_addr``
+     - 33
+     - out
+     - Line address
+   * - ``l2_req_mask``
+     - 4
+     - out
+     - Sectors to fetch
+   * - ``l2_req_id``
+     - 4
+     - out
+     - Request id: slice in bits 3:2, the slice's miss entry in bits 1:0
+   * - ``l2_req_credit``
+     - 1
+     - in
+     - One request credit from L2 in each cycle it is high
+   * - ``l2_link_active``
+     - 1
+     - out
+     - The block's side of the link is up
+   * - ``l2_link_clear``
+     - 1
+     - in
+     - L2 has discarded every response for this core and zeroed its credit counters
+   * - ``l2_fill_valid``
+     - 1
+     - in
+     - Fill beat valid
+   * - ``l2_fill_id``
+     - 4
+     - in
+     - Id of the request that the beat answers
+   * - ``l2_fill_sector``
+     - 2
+     - in
+     - Raw line: the sector index. Compressed line: the segment index
+   * - ``l2_fill_last``
+     - 1
+     - in
+     - Last beat of the response
+   * - ``l2_fill_meta``
+     - 25
+     - in
+     - Line metadata, equal on every beat of a response
+   * - ``l2_fill_data``
+     - 256
+     - in
+     - One sector (raw) or one segment of the stream (compressed)
+   * - ``l2_fill_credit``
+     - 1
+     - out
+     - One fill credit to L2 in each cycle it is high
+
+Requests
+^^^^^^^^
+
+The block sends a request only while it holds a request credit and ``l2_link_active`` is high, and spends one credit on each. It holds at most 16 request credits, and L2 must not grant more than 16 that are unspent. Ids are unique among the requests that are still open: an id is open from its request until the beat with ``l2_fill_last`` that answers it. Each slice has four miss entries, so at most 16 requests are open.
+
+A request for a whole line has mask 4'b1111. A sparse request, or a sector miss on a line that already holds some sectors, has the mask of the sectors it fetches. The block never asks for a sector that the line already holds or that an open request for that line already carries.
+
+Fills
+^^^^^
+
+L2 may send a fill beat only while it holds a fill credit, and spends one on each. The block has an eight-beat fill buffer. It grants eight credits once the link comes up (at most one a cycle) and then one more each time it takes a beat out of the buffer, so the beats never overrun it.
+
+L2 answers a request with mask 4'b1111 either raw, as four beats for sectors 0 to 3, or compressed, as one beat per segment of the stream, in segment order. It answers any other mask raw, with one beat for each sector of the mask, in ascending sector order. ``l2_fill_last`` marks the final beat. Beats of different requests may interleave in any way, and responses may come back in any order relative to the requests.
+
+A beat whose id is not open is a stray fill. The block drops it, returns its credit, and counts it in ``STRAY_FILL_COUNT``.
+
+L2 link restart
+^^^^^^^^^^^^^^^
+
+The block holds ``l2_link_active`` low while the core is in reset and for at least 32 cycles after the reset has ended. Only then does it look at ``l2_link_clear``. When it sees ``l2_link_clear`` high, it raises ``l2_link_active``, which then stays high until the next core reset, and grants its eight fill credits. The block's request credits are zero after every core reset.
+
+L2 must keep these rules for the restart to be safe.
+
+- L2 lowers ``l2_link_clear`` within 16 cycles of seeing ``l2_link_active`` high.
+- L2 raises ``l2_link_clear`` only after it has seen ``l2_link_active`` low and has then discarded every response to this core and zeroed its credit counters for it.
+- L2 grants request credits only while it sees ``l2_link_active`` high.
+- L2 sends no fill beat while it sees ``l2_link_active`` low.
+
+The 32-cycle wait covers the case in which a short core reset comes right after the link came up, while ``l2_link_clear`` is still high from the previous handshake. By the end of the wait L2 has lowered that old clear, so any high clear that the block sees belongs to the current restart.
+
+AHB-Lite slave
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``ahb_hsel``
+     - 1
+     - in
+     - Slave select
+   * - ``ahb_haddr``
+     - 32
+     - in
+     - Address. Bits 11:0 select the register, higher bits are ignored
+   * - ``ahb_htrans``
+     - 2
+     - in
+     - Transfer type. NONSEQ and SEQ start a transfer
+   * - ``ahb_hwrite``
+     - 1
+     - in
+     - Write
+   * - ``ahb_hsize``
+     - 3
+     - in
+     - Transfer size. Only 3'b010 (word) is accepted
+   * - ``ahb_hburst``
+     - 3
+     - in
+     - Burst type, ignored
+   * - ``ahb_hprot``
+     - 4
+     - in
+     - Protection, ignored
+   * - ``ahb_hwdata``
+     - 32
+     - in
+     - Write data
+   * - ``ahb_hready``
+     - 1
+     - in
+     - Previous transfer complete
+   * - ``ahb_hreadyout``
+     - 1
+     - out
+     - Slave ready
+   * - ``ahb_hrdata``
+     - 32
+     - out
+     - Read data
+   * - ``ahb_hresp``
+     - 1
+     - out
+     - 0 OKAY, 1 ERROR
+
+The slave follows AHB-Lite. A transfer is taken in a cycle with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high. Word transfers to the register map complete with no wait state. A transfer with any other size, or to an address that is not word aligned or that lies outside 0x000 to 0x05C, gets the two-cycle ERROR response (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high), and a write is then ignored. Reserved words inside the map read 0 and ignore writes.
+
+Registers
+^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5654_0100
+     - Block identifier and version
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x0000_0000
+     - Bit 0 enable. Other bits read 0
+   * - 0x008
+     - ``COMMAND``
+     - WO
+     - 
+     - Bit 0 starts invalidate-all, bit 1 starts MBIST. Reads 0
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 
+     - Bit 0 invalidate busy, bit 1 MBIST busy, bit 2 configured, bit 3 link active
+   * - 0x010 + 8n
+     - ``SPARSE_BASE_n``
+     - RW
+     - 0x0000_0000
+     - Bit 31 range enable, bits 28:0 first block of range n (n = 0 to 3)
+   * - 0x014 + 8n
+     - ``SPARSE_LIMIT_n``
+     - RW
+     - 0x0000_0000
+     - Bits 28:0 last block of range n, inclusive
+   * - 0x040
+     - ``MBIST_STATUS``
+     - RO
+     - 0x0000_0000
+     - Bit 0 busy, bit 1 done, bit 2 pass, bit 3 fail, bits 13:8 first failing macro
+   * - 0x044
+     - ``MBIST_FAIL_LO``
+     - RO
+     - 0x0000_0000
+     - Failing-macro map, macros 31 to 0
+   * - 0x048
+     - ``MBIST_FAIL_HI``
+     - RO
+     - 0x0000_0000
+     - Failing-macro map, macros 35 to 32 in bits 3:0
+   * - 0x050
+     - ``HIT_COUNT``
+     - RO
+     - 0
+     - Requests that needed no L2 request of their own
+   * - 0x054
+     - ``MISS_COUNT``
+     - RO
+     - 0
+     - Requests that needed an L2 request of their own
+   * - 0x058
+     - ``STRAY_FILL_COUNT``
+     - RO
+     - 0
+     - Fill beats dropped because their id was not open
+   * - 0x05C
+     - reserved
+     - 
+     - 
+     - Reads 0
+
+Bits not named read 0 and ignore writes.
+
+A block is 16 lines, and a range names line address bits 32:4. A line address ``a`` is sparse when some range n has its enable set and ``SPARSE_BASE_n[28:0] <= a[32:4] <= SPARSE_LIMIT_n[28:0]``.
+
+A request counts as a miss when the slice had to send an L2 request for it: a new line, a sector miss, or sectors merged into a pending sparse request. Every other accepted request counts as a hit, including one that waits for another request's fill. The three counters wrap at 2^32 and are cleared by a core reset, not by a fabric reset.
+
+Configuration and status timing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The core domain receives ``CTRL`` and the sparse ranges through a transfer that repeats continuously, and reports its status and counters back the same way. A register write takes effect in the core within 40 ``clk`` cycles after its AHB data phase. ``STATUS.configured`` is 0 from a write to ``CTRL`` or a sparse range until the core holds the written value, and is 0 while the core is in reset or has not yet received a copy since its reset. A counter or status read can lag the core by up to 40 ``clk`` cycles.
+
+Writing 1 to ``COMMAND`` bit 0 sets ``STATUS`` bit 0 in the same write, and writing 1 to bit 1 sets ``STATUS`` bit 1 and ``MBIST_STATUS.busy`` and clears ``MBIST_STATUS`` bits 3:1 in the same write. A busy bit clears only after the core has received that command and completed it. A read issued right after the write therefore already returns busy.
+
+Invalidate-all
+^^^^^^^^^^^^^^
+
+Invalidate-all stops the crossbar from granting, lets each slice finish every request it has accepted together with their fills, then marks every line invalid and frees every segment, and reopens. Every request accepted after ``STATUS`` bit 0 reads 0 again misses on any line that was held before the command. A request accepted between the write and that read may hit or miss, which is free. Its data is correct either way.
+
+MBIST
+^^^^^
+
+MBIST start drains the slices in the same way, then tests all 36 macros at once with March C- in two data backgrounds (solid and checkerboard), at the core clock. It ends with every line invalid and every segment free. The run takes about 5,200 ``clk`` cycles, and at most 30,000. ``MBIST_STATUS`` then shows done, and either pass, or fail with the failing-macro map and the index of the first failing macro. The macro index is 9s + m for slice s and local macro m.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Local index m
+     - Macro
+   * - 0 to 3
+     - Tag array, way 0 to 3 (``fakeram_32x46``)
+   * - 4 to 7
+     - Data segment macro 0 to 3, macro k holding bits [64k+63:64k] of each segment (``fakeram_256x64``)
+   * - 8
+     - Side array (``fakeram7_256x32``)
+
+When several macros fail, the first failing index is the lowest index among those that failed at the earliest failing read. Requests that wait while MBIST runs are served after it, as misses.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two requests to one line, on one port or two, in any cycles
+     - Both are answered with the line's data. The line takes one way and L2 sees one request for it
+   * - Requests to different lines of one set
+     - Each line takes its own way. A line held in the set is not fetched again while it stays valid
+   * - A request to a line whose fill is still in flight
+     - It waits for that fill and sends no request of its own if the fill brings its sectors
+   * - A sparse request for sectors that a pending sparse request to the same line lacks
+     - The sectors are merged into the pending request, or fetched by a later sector request after the fill. Which of the two is free
+   * - A request to a sparse line that was partly filled, whether or not the request is sparse now
+     - Sectors that the line lacks are fetched by a sector request. The data is always the line's
+   * - A request whose sparse range changes while it waits
+     - It takes the ranges in force when it passes the crossbar
+   * - More lines in use than a slice's 256 segments hold
+     - Older lines are evicted to make room. No request waits for ever
+   * - Fill beats of two requests on the link
+     - Any interleaving is taken
+   * - A fill beat for an id that is not open
+     - Dropped and counted
+   * - Invalidate-all or MBIST start while requests are in flight
+     - Every accepted request is answered. See `Invalidate-all`_ and `MBIST`_
+   * - A register write and a request in flight
+     - The request takes the configuration in force when it passes the crossbar
+   * - AHB writes and reads to one register
+     - A read returns the last written value. The core sees the writes in order
+
+Test ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``scan_en``
+     - 1
+     - in
+     - Scan shift enable. 0 in functional operation
+   * - ``test_mode``
+     - 1
+     - in
+     - Test mode. Bypasses the reset synchronizers. 0 in functional operation
+   * - ``scan_in``
+     - SCAN_CHAINS
+     - in
+     - Chain inputs. The spine's chains come first, then each slice's in slice order
+   * - ``scan_out``
+     - SCAN_CHAINS
+     - out
+     - Chain outputs, in the same order
+
+Scan flops shift on ``clk`` for the core chains and on ``hclk`` for the fabric chains, at 10 ns in shift mode. The chain counts are in the package ``vinson_tc_pkg``.

@@ -1,0 +1,343 @@
+Specification
+=============
+
+Vinson-TC is the L1 texture cache of one shader core of a mobile GPU. It takes line requests from the texture unit's address stage on four ports, looks them up in four identical slices interleaved by line address, fetches misses from L2 over one credit link, and returns each line on the slice's own 256-bit return port, decompressed where it was stored compressed. The GPU carries twelve shader cores, each with one instance. The block is built in ASAP7 for 1.125 GHz as two levels: the slice ``vinson_tc_slice``, hardened once and placed four times, and the top ``vinson_tc``, which holds the spine and the four slice instances.
+
+What the block shows at its ports and registers is specified in the Interface chapter. This chapter covers the structure behind it. The protocol models are described in the chapters Link model and Pipeline model.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+   * - Slice
+     - ``vinson_tc_slice``
+     - ``u_slice_nw``, ``u_slice_ne``, ``u_slice_sw``, ``u_slice_se``
+   * - Top
+     - ``vinson_tc``
+     - one per shader core
+
+Slice ``s`` of a line address ``a`` is ``a[1:0]`` (0 NW, 1 NE, 2 SW, 3 SE). Inside a slice the set is ``a[6:2]`` and the tag ``a[32:7]``.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func`` and ``mbist``
+     - ``shift``
+     - Domain
+   * - ``clk``
+     - 0.888 ns
+     - 10 ns
+     - Core: crossbar, slices, return stations, fill distribution, miss arbiter, MBIST controller
+   * - ``hclk``
+     - 2.0 ns, asynchronous to ``clk``
+     - 10 ns
+     - Fabric: AHB-Lite slave and register file
+
+The core period of 0.888 ns gives 1.126 GHz, which meets the required 1.125 GHz. Setup uncertainty is 27 ps and hold uncertainty 10 ps in every mode. Timing is signed off at SS, 0.63 V, 100 C with 5 % on-chip variation, and hold also at FF.
+
+There are three modes, each with one SDC per level. In ``func`` the MBIST select register is held at 0 by case analysis and in ``mbist`` at 1, so each mode times only its own macro input paths. The select changes only while every macro is idle, which an assertion in the RTL checks, because the case analysis leaves that switch untimed. In ``shift`` both ``scan_en`` and ``test_mode`` are held at 1.
+
+Each reset is asserted asynchronously into a ``reset_synchronizer`` and released synchronously. The synchronizer output then passes through two plain flops before any logic uses it. Without them, an assertion at an arbitrary time would reach the synchronous-reset flops untimed, and the outputs to L2, which stays out of reset and serves twelve cores, could glitch or go metastable. With them, assertion and release are both launched by the clock and timed. Every other flop has a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset. The slices receive a registered synchronous ``rst_n`` from the spine.
+
+A core reset alone clears every slice, the crossbar, the return stations and the fill and miss paths, and drops in-flight misses. The tag macros keep their contents through a reset, so each slice then walks its 32 sets and writes every way invalid, and frees every segment. The spine keeps ``tu_req_ready`` low until every slice has finished and the core domain has taken a complete copy of the configuration. The configuration transfer runs continuously, so after a core reset the core simply takes the next copy, and a core reset never leaves the core on defaults that differ from the AHB registers. The L2 link restarts by handshake.
+
+A fabric reset alone returns the registers to their defaults, and the core takes them through its next configuration transfer.
+
+Crossings
+^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Content
+     - Scheme
+   * - ``hclk``
+     - ``clk``
+     - ``CTRL``, the sparse ranges, one-shot commands
+     - Toggle request with a two-flop synchronizer, held data qualified by it, toggle acknowledge back
+   * - ``clk``
+     - ``hclk``
+     - Busy bits, MBIST result, counters, link state
+     - The same, in the other direction
+   * - ``rst_n``, ``hresetn``
+     - their clocks
+     - Reset
+     - Reset synchronizer and two plain flops
+
+The held data is stable from the request toggle until the acknowledge returns, so the receiving side captures it in the cycle in which the synchronized toggle changes. Both transfers run continuously. Each crossing path has a ``set_max_delay`` of one core period, with its hold check removed.
+
+A command (invalidate-all, MBIST start) rides in exactly one configuration transfer. Its busy bit is set in the ``hclk`` domain by the AHB write itself, and cleared only by a status snapshot that the core took after it received the command and that shows the command complete. A read right after the write therefore returns busy, and a second MBIST run never shows the first run's result.
+
+Top level
+---------
+
+Ports and budgets
+^^^^^^^^^^^^^^^^^
+
+The ports are listed in the Interface chapter. Every top port is registered in the spine next to its pin, and no path runs combinationally from an input to an output. Port budgets in ``func`` and ``mbist`` count from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Input and output delay
+   * - Texture unit (``tu_``)
+     - west
+     - 355 ps
+   * - L2 link (``l2_``)
+     - east
+     - 490 ps
+   * - AHB-Lite (``ahb_``)
+     - east
+     - 1,000 ps on ``hclk``
+   * - Scan (``scan_``)
+     - east
+     - 30 % of the period in ``func`` and ``mbist``, 3 ns in ``shift``
+
+Spine
+^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - Request crossbar
+     - Two-entry buffer and input register per port, sparse-range check, round-robin 4:1 arbiter per slice, registered request to each slice
+   * - Return stations
+     - One pipeline stage per slice return on the way west, then the ``tu_rsp`` output register
+   * - Fill distribution
+     - Fill input register, eight-beat fill buffer with one credit a beat, open-id tracking, stray-fill drop and count, routing of each beat to its slice by ``l2_fill_id``
+   * - Miss arbiter
+     - Four-deep miss queue per slice (one place per miss entry, so it cannot overflow), round-robin over the slices, spends ``l2_req_credit``
+   * - Link control
+     - ``l2_link_active`` and the restart handshake
+   * - MBIST controller
+     - March C- over all 36 macros in parallel, two data backgrounds, broadcast to the four slices
+   * - Register file
+     - AHB-Lite slave on ``hclk``
+   * - Clock and reset
+     - Reset synchronizers, configuration and status crossings
+
+The slice request link is a valid pulse with a registered ``req_ready`` from the slice. The crossbar sees that ready one cycle late, so each slice takes one more request after it lowers ready. A slice's misses leave as a one-cycle pulse into its miss queue. Fill beats go to a slice with no back-pressure, because a slice always writes a fill beat in the cycle it arrives.
+
+Slice
+-----
+
+Memories
+^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Wrapper
+     - Macro
+     - Count
+     - Word
+   * - Tag array, one per way
+     - ``sram_32x46``
+     - ``fakeram_32x46``
+     - 4
+     - Tag word
+   * - Data segments
+     - ``sram_256x64``
+     - ``fakeram_256x64``
+     - 4
+     - One 32-byte segment is one address across all four, macro k holding bits [64k+63:64k]
+   * - Side array
+     - ``sram_256x32``
+     - ``fakeram7_256x32``
+     - 1
+     - Side word
+
+Tag word, 46 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 45:20
+     - tag
+     - Line address bits 32:7
+   * - 19
+     - valid
+     - The way holds a line
+   * - 18
+     - pending
+     - The line's fill has not completed
+   * - 17
+     - format
+     - 1 compressed, 0 raw
+   * - 16
+     - sparse
+     - Stored as a sparse line
+   * - 15:12
+     - sector mask
+     - Sectors present, or fetched by the pending fill
+   * - 11:4
+     - head segment
+     - First segment of the line
+   * - 3:2
+     - segment count
+     - Segments in the line, minus one
+   * - 1:0
+     - head sector
+     - Sector held by the head segment of a raw or sparse line
+
+Side word, 32 bits, one per segment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:24
+     - next
+     - Next segment in the line's chain
+   * - 23:0
+     - header or map
+     - In a compressed line's head, the line header (eight 3-bit width codes). In a raw or sparse line's head, the segments of the other three sectors in ascending sector order, 8 bits each, the lowest in bits 7:0. Unused in other segments
+
+A raw or sparse head maps every other sector, so any sector is one read after the head. A sparse line's head sector is in the tag word, which keeps the side word at 32 bits.
+
+Hit pipeline
+^^^^^^^^^^^^
+
+The request handshake is cycle 0. Each row gives the cycle in which a register's output is valid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+     - Work in the cycle before
+   * - 1
+     - ``tu_req`` input register (spine, west column)
+     - Port handshake
+   * - 2
+     - Crossbar register
+     - Arbitration and sparse-range check
+   * - 3
+     - Slice input register (slice, west end)
+     - Wire across the spine
+   * - 4
+     - Tag macro data
+     - Tag read. The compare then drives the head segment address in the same cycle
+   * - 5
+     - Head segment data and side word
+     - Data and side read
+   * - 6
+     - Decompressor register
+     - Sub-block offsets from the head's header, extract and add in one stage. Raw sectors pass
+   * - 7
+     - Slice return register (slice, spine edge)
+     - 
+   * - 8
+     - Return station (spine)
+     - 
+   * - 9
+     - ``tu_rsp`` output register
+     - First beat valid at the port
+
+A raw line gives 9 for its head sector and 10 for any other first sector. A compressed line reads its segments along the chain, one a cycle, so a first sector whose sub-blocks end in the fourth segment gives 12 at ``DECODE_TEXELS`` 8. At 4 the first beat takes one more decode cycle, so the bound is 13, which is the texture unit's FIFO depth. Each chain hop is one side read whose data is the side macro's own next address in the same cycle. That loop is kept short in the channel at the side macro's pins.
+
+Throughput
+^^^^^^^^^^
+
+A raw line reads one segment a cycle, so a slice returns a whole raw line every four cycles. The decompressor decodes ``DECODE_TEXELS`` texels a cycle, one sub-block per four texels, so a compressed line also takes four cycles at 8, and eight at 4. ``DECODE_TEXELS`` is a parameter in ``vinson_tc_pkg``, accepted from 4 to 8.
+
+Misses and fills
+^^^^^^^^^^^^^^^^
+
+The tag stage runs ahead of the data stage, with the hit queue between them. A miss picks the least recently used way that is not pending (pseudo-LRU per set), writes the new tag with ``pending`` set, and takes one of four miss entries, so ``l2_req_id`` is the slice and the entry. Tag writes of requests still in the tag stage are forwarded into every compare of the same set, so a request one or two cycles behind sees the new tag. A tag write takes its port cycle by stalling the lookup behind it.
+
+Before its L2 request leaves, a miss reserves from the free pool every segment its fill can need: four for a whole line, one per requested sector of a sparse line. When the pool cannot cover that, the tag stage evicts valid lines that are not pending, its own victim first and then by a round-robin pointer over the sets, and the miss waits at the tag stage until reclaim has freed enough. Fills therefore never wait on the pool, and a fill returns the reserved segments that it did not use. A sparse request that finds its line pending ORs its sectors into the pending miss entry only while that entry's L2 request has not left and only if one free segment per added sector is reserved in the same cycle. Otherwise it waits until the line is filled and then issues a sector miss, whose fill extends the head's sector map. Presence is decided on every tag match from the stored sector mask, whatever the request's sparse bit says, so a partly filled sparse line never returns a sector that it lacks, even after the sparse ranges change.
+
+The data stage keeps request order. A request behind a pending line waits for its fill. Every eviction, forced or not, passes through the hit queue, and its chain goes to the reclaim engine only when it reaches the data stage, after every earlier hit to that line has read its segments. A segment is at every cycle free, reserved for one miss, in one line, or being reclaimed, never two of these. The free-segment bitmap (256 flops) feeds a four-pick allocator that finds up to four free segments a cycle.
+
+The macros are single-port, so the data and side arrays are shared by fill writes, hit reads and reclaim reads, in that priority. A fill beat writes its segment and the segment's side word in one cycle, because the reserved segments of its miss are known before the fill arrives.
+
+Invalidate-all and MBIST drain
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Invalidate-all and MBIST start take the same path. The slice stops accepting requests, drains its hit queue, miss entries, fills and reclaim, then clears (or is tested), walks its tags invalid, frees every segment, and reopens. Each command has a busy bit readable over AHB-Lite.
+
+MBIST and scan
+--------------
+
+Each macro wrapper contains its collar: one 2:1 mux in front of every macro input pin and a registered comparator on the read data with a sticky fail flag, so no functional macro pin path gains more than one gate. The controller broadcasts address, operation and background to all 36 collars. The 32-word tag macros take part only at addresses below 32, which keeps each March element's order. One background of March C- takes 10 x 256 = 2,560 cycles, so two backgrounds and the drain take about 5,200 cycles of the 30,000 allowed. The status reports busy, done, pass, the 36-bit failing-macro map and the first failing macro's index.
+
+Scan flops are swapped in and stitched by the project's own odb script, because ``scan_replace`` fails on ASAP7. Chains hold at most 400 flops, never cross a slice boundary and never mix clock domains. Each slice has its own chains on its ``scan_in`` and ``scan_out`` ports, and the spine has chains per domain. Reset synchronizers and first synchronizer stages are left out of the chains. Clock gates (wrapper ``clock_gate``, ASAP7 ICG) take ``scan_en`` on their test enable. ASAP7's scan flop has only an inverted output, so the chains invert at every stage.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle. The spine runs east-west through the middle, with the NW and NE slices north of it and the SW and SE slices south of it, mirrored about the spine (MX). NW and NE have the same orientation, so all four slices share one pin order, and every slice port sits on the slice's spine edge. A west port column holds the ``tu`` registers and fans the 1,204 texture-unit pins out over the whole west edge. The L2 link, AHB-Lite and scan pins are on the east edge, ``clk`` and ``rst_n`` at the south-west corner.
+
+Sizes
+^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - Slice macros
+     - 3,433 um2
+     - 4 x 702.2 + 4 x 68.1 + 351.1
+   * - Slice cells
+     - about 3,400 um2
+     - about 24,000 cells after placement and tree (estimate, corrected from synthesis in the run records)
+   * - Slice at 52 % utilization
+     - about 13,200 um2, 188 x 70 um
+     - (3,433 + 3,400) / 0.52
+   * - Spine height
+     - about 66 um
+     - about 1,200 horizontal wires at 55 % of the M4 and M6 tracks left beside the spine's own straps
+   * - West port column
+     - about 25 um
+     - 
+   * - Channel between west and east slices
+     - 10 um, at most 12
+     - 
+   * - Die
+     - about 411 x 206 um (2.0:1)
+     - 25 + 2 x 188 + 10 wide, 2 x 70 + 66 high
+
+All 1,204 texture-unit wires cross the spine's west mouth, and about as many cross its middle, where the west slices' fill and miss pins meet the east slices' request and return pins. That sets the spine height.
+
+Slice pin order
+^^^^^^^^^^^^^^^
+
+Along the spine edge, west to east: request, return, then clock, reset, control, MBIST and scan near the middle, then miss request and fill. The east slices' requests and returns then cross the west half of the spine, and the fill bus crosses the east half. Inside a slice the macros stand along the outer edge with their pins facing shared channels: the tag macros at the west end near the request pins, the data and side macros next, and the fill writer, allocator and reclaim engine at the east end. The pipeline logic sits in the rows between the macros and the spine edge.
+
+Routing and power
+^^^^^^^^^^^^^^^^^
+
+Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power.
+
+Slices have M1 and M2 rails, M5 straps over the macros (whose supply pins are M4 stripes) and over the rows, and M6 straps as the slice's supply pins. The top has the spine's own M1 to M6 grid, M7 straps that drop onto the slices' M6, and an M8 and M9 mesh. The static drop limit of 3 % per rail is split between the levels, 1 % inside a slice and 2 % at the top, because the two add. The drop analysis takes its feed points at the bump sites over the die, and its macro power as 2.0 mW per 256x64, 1.2 mW per 256x32 and 0.5 mW per 32x46 macro.
+
+Clock
+-----
+
+The clock enters at the south-west corner. A designed trunk runs north in the west column to the spine and east along the spine's centre line to an H-tree root between the four slices. Its branches have equal length to the four slice clock pins at the middle of each slice's spine edge, so the four slices see the same arrival. Each slice builds its own tree, and the spine's tree is balanced to the slices' registers and macros.
+
+Insertion is at most 595 ps from the corner pin to every register and macro clock pin of both levels, with at most 100 ps of skew across both levels. The route from the corner to the north-east slice's far macros is about 600 um, so the budget is about 300 ps for the trunk and H-tree and 200 ps inside a slice, with 95 ps of margin. That needs the trunk and H-tree on M6 and M7 at double width and spacing with strong buffers. Port registers of the top sit within 44 ps of the mean arrival.

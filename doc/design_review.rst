@@ -75,3 +75,15 @@ The plan was reviewed against the requirements before design work started, and a
      - serious
      - Each reset synchronizer's output passes through two plain flops before any logic uses it, so assertion is launched from the clock and timed like release
      - Timing of the reset flops in every mode (the reset tree is a timed path from the two plain flops), and the structure of the reset path read in the synthesized netlist
+   * - The eight-beat fill buffer of the plan never holds more than one beat, because every slice writes a fill beat in the cycle it arrives. Its 2,304 flops and read mux serve no function
+     - minor
+     - Two entries, with the eight fill credits kept, so L2 still sends one beat a cycle across the round trip
+     - Assertion that the buffer never overflows, in every bench run. Bench runs ``link`` and ``workload`` (fills back to back)
+   * - A credit pulse from L2 still on the wire during the 32-cycle wait after a core reset was counted, so after the restart the block held one request credit more than L2 and overran L2's request queue
+     - serious
+     - The request credit count is held at zero while ``l2_link_active`` is low
+     - Link model (counterexample with that rule switched off), bench run ``link``
+   * - L2 raised ``l2_link_clear`` for a restart before making a lowering it still owed from the previous link-up. Clear then fell and never rose again, so the link stayed down
+     - serious
+     - L2 rule: a lowering still due is made before clear is raised again
+     - Link model, and the bench's L2 model, which keeps the rule

@@ -220,23 +220,24 @@ A request for a whole line has mask 4'b1111. A sparse request, or a sector miss 
 Fills
 ^^^^^
 
-L2 may send a fill beat only while it holds a fill credit, and spends one on each. The block has an eight-beat fill buffer. It grants eight credits once the link comes up (at most one a cycle) and then one more each time it takes a beat out of the buffer, so the beats never overrun it.
+L2 may send a fill beat only while it holds a fill credit, and spends one on each. The block grants eight credits once the link comes up (at most one a cycle) and then one more for every beat it takes, stray beats included. Every slice writes a fill beat in the cycle it arrives, so beats never wait in the block and L2 can send one a cycle.
 
 L2 answers a request with mask 4'b1111 either raw, as four beats for sectors 0 to 3, or compressed, as one beat per segment of the stream, in segment order. It answers any other mask raw, with one beat for each sector of the mask, in ascending sector order. ``l2_fill_last`` marks the final beat. Beats of different requests may interleave in any way, and responses may come back in any order relative to the requests.
 
-A beat whose id is not open is a stray fill. The block drops it, returns its credit, and counts it in ``STRAY_FILL_COUNT``.
+A beat that arrives while the link is up and whose id is not open is a stray fill. The block drops it, returns its credit, and counts it in ``STRAY_FILL_COUNT``. A stray beat whose id has been opened again by a new request before the beat arrives cannot be told from that request's fill, so L2 must never send a beat for an id that has no open request. A beat that arrives while ``l2_link_active`` is low is ignored. It is not counted and gets no credit, because L2 has zeroed its fill credits.
 
 L2 link restart
 ^^^^^^^^^^^^^^^
 
-The block holds ``l2_link_active`` low while the core is in reset and for at least 32 cycles after the reset has ended. Only then does it look at ``l2_link_clear``. When it sees ``l2_link_clear`` high, it raises ``l2_link_active``, which then stays high until the next core reset, and grants its eight fill credits. The block's request credits are zero after every core reset.
+The block holds ``l2_link_active`` low while the core is in reset and for at least 32 cycles after the reset has ended. Only then does it look at ``l2_link_clear``. When it sees ``l2_link_clear`` high, it raises ``l2_link_active``, which then stays high until the next core reset, and grants its eight fill credits. The block's request credit count is held at zero while ``l2_link_active`` is low, so a credit pulse that arrives during a reset or the wait after it is dropped.
 
 L2 must keep these rules for the restart to be safe.
 
-- L2 lowers ``l2_link_clear`` within 16 cycles of seeing ``l2_link_active`` high.
+- L2 lowers ``l2_link_clear`` within 16 cycles of seeing ``l2_link_active`` high. A lowering that is still due must be made before L2 raises the clear again.
 - L2 raises ``l2_link_clear`` only after it has seen ``l2_link_active`` low and has then discarded every response to this core and zeroed its credit counters for it.
 - L2 grants request credits only while it sees ``l2_link_active`` high.
-- L2 sends no fill beat while it sees ``l2_link_active`` low.
+- L2 sends no fill beat while it sees ``l2_link_active`` low, and never a beat for an id that has no open request.
+- The round trip from ``l2_link_active`` leaving the block to the answer on ``l2_link_clear`` reaching it is at most 16 cycles.
 
 The 32-cycle wait covers the case in which a short core reset comes right after the link came up, while ``l2_link_clear`` is still high from the previous handshake. By the end of the wait L2 has lowered that old clear, so any high clear that the block sees belongs to the current restart.
 

@@ -74,6 +74,10 @@ Crossings
      - their clocks
      - Reset
      - Reset synchronizer and two plain flops
+   * - ``hresetn``
+     - ``clk``
+     - Reset of the core-clock ends of both handshakes
+     - Reset synchronizer and two plain flops. A core reset alone leaves these ends running, so a transfer in flight is neither captured twice nor lost
 
 The held data is stable from the request toggle until the acknowledge returns, so the receiving side captures it in the cycle in which the synchronized toggle changes. Both transfers run continuously. Each crossing path has a ``set_max_delay`` of one core period, with its hold check removed.
 
@@ -119,7 +123,7 @@ Spine
    * - Return stations
      - One pipeline stage per slice return on the way west, then the ``tu_rsp`` output register
    * - Fill distribution
-     - Fill input register, eight-beat fill buffer with one credit a beat, open-id tracking, stray-fill drop and count, routing of each beat to its slice by ``l2_fill_id``
+     - Fill input register, fill buffer, open-id tracking, stray-fill drop and count, routing of each beat to its slice by ``l2_fill_id``, eight fill credits
    * - Miss arbiter
      - Four-deep miss queue per slice (one place per miss entry, so it cannot overflow), round-robin over the slices, spends ``l2_req_credit``
    * - Link control
@@ -131,7 +135,7 @@ Spine
    * - Clock and reset
      - Reset synchronizers, configuration and status crossings
 
-The slice request link is a valid pulse with a registered ``req_ready`` from the slice. The crossbar sees that ready one cycle late, so each slice takes one more request after it lowers ready. A slice's misses leave as a one-cycle pulse into its miss queue. Fill beats go to a slice with no back-pressure, because a slice always writes a fill beat in the cycle it arrives.
+The slice request link is a valid pulse with a registered ``req_ready`` from the slice. The crossbar sees that ready one cycle late, so each slice takes one more request after it lowers ready. A slice's misses leave as a one-cycle pulse into its miss queue. Fill beats go to a slice with no back-pressure, because a slice always writes a fill beat in the cycle it arrives. The fill buffer therefore never holds more than one beat. It has two entries, and the eight fill credits that L2 holds cover the link's round trip.
 
 Slice
 -----

@@ -24,7 +24,7 @@ if [ $status -eq 124 ]; then
   echo "MODEL FAIL $name: time-out after 300 s"
   exit 1
 fi
-if [ $status -ne 0 ] || ! grep -q "no error found" "$out/$name.log"; then
+if [ $status -ne 0 ] || ! grep -qi "no error found" "$out/$name.log"; then
   echo "MODEL FAIL $name"
   exit 1
 fi

@@ -27,7 +27,7 @@ Clocks and resets
 
 Each reset is synchronized to its own clock. The synchronized reset passes through two more flops before it reaches any logic, so a reset takes effect within four cycles after its pin falls and ends within six cycles after its pin rises.
 
-A core reset alone clears the slices, the crossbar, the return path, the fill and miss paths and the L2 link state. Requests accepted before the core reset are dropped, a return in progress stops, and no return beat appears until the reset has ended. After the reset each slice walks its 32 sets to mark every line invalid. ``tu_req_ready`` stays low until every slice has finished that walk and the core domain has received a complete copy of the AHB configuration registers (the copy is sent again after every core reset, so the registers never need to be rewritten). The AHB registers keep their values. The L2 link restarts by the handshake described under `L2 link restart`_.
+A core reset alone clears the slices, the crossbar, the return path, the fill and miss paths and the L2 link state. Requests accepted before the core reset are dropped, a return in progress stops, and no return beat appears until the reset has ended. After the reset each slice walks its 32 sets to mark every line invalid. ``tu_req_ready`` stays low until every slice has finished that walk and the core domain has received a complete copy of the AHB configuration registers (the copy is sent again after every core reset, so the registers never need to be rewritten). The AHB registers keep their values. A command in progress (invalidate-all or MBIST) is dropped and its busy bit clears, and an MBIST run cut short this way leaves ``MBIST_STATUS`` with done at 0. The L2 link restarts by the handshake described under `L2 link restart`_.
 
 A fabric reset alone returns every AHB register to its default. The core domain keeps its lines and in-flight work and takes the default configuration through its normal configuration transfer. Since ``CTRL.enable`` resets to 0, the crossbar stops granting once that copy has arrived, and requests that were already accepted wait in the port buffers until software sets ``CTRL.enable`` again. A command that the core had already received (invalidate-all, MBIST) runs to completion.
 

@@ -114,7 +114,7 @@ The request handshake is cycle 0. The hit latency is the cycle in which the firs
      - Latency at ``DECODE_TEXELS`` 8
      - Latency at ``DECODE_TEXELS`` 4
    * - Raw or sparse
-     - The head sector (sector 0 of a whole raw line, the lowest stored sector of a sparse line)
+     - The head sector (sector 0 of a whole raw line, the lowest sector of a sparse line's first fill)
      - 9
      - 9
    * - Raw or sparse
@@ -379,7 +379,7 @@ Registers
      - 
      - Reads 0
 
-Bits not named read 0 and ignore writes.
+Bits not named read 0 and ignore writes. ``ahb_hrdata`` is 0 outside the data phase of a read.
 
 A block is 16 lines, and a range names line address bits 32:4. A line address ``a`` is sparse when some range n has its enable set and ``SPARSE_BASE_n[28:0] <= a[32:4] <= SPARSE_LIMIT_n[28:0]``.
 
@@ -395,12 +395,12 @@ Writing 1 to ``COMMAND`` bit 0 sets ``STATUS`` bit 0 in the same write, and writ
 Invalidate-all
 ^^^^^^^^^^^^^^
 
-Invalidate-all stops the crossbar from granting, lets each slice finish every request it has accepted together with their fills, then marks every line invalid and frees every segment, and reopens. Every request accepted after ``STATUS`` bit 0 reads 0 again misses on any line that was held before the command. A request accepted between the write and that read may hit or miss, which is free. Its data is correct either way.
+Invalidate-all stops the crossbar from granting, lets each slice finish every request it has accepted together with their fills, then marks every line invalid and frees every segment, and reopens. After ``STATUS`` bit 0 reads 0 again, no line that was held before the command is held any more. A request accepted after that read therefore misses, unless a request accepted earlier has fetched the same line again. A request accepted between the write and that read, or waiting in a port buffer, may hit or miss, which is free. Its data is correct either way.
 
 MBIST
 ^^^^^
 
-MBIST start drains the slices in the same way, then tests all 36 macros at once with March C- in two data backgrounds (solid and checkerboard), at the core clock. It ends with every line invalid and every segment free. The run takes about 5,200 ``clk`` cycles, and at most 30,000. ``MBIST_STATUS`` then shows done, and either pass, or fail with the failing-macro map and the index of the first failing macro. The macro index is 9s + m for slice s and local macro m.
+MBIST start drains the slices in the same way, then tests all 36 macros at once with March C- in two data backgrounds (solid and checkerboard), at the core clock. It ends with every line invalid and every segment free. The run takes about 5,200 ``clk`` cycles, and at most 30,000. ``MBIST_STATUS`` then shows done, and either pass, or fail with the failing-macro map and the index of the first failing macro. The index and the map read 0 after a pass. The macro index is 9s + m for slice s and local macro m.
 
 .. list-table::
    :header-rows: 1

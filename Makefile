@@ -7,3 +7,4 @@ model:
 	bash model/murphi/check.sh model/murphi/pipeline.m build/murphi
 
 -include flow/flow.mk
+-include scripts/checks.mk

@@ -101,6 +101,7 @@
   "spec": "doc/specification.rst",
   "model": "model/line_format.py",
   "macros": [
+    "vinson_tc_slice",
     "fakeram_32x46",
     "fakeram_256x64",
     "fakeram7_256x32"

@@ -1,0 +1,79 @@
+# Flat timing across both levels in sta: the top's netlist linked with the slice's, each slice instance
+# annotated with the slice's SPEF, every mode's SDC at the slow and the fast corner. Each mode and corner
+# runs in an sta session of its own, because a session holds one set of constraints and one corner.
+#
+# usage: sta -no_splash -exit scripts/flat_timing.tcl, from the project's root, with the environment
+#   SLICE_NETLIST, TOP_NETLIST   each level's netlist
+#   SLICE_SPEF, TOP_SPEF         each level's parasitics, with {corner} standing for SS or FF
+#   CLOCKS                       propagated once the trees are built, ideal before
+#   MODES, CORNERS               optional, default "func mbist shift" and "SS FF"
+
+set slices {u_slice_nw u_slice_ne u_slice_sw u_slice_se}
+
+if {![info exists env(FLAT_SESSION)]} {
+    set failed 0
+    set sessions 0
+    foreach name {SLICE_NETLIST TOP_NETLIST SLICE_SPEF TOP_SPEF CLOCKS} {
+        if {![info exists env($name)]} {
+            puts "flat timing: $name is not set  FAIL"
+            exit 1
+        }
+    }
+    foreach mode [expr {[info exists env(MODES)] ? $env(MODES) : "func mbist shift"}] {
+        foreach corner [expr {[info exists env(CORNERS)] ? $env(CORNERS) : "SS FF"}] {
+            set env(FLAT_SESSION) "$mode $corner"
+            if {[catch {exec sta -no_splash -threads 3 -exit [info script] >@ stdout 2>@ stderr}]} {
+                set failed 1
+            }
+            incr sessions
+        }
+    }
+    puts "flat timing: $sessions mode and corner sessions, $env(CLOCKS) clocks  [expr {$failed ? "FAIL" : "PASS"}]"
+    exit $failed
+}
+
+lassign $env(FLAT_SESSION) mode corner
+source flow/vinson_tc/setup.tcl
+source flow/lib/platform.tcl
+suppress_msg 1212
+
+# design
+foreach file [concat [cell_liberty_files $corner] [macro_liberty_files]] {
+    read_liberty $file
+}
+read_verilog $env(SLICE_NETLIST)
+read_verilog $env(TOP_NETLIST)
+link_design vinson_tc
+read_spef [string map [list "{corner}" $corner] $env(TOP_SPEF)]
+foreach slice $slices {
+    read_spef -path $slice [string map [list "{corner}" $corner] $env(SLICE_SPEF)]
+}
+
+# A slice whose SPEF did not annotate would be timed without wires, so every driver other than a top
+# port must be annotated.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set missing [lsort -unique [lsearch -all -inline [split $annotation \n] { */*}]]
+if {[llength $missing] || ![regexp {Found 0 partially} $annotation]} {
+    puts "flat timing $mode $corner: [llength $missing] drivers without parasitics, such as [lindex $missing 0]  FAIL"
+    exit 1
+}
+
+# constraints
+set clock_tree_built [expr {$env(CLOCKS) eq "propagated"}]
+source constraints/vinson_tc/$mode.sdc
+
+# slack
+set failed 0
+foreach {check side} {setup max hold min} {
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+    set count [sta::endpoint_violation_count $side]
+    set verdict [expr {$worst < 0 ? "FAIL" : "PASS"}]
+    puts [format "%s %s %s: worst %.1f ps, total %.1f ps, %d endpoints failing  %s" \
+        $check $mode $corner $worst $total $count $verdict]
+    if {$worst < 0} {
+        report_checks -path_delay $side -format end -group_path_count 5 -slack_max 0
+        set failed 1
+    }
+}
+exit $failed

@@ -6,6 +6,7 @@
     "rtl/common/clock_gate.sv",
     "rtl/common/synchronizer.sv",
     "rtl/common/reset_synchronizer.sv",
+    "rtl/common/collar_mux.sv",
     "rtl/common/sram_32x46.sv",
     "rtl/common/sram_256x64.sv",
     "rtl/common/sram_256x32.sv",

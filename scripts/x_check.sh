@@ -22,15 +22,18 @@ for name in json.load(open(sys.argv[1]))["files"]:
 ' "$design")
 models=(tb/models/fakeram_fault_pkg.sv tb/models/fakeram_32x46.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv)
 
-# the clock gate wrapper instantiates the kit's ICG cell, whose model lies with the platform
-cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-if [ ! -f "$cells" ]; then
-  echo "X CHECK FAIL: $cells not found"
-  exit 1
-fi
+# the clock gate and collar wrappers instantiate kit cells, whose models lie with the platform
+stdcell=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
+cells=("$stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$stdcell/asap7sc7p5t_AO_RVT_TT_201020.v" "$stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v")
+for file in "${cells[@]}"; do
+  if [ ! -f "$file" ]; then
+    echo "X CHECK FAIL: $file not found"
+    exit 1
+  fi
+done
 
 # assertions are left to the Verilator testbench, because Icarus lacks concurrent ones
-if ! iverilog -g2012 -gno-assertions -gno-specify -o "$out/x_check.vvp" -s vinson_tc_x_tb "${rtl[@]}" "${models[@]}" "$cells" tb/vinson_tc_x_tb.sv \
+if ! iverilog -g2012 -gno-assertions -gno-specify -o "$out/x_check.vvp" -s vinson_tc_x_tb "${rtl[@]}" "${models[@]}" "${cells[@]}" tb/vinson_tc_x_tb.sv \
     >"$out/compile.log" 2>&1; then
   tail -n 20 "$out/compile.log"
   echo "X CHECK FAIL: iverilog could not build the simulation"

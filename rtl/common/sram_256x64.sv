@@ -1,0 +1,82 @@
+module sram_256x64 (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata,
+  input  logic        bist_select,
+  input  logic        bist_clear,
+  input  logic        bist_ce,
+  input  logic        bist_we,
+  input  logic [7:0]  bist_addr,
+  input  logic        bist_invert,
+  input  logic        bist_checker,
+  output logic        bist_fail
+);
+
+  logic        even_bit;
+  logic        odd_bit;
+  logic [63:0] background;
+  logic        macro_ce;
+  logic        macro_we;
+  logic [7:0]  macro_addr;
+  logic [63:0] macro_wdata;
+  logic        check;
+  logic        expect_even;
+  logic        expect_odd;
+  logic [63:0] expected;
+
+  // data background
+  assign even_bit = bist_invert ^ (bist_checker & bist_addr[0]);
+  assign odd_bit = bist_invert ^ (bist_checker & ~bist_addr[0]);
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      background[i] = (i % 2 == 1) ? odd_bit : even_bit;
+    end
+  end
+
+  // collar mux
+  collar_mux #(.WIDTH(74)) u_collar (
+    .select     (bist_select),
+    .functional ({ce, we, addr, wdata}),
+    .test       ({bist_ce, bist_we, bist_addr, background}),
+    .macro      ({macro_ce, macro_we, macro_addr, macro_wdata})
+  );
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wdata),
+    .rd_out  (rdata)
+  );
+
+  // read compare
+  always_ff @(posedge clk) begin
+    check <= bist_select & bist_ce & ~bist_we;
+    expect_even <= even_bit;
+    expect_odd <= odd_bit;
+  end
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      expected[i] = (i % 2 == 1) ? expect_odd : expect_even;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bist_clear) begin
+      bist_fail <= 1'b0;
+    end else if (check && rdata != expected) begin
+      bist_fail <= 1'b1;
+    end
+  end
+
+  // bist_select is left untimed, so it may only change with the macro idle on both sides
+  select_while_idle: assert property (@(posedge clk)
+    bist_select == $past(bist_select) || (!ce && !bist_ce && !$past(ce) && !$past(bist_ce)));
+
+endmodule

@@ -1,5 +1,6 @@
 module sram_256x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -75,8 +76,9 @@ module sram_256x32 (
     end
   end
 
-  // bist_select is left untimed, so it may only change with the macro idle on both sides
-  select_while_idle: assert property (@(posedge clk)
+  // bist_select is left untimed, so it may only change with the macro idle on both sides;
+  // a core reset may cut a run short, and the tag walk after it rewrites what that disturbs
+  select_while_idle: assert property (@(posedge clk) disable iff (!rst_n)
     bist_select == $past(bist_select) || (!ce && !bist_ce && !$past(ce) && !$past(bist_ce)));
 
 endmodule

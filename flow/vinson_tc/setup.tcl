@@ -1,0 +1,69 @@
+set design vinson_tc
+set build_dir build/vinson_tc
+set constraints_dir constraints/vinson_tc
+set period 888
+
+# the slice is hardened on its own and enters the top as a macro
+set slice vinson_tc_slice
+set slice_view [dict create lef build/$slice/$slice.lef lib build/$slice/$slice.lib]
+
+set rtl_files [concat rtl/common/vinson_tc_pkg.sv \
+    [lsort [lsearch -all -inline -not [glob rtl/common/*.sv] */vinson_tc_pkg.sv]] \
+    [lsort [glob rtl/slice/*.sv]] \
+    [lsort [glob rtl/top/*.sv]]]
+
+# the resets enter their synchronizers asynchronously, bounded by a maximum delay
+set asynchronous_inputs {rst_n hresetn}
+
+# floorplan
+# West to east: the 25 um port column with the texture unit registers, a slice, a 10 um channel and a
+# slice; north to south: two slices, the 66 um spine and two mirrored slices. The spine carries the
+# 1,204 texture unit wires through its west mouth at about 55 % of its free M4 and M6 tracks.
+set core_margin 2.16
+set port_column 25.0
+set slice_channel 10.0
+set spine_height 66.0
+set macro_halo 2.0
+set port_register_depth 3
+
+# pins: texture unit on the west edge (north slices' returns, requests, south slices' returns),
+# L2, AHB-Lite, fabric clock and test on the east edge at the spine's mouth, core clock at the south-west
+set edge_layers {M4 M6}
+set corner_layer M5
+set pin_length 0.4
+set pins_west_north {tu_rsp_*:0 tu_rsp_*:1}
+set pins_west_middle {tu_req_valid* tu_req_ready* tu_req_addr* tu_req_mask*}
+set pins_west_south {tu_rsp_*:2 tu_rsp_*:3}
+set pins_east {l2_req_* l2_link_* l2_fill_* ahb_* hclk hresetn scan_en test_mode scan_in* scan_out*}
+set pins_corner {clk rst_n}
+
+# power grid: the spine's own M1 to M6 grid, M7 straps over everything dropping onto the slices' M6
+# pins, and an M8 and M9 mesh
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+set m7_width 0.544
+set m7_spacing 0.128
+set m7_pitch 10.8
+set m7_offset 1.0
+set mesh_width 1.6
+set mesh_spacing 0.4
+set mesh_pitch 21.6
+set mesh_offset 2.0
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# placement
+set place_density 0.60
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDFL*}
+
+# scan
+set max_chain_length 400

@@ -1,0 +1,24 @@
+source flow/vinson_tc_slice/setup.tcl
+source flow/lib/platform.tcl
+source flow/lib/checks.tcl
+source flow/lib/floorplan.tcl
+source scripts/scan_insert.tcl
+
+read_platform
+read_db $build_dir/floorplan.odb
+read_constraints $constraints_dir/func.sdc
+
+# the collar select is left free, so that placement and repair work on the functional and the MBIST
+# macro input paths at once
+unset_case_analysis [get_ports bist_select]
+
+set_platform_rc
+set_routing $min_routing_layer $max_routing_layer
+set_dont_use $dont_use
+
+scan_swap
+global_placement -timing_driven -routability_driven -density $place_density
+scan_stitch $max_chain_length $build_dir/reports/scan_chains.txt
+check_constraints
+
+save_stage global_place

@@ -1,0 +1,47 @@
+set design vinson_tc_slice
+set build_dir build/vinson_tc_slice
+set constraints_dir constraints/vinson_tc_slice
+set period 888
+
+set rtl_files [concat rtl/common/vinson_tc_pkg.sv \
+    [lsort [lsearch -all -inline -not [glob rtl/common/*.sv] */vinson_tc_pkg.sv]] \
+    [lsort [glob rtl/slice/*.sv]]]
+
+# floorplan
+# The slice's core area is (macros + cells * (1 + growth)) / utilization, where cells is the synthesized
+# area with every flop already counted as its scan twin, and growth covers the repair, tree and hold buffers
+# still to come. Its width and height then follow from the top, whose die must be a 2:1 rectangle.
+set utilization 0.52
+set cell_growth 0.12
+set core_margin 1.08
+set macro_halo 2.0
+set pin_channel 12.0
+
+# slice pins along the spine (south) edge, west to east, with the clock at the middle
+set pin_layer M5
+set pin_length 0.4
+set pins_west {req_* rsp_*}
+set pins_middle {clk rst_n inval_* stat_* bist_* scan_en test_mode scan_in* scan_out*}
+set pins_east {miss_* fill_*}
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M6
+
+# placement
+set place_density 0.60
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDFL*}
+
+# scan
+set max_chain_length 400

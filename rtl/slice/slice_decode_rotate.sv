@@ -1,5 +1,5 @@
 module slice_decode_rotate #(
-  parameter int WINDOW = 10
+  parameter int WINDOW = 16
 ) (
   input  logic [1023:0]         segments,
   input  logic [5:0]            position,

@@ -35,8 +35,10 @@ module slice_decompressor #(
   output logic         idle
 );
 
-  // two sub-blocks a cycle at 8 texels, one at 4
+  // two sub-blocks a cycle at 8 texels, one at 4; the rotator window holds a raw sector,
+  // or at 8 texels both sub-blocks of the widest sector (20 halfwords)
   localparam bit DUAL = DECODE_TEXELS >= 8;
+  localparam int WINDOW = DUAL ? 20 : 16;
 
   // segment buffer
   logic [1023:0] view;
@@ -62,9 +64,24 @@ module slice_decompressor #(
   logic          take;
   logic          pushed;
   logic          pushed_slot;
-  logic          header_to_line;
-  logic          header_now;
+  logic          from_queue;
+  logic [1:0]    queue_first;
+  logic [5:0]    queue_start [1:4];
+  logic [5:0]    queue_offset [8];
   logic [3:0]    take_mask;
+
+  // header sums
+  logic          header_now;
+  logic          queue_header_now;
+  logic          header_to_line;
+  logic [23:0]   header_starts;
+  logic [5:0]    header_start [1:4];
+  logic [13:0]   header_upper;
+  logic [3:0]    header_lead;
+  logic [4:0]    header_first;
+  logic [4:0]    header_third;
+  logic [4:0]    header_offset [4];
+  logic          head_fits;
 
   // line being extracted
   logic          active;
@@ -77,67 +94,54 @@ module slice_decompressor #(
   logic          half;
   logic [2:0]    base_ptr;
   logic [1:0]    count;
+  logic [2:0]    have;
   logic [23:0]   codes;
+  logic [13:0]   upper_lengths;
   logic [5:0]    lower_start [1:4];
   logic [5:0]    upper_start [5:7];
+  logic [5:0]    next_upper [5:7];
   logic          upper_pending;
   logic          upper_known;
   logic          load_line;
   logic          gclk_line;
   logic          gclk_upper;
 
-  // header-derived values
-  logic [5:0]    queue_start [1:4];
-  logic [23:0]   header_starts;
-  logic [5:0]    header_start [1:4];
-  logic [3:0]    header_lead;
-  logic [4:0]    header_first;
-  logic [4:0]    header_third;
-  logic [4:0]    header_offset [4];
-  logic [5:0]    next_upper [5:7];
-  logic [13:0]   header_upper;
-  logic [13:0]   upper_lengths;
-  logic [5:0]    offset_now [8];
-  logic [2:0]    stay0;
-  logic [2:0]    step0;
-  logic [1:0]    queue_first;
-  logic [5:0]    stay_position0;
-  logic [5:0]    early_position0;
-  logic [5:0]    take_position0;
-  logic [5:0]    queue_offset [8];
-  logic          from_queue;
-  logic          queue_header_now;
-  logic [5:0]    step_position0;
-
   // sequencing
   logic [3:0]    rest;
   logic [1:0]    next_sector;
   logic [1:0]    next_first_segment;
-  logic [1:0]    sector_next;
-  logic          half_next;
-  logic          compressed_next;
-  logic [2:0]    base_next;
-  logic [2:0]    have;
-  logic [2:0]    base_take;
   logic [2:0]    arrived;
   logic [6:0]    sector_end;
   logic          sector_ready;
   logic          ready_known;
   logic          ready_early;
-  logic          head_fits;
   logic          ready;
   logic          finish;
   logic          finish_known;
-  logic          empty;
   logic          done_known;
+  logic          empty;
+
+  // state of the next cycle
+  logic [2:0]    base_take;
+  logic [2:0]    base_next;
+  logic [1:0]    sector_next;
+  logic          half_next;
+  logic          compressed_next;
+  logic          placed_next;
+  logic [5:0]    offset_now [8];
+  logic [2:0]    stay0;
+  logic [2:0]    step0;
+  logic [5:0]    take_position0;
+  logic [5:0]    stay_position0;
+  logic [5:0]    step_position0;
+  logic [5:0]    early_position0;
+  logic [5:0]    position_next0;
 
   // extraction
   logic [5:0]    position0;
-  logic [5:0]    position_next0;
-  logic          placed_next;
   logic [2:0]    sub_block0;
   logic [2:0]    code0;
-  logic [255:0]  window0;
+  logic [16*WINDOW-1:0] window0;
 
   // decompressor register
   logic          gclk_window;
@@ -158,15 +162,20 @@ module slice_decompressor #(
   endfunction
 
   // starts of sub-blocks 1 to 4 in halfwords, at most two adders deep
-  function automatic logic [23:0] lower_starts(input logic [11:0] widths);
+  function automatic logic [23:0] lower_starts(input logic [11:0] lower_codes);
     logic [5:0] length;
     logic [23:0] starts;
-    length = 6'd4 + {2'b0, width_of(widths[2:0])} + {2'b0, width_of(widths[5:3])};
-    starts[5:0] = 6'd2 + {2'b0, width_of(widths[2:0])};
+    length = 6'd4 + {2'b0, width_of(lower_codes[2:0])} + {2'b0, width_of(lower_codes[5:3])};
+    starts[5:0] = 6'd2 + {2'b0, width_of(lower_codes[2:0])};
     starts[11:6] = length;
-    starts[17:12] = length + 6'd2 + {2'b0, width_of(widths[8:6])};
-    starts[23:18] = length + 6'd4 + {2'b0, width_of(widths[8:6])} + {2'b0, width_of(widths[11:9])};
+    starts[17:12] = length + 6'd2 + {2'b0, width_of(lower_codes[8:6])};
+    starts[23:18] = length + 6'd4 + {2'b0, width_of(lower_codes[8:6])} + {2'b0, width_of(lower_codes[11:9])};
     return starts;
+  endfunction
+
+  // position of a halfword offset below 32 in a line based at slot base
+  function automatic logic [5:0] header_position(input logic [1:0] base, input logic [4:0] offset);
+    return {base + {1'b0, offset[4]}, offset[3:0]};
   endfunction
 
   function automatic logic [1:0] lowest(input logic [3:0] sectors);
@@ -219,10 +228,10 @@ module slice_decompressor #(
     end
   end
 
-  // Two-entry line queue, circular so that a pop moves no data. A queued line's header
+  // two-entry line queue, circular so that a pop moves no data; a queued line's header
   // arrives one cycle after its push. A line that ends on its header's arrival is left
-  // empty and hands over a cycle later, to keep the side macro's read data out of the
-  // queue's controls and of the slot release.
+  // empty and hands over a cycle later, which keeps the side macro's read data out of
+  // the queue controls and the slot release.
   assign take = (!active || done_known || empty) && (queue_count != 2'd0 || line_valid);
   assign pop = take && queue_count != 2'd0;
   assign push = line_valid && !(take && queue_count == 2'd0);
@@ -245,6 +254,21 @@ module slice_decompressor #(
     end
   end
 
+  // queue head; sectors 2 and 3 of a queued line are placed after their own step
+  assign from_queue = queue_count != 2'd0;
+  assign queue_first = lowest(queue_mask[queue_read]);
+  assign queue_header_now = header_valid && header_now;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      queue_offset[j] = '0;
+    end
+    for (int j = 1; j < 5; j++) begin
+      queue_start[j] = queue_starts[queue_read][j];
+      queue_offset[j] = queue_start[j];
+    end
+  end
+
   always_ff @(posedge clk) begin
     pushed_slot <= queue_write;
     if (header_valid && pushed) begin
@@ -262,16 +286,27 @@ module slice_decompressor #(
     end
   end
 
-  // Sub-block starts. Those of sectors 0 and 1 are summed as the header arrives, into the
-  // line or its queue entry, and those of sectors 2 and 3 one cycle after the line loads.
+  // sub-block starts: those of sectors 0 and 1 are summed as the header arrives, into the
+  // line or its queue entry, and those of sectors 2 and 3 one cycle after the line loads
   assign header_starts = lower_starts(header[11:0]);
 
   always_comb begin
     for (int j = 1; j < 5; j++) begin
       header_start[j] = header_starts[6*j-6 +: 6];
-      queue_start[j] = queue_starts[queue_read][j];
     end
   end
+
+  // flat sums for placing sectors 0 and 1 as the header arrives
+  assign header_lead = 4'd2 + width_of(header[2:0]);
+  assign header_first = 5'd4 + {1'b0, width_of(header[2:0])} + {1'b0, width_of(header[5:3])};
+  assign header_third = 5'd6 + {1'b0, width_of(header[2:0])} + {1'b0, width_of(header[5:3])} + {1'b0, width_of(header[8:6])};
+  assign header_offset[0] = 5'd0;
+  assign header_offset[1] = {1'b0, header_lead};
+  assign header_offset[2] = header_first;
+  assign header_offset[3] = header_third;
+
+  // sector 0 fits the head segment unless one of its widths is 8 and the other at least 5
+  assign head_fits = !((header[2:0] == 3'd7 && header[5:3] >= 3'd5) || (header[5:3] == 3'd7 && header[2:0] >= 3'd5));
 
   // lengths from sub-block 4 to the starts of sub-blocks 5, 6 and 7
   assign header_upper[3:0] = 4'd2 + width_of(header[14:12]);
@@ -377,8 +412,8 @@ module slice_decompressor #(
   assign arrived = have + {2'b0, seg_valid};
   assign sector_ready = (sector[1] ? upper_known : 1'b1) && {arrived, 4'd0} >= sector_end;
 
-  // A compressed sector waits for the segment holding its last bit. Before the head's
-  // header is registered only sector 0 can go, and only if it ends in the head segment.
+  // a compressed sector waits for the segment holding its last bit; before the head's
+  // header is registered only sector 0 can go, and only if it ends in the head segment
   always_comb begin
     if (!active || mask == 4'd0) begin
       ready_known = 1'b0;
@@ -389,11 +424,6 @@ module slice_decompressor #(
     end
   end
 
-  assign header_lead = 4'd2 + width_of(header[2:0]);
-  assign header_first = 5'd4 + {1'b0, width_of(header[2:0])} + {1'b0, width_of(header[5:3])};
-  assign header_third = 5'd6 + {1'b0, width_of(header[2:0])} + {1'b0, width_of(header[5:3])} + {1'b0, width_of(header[8:6])};
-  // sector 0 fits the head segment unless one of its widths is 8 and the other at least 5
-  assign head_fits = !((header[2:0] == 3'd7 && header[5:3] >= 3'd5) || (header[5:3] == 3'd7 && header[2:0] >= 3'd5));
   assign ready_early = active && compressed && !known && header_valid && mask[0] && arrived != 3'd0 && head_fits;
   assign ready = ready_known || ready_early;
 
@@ -423,7 +453,6 @@ module slice_decompressor #(
     end
   end
 
-
   // state of the next cycle; a line taken now starts where the current one ends
   assign base_take = !active ? tail_ptr : (compressed ? base_ptr + {1'b0, count} + 3'd1 : tail_ptr + 3'd1);
   assign base_next = take ? base_take : base_ptr;
@@ -449,37 +478,13 @@ module slice_decompressor #(
     offset_now[0] = '0;
   end
 
-  // Position of a halfword offset below 32 in a line based at slot base. The starts of
-  // sub-blocks 0 to 3 of a header that arrives in this cycle are flat sums of its widths.
-  function automatic logic [5:0] header_position(input logic [1:0] base, input logic [4:0] offset);
-    return {base + {1'b0, offset[4]}, offset[3:0]};
-  endfunction
-
-  assign header_offset[0] = 5'd0;
-  assign header_offset[1] = {1'b0, header_lead};
-  assign header_offset[2] = header_first;
-  assign header_offset[3] = header_third;
-
   // Rotator positions are registered, because each bit selects several hundred muxes.
   // The candidates for staying, the next half and the next sector are formed first and
-  // picked last, so that the ready decisions stay at the end of the path; an early
+  // picked last, so that the ready decisions stay at the end of the path. An early
   // decode implies a header for the current line and no take. A header that arrives
   // from the side macro in this cycle places sectors 0 and 1 only.
   assign stay0 = {sector, DUAL ? 1'b0 : half};
   assign step0 = DUAL ? {next_sector, 1'b0} : (half ? {next_sector, 1'b0} : {sector, 1'b1});
-  assign queue_first = lowest(queue_mask[queue_read]);
-  assign from_queue = queue_count != 2'd0;
-  assign queue_header_now = header_valid && header_now;
-  // sub-block starts of the queue head; sectors 2 and 3 are placed after their own step
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      queue_offset[j] = '0;
-    end
-    for (int j = 1; j < 5; j++) begin
-      queue_offset[j] = queue_start[j];
-    end
-  end
-
   assign take_position0 = {base_take[1:0], 4'd0} + ((from_queue && queue_compressed[queue_read] && !queue_header_now) ? queue_offset[{queue_first, 1'b0}] : 6'd0);
   assign stay_position0 = {base_ptr[1:0], 4'd0} + offset_now[stay0];
   assign step_position0 = {base_ptr[1:0], 4'd0} + offset_now[step0];
@@ -501,7 +506,6 @@ module slice_decompressor #(
 
   assign early_position0 = header_position(base_ptr[1:0], header_offset[step0[1:0]]);
 
-
   always_ff @(posedge clk) begin
     position0 <= ready_early ? early_position0 : position_next0;
   end
@@ -511,15 +515,15 @@ module slice_decompressor #(
   assign code0 = known ? codes[3*sub_block0 +: 3] : header[2:0];
 
   slice_decode_rotate #(
-    .WINDOW (16)
+    .WINDOW (WINDOW)
   ) u_rotate0 (
     .segments (view),
     .position (position0),
     .window   (window0)
   );
 
-  // Decompressor register. It is clocked while a line is active and read only after a
-  // fire, which keeps the side macro's read data off the clock gate enable.
+  // decompressor register; it is clocked while a line is active and read only after a
+  // fire, which keeps the side macro's read data off the clock gate enable
   clock_gate u_gate_window (
     .clk     (clk),
     .enable  (active),
@@ -528,7 +532,7 @@ module slice_decompressor #(
   );
 
   always_ff @(posedge gclk_window) begin
-    held_window0 <= window0;
+    held_window0 <= window0[255:0];
     held_select0 <= 8'b1 << code0;
     held_raw <= !compressed;
     held_low <= !compressed || DUAL || !half;
@@ -554,48 +558,26 @@ module slice_decompressor #(
   );
 
   if (DUAL) begin : g_dual
-    logic [5:0]   position_next1;
-    logic [5:0]   stay_position1;
-    logic [5:0]   early_position1;
-    logic [5:0]   step_position1;
-    logic [5:0]   position1;
-    logic [2:0]   sub_block1;
     logic [2:0]   code1;
-    logic [5:0]   lane_position;
     logic [159:0] window1;
     logic [7:0]   held_select1;
     logic [159:0] held_window1;
 
-    assign stay_position1 = {base_ptr[1:0], 4'd0} + offset_now[{sector, 1'b1}];
-    assign step_position1 = {base_ptr[1:0], 4'd0} + offset_now[{next_sector, 1'b1}];
+    // the odd sub-block follows the even one by 2 + w halfwords
+    assign code1 = known ? codes[3*{sector, 1'b1} +: 3] : header[5:3];
 
     always_comb begin
-      if (take) begin
-        position_next1 = (from_queue && !queue_header_now) ? {base_take[1:0], 4'd0} + queue_offset[{queue_first, 1'b1}] : {base_take[1:0], header_lead};
-      end else if (header_to_line) begin
-        position_next1 = header_position(base_ptr[1:0], header_offset[{sector[0], 1'b1}]);
-      end else begin
-        position_next1 = ready_known ? step_position1 : stay_position1;
-      end
+      case (code0)
+        3'd0: window1 = window0[32 +: 160];
+        3'd1: window1 = window0[48 +: 160];
+        3'd2: window1 = window0[64 +: 160];
+        3'd3: window1 = window0[80 +: 160];
+        3'd4: window1 = window0[96 +: 160];
+        3'd5: window1 = window0[112 +: 160];
+        3'd6: window1 = window0[128 +: 160];
+        default: window1 = window0[160 +: 160];
+      endcase
     end
-
-    assign early_position1 = header_position(base_ptr[1:0], header_offset[{next_sector[0], 1'b1}]);
-
-    always_ff @(posedge clk) begin
-      position1 <= ready_early ? early_position1 : position_next1;
-    end
-
-    assign sub_block1 = {sector, 1'b1};
-    assign code1 = known ? codes[3*sub_block1 +: 3] : header[5:3];
-    assign lane_position = known ? position1 : {base_ptr[1:0], header_lead};
-
-    slice_decode_rotate #(
-      .WINDOW (10)
-    ) u_rotate1 (
-      .segments (view),
-      .position (lane_position),
-      .window   (window1)
-    );
 
     always_ff @(posedge gclk_window) begin
       held_window1 <= window1;

@@ -20,6 +20,10 @@ module slice_free_pool (
 
   logic [255:0] bitmap;
   logic [3:0][7:0] cand;
+  logic [3:0][7:0] cand_loaded;
+  logic [2:0]   count_loaded;
+  logic [8:0]   free_loaded;
+  logic [2:0]   taken_count;
   logic [1:0]   phase;
   logic [7:0]   pick [4];
   logic [3:0]   pick_valid;
@@ -34,7 +38,6 @@ module slice_free_pool (
   logic [255:0] freed;
   logic [3:0]   pick_used;
   logic [8:0]   free_base;
-  logic [8:0]   free_after [5];
 
   // picking takes three cycles: the first chooses a group of sixteen at each
   // end of each half, the second finds the bit inside it, and the third
@@ -155,8 +158,7 @@ module slice_free_pool (
   assign room = phase == 2'd2 ? 3'd4 - cand_count : 3'd0;
   assign used_count = room < found_count ? room : found_count;
 
-  // candidates are topped up before the reservation, so only the final
-  // shift waits for the compare
+  // top up what the last reservation left
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       merged[j] = cand[j];
@@ -198,33 +200,40 @@ module slice_free_pool (
                  decode(pick_used[2], picked[2]) | decode(pick_used[3], picked[3]);
   assign freed = decode(reclaim_valid, reclaim_segment) | decode(return_valid, return_segment);
 
-  // the count after each possible reservation, picked when the compare is done
   assign free_base = free_count + 9'(reclaim_valid) + 9'(return_valid);
 
-  always_comb begin
-    for (int k = 0; k < 5; k++) begin
-      free_after[k] = free_base - 9'(k);
-    end
-  end
-
+  // a reservation is registered and applied in the next cycle, so the
+  // compare ends at take_count and the shift starts from registers
   always_ff @(posedge clk) begin
     if (!rst_n || free_all) begin
       bitmap <= '1;
-      cand_count <= 3'd0;
-      free_count <= 9'd256;
+      count_loaded <= 3'd0;
+      free_loaded <= 9'd256;
+      taken_count <= 3'd0;
     end else begin
       bitmap <= (bitmap & ~taken) | freed;
-      cand_count <= cand_count + used_count - take_count;
-      free_count <= free_after[take_count];
+      count_loaded <= cand_count + used_count;
+      free_loaded <= free_base;
+      taken_count <= take_count;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      cand[j] <= merged[j];
+      cand_loaded[j] <= merged[j];
+    end
+  end
+
+  // candidates and counts left after the last reservation
+  assign cand_count = count_loaded - taken_count;
+  assign free_count = free_loaded - 9'(taken_count);
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      cand[j] = cand_loaded[j];
       for (int k = 1; k < 4; k++) begin
-        if (take_count == 3'(k) && j + k < 4) begin
-          cand[j] <= merged[j+k];
+        if (taken_count == 3'(k) && j + k < 4) begin
+          cand[j] = cand_loaded[j+k];
         end
       end
     end

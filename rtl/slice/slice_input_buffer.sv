@@ -29,6 +29,10 @@ module slice_input_buffer (
   logic [WIDTH-1:0] entry [DEPTH];
   logic [1:0]       count;
   logic [1:0]       count_next;
+  logic [1:0]       count_stay;
+  logic [1:0]       count_popped;
+  logic             room_stay;
+  logic             room_popped;
   logic [1:0]       keep;
   logic [1:0]       write_index;
   logic [1:0]       read_index;
@@ -39,8 +43,13 @@ module slice_input_buffer (
     return index == 2'(DEPTH - 1) ? 2'd0 : index + 2'd1;
   endfunction
 
+  // both counts are formed ahead of the pop, which picks one at the end
   assign keep = count - {1'b0, head_pop};
-  assign count_next = keep + {1'b0, req_valid};
+  assign count_stay = count + {1'b0, req_valid};
+  assign count_popped = count_stay - 2'd1;
+  assign count_next = head_pop ? count_popped : count_stay;
+  assign room_stay = count_stay <= 2'd1;
+  assign room_popped = count_popped <= 2'd1;
 
   // the crossbar sees ready a cycle late, so ready needs room for two more
   always_ff @(posedge clk) begin
@@ -58,7 +67,7 @@ module slice_input_buffer (
       if (head_pop) begin
         read_index <= advance_index(read_index);
       end
-      req_ready <= open && count_next <= 2'd1;
+      req_ready <= open && (head_pop ? room_popped : room_stay);
       ready_last <= req_ready;
     end
   end

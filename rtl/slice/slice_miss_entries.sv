@@ -69,6 +69,24 @@ module slice_miss_entries
   output logic         idle
 );
 
+  // allocation and merge from the tag stage, registered so that the
+  // compare ends at these flops
+  logic        alloc_valid_q;
+  logic [1:0]  alloc_entry_q;
+  logic [30:0] alloc_line_q;
+  logic [1:0]  alloc_way_q;
+  logic [3:0]  alloc_mask_q;
+  logic        alloc_smiss_q;
+  logic [7:0]  alloc_old_head_q;
+  logic [1:0]  alloc_old_sector_q;
+  logic [3:0]  alloc_old_mask_q;
+  logic        merge_valid_q;
+  logic [1:0]  merge_entry_q;
+  logic [3:0]  merge_mask_q;
+  logic [31:0] res_segments_q;
+  logic [3:0]  alloc_onehot;
+  logic [3:0]  send_onehot;
+
   // entries
   logic [3:0]  busy;
   logic [3:0]  returning;
@@ -131,8 +149,37 @@ module slice_miss_entries
     return 2'(i) < head ? 2'(i) : 2'(i + 1);
   endfunction
 
-  assign entry_free = ~busy;
-  assign entry_unsent = busy & ~sent;
+  // the entry in the allocation register is taken and still open for a
+  // merge. The entry sent in this cycle is closed, because a merge decided
+  // now reaches it in the next cycle.
+  assign alloc_onehot = alloc_valid_q ? 4'b0001 << alloc_entry_q : 4'd0;
+  assign send_onehot = send ? 4'b0001 << send_entry : 4'd0;
+  assign entry_free = ~busy & ~alloc_onehot;
+  assign entry_unsent = (busy & ~sent & ~send_onehot) | alloc_onehot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_valid_q <= 1'b0;
+      merge_valid_q <= 1'b0;
+    end else begin
+      alloc_valid_q <= alloc_valid;
+      merge_valid_q <= merge_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alloc_entry_q <= alloc_entry;
+    alloc_line_q <= alloc_line;
+    alloc_way_q <= alloc_way;
+    alloc_mask_q <= alloc_mask;
+    alloc_smiss_q <= alloc_smiss;
+    alloc_old_head_q <= alloc_old_head;
+    alloc_old_sector_q <= alloc_old_sector;
+    alloc_old_mask_q <= alloc_old_mask;
+    merge_entry_q <= merge_entry;
+    merge_mask_q <= merge_mask;
+    res_segments_q <= res_segments;
+  end
 
   // sender: one miss a cycle, the lowest unsent entry; a merge in the same
   // cycle still rides along
@@ -159,7 +206,7 @@ module slice_miss_entries
     if (send) begin
       miss_entry <= send_entry;
       miss_line <= line[send_entry];
-      miss_mask <= mask[send_entry] | (merge_valid && merge_entry == send_entry ? merge_mask : 4'd0);
+      miss_mask <= mask[send_entry] | (merge_valid_q && merge_entry_q == send_entry ? merge_mask_q : 4'd0);
     end
   end
 
@@ -328,7 +375,7 @@ module slice_miss_entries
       returning <= 4'd0;
     end else begin
       for (int e = 0; e < 4; e++) begin
-        if (alloc_valid && alloc_entry == 2'(e)) begin
+        if (alloc_valid_q && alloc_entry_q == 2'(e)) begin
           busy[e] <= 1'b1;
         end else if (cpl_valid && cpl_entry == 2'(e)) begin
           busy[e] <= spare != 4'd0;
@@ -355,14 +402,14 @@ module slice_miss_entries
   // not reach the fields that only fills and captures write
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
-      if (alloc_valid && alloc_entry == 2'(e)) begin
+      if (alloc_valid_q && alloc_entry_q == 2'(e)) begin
         sent[e] <= 1'b0;
-        smiss[e] <= alloc_smiss;
-        line[e] <= alloc_line;
-        way[e] <= alloc_way;
-        old_head[e] <= alloc_old_head;
-        old_sector[e] <= alloc_old_sector;
-        old_mask[e] <= alloc_old_mask;
+        smiss[e] <= alloc_smiss_q;
+        line[e] <= alloc_line_q;
+        way[e] <= alloc_way_q;
+        old_head[e] <= alloc_old_head_q;
+        old_sector[e] <= alloc_old_sector_q;
+        old_mask[e] <= alloc_old_mask_q;
       end else if (send && send_entry == 2'(e)) begin
         sent[e] <= 1'b1;
       end
@@ -371,14 +418,14 @@ module slice_miss_entries
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
-      if (alloc_valid && alloc_entry == 2'(e)) begin
-        mask[e] <= alloc_mask;
-      end else if (merge_valid && merge_entry == 2'(e)) begin
-        mask[e] <= mask[e] | merge_mask;
+      if (alloc_valid_q && alloc_entry_q == 2'(e)) begin
+        mask[e] <= alloc_mask_q;
+      end else if (merge_valid_q && merge_entry_q == 2'(e)) begin
+        mask[e] <= mask[e] | merge_mask_q;
       end
       for (int s = 0; s < 4; s++) begin
-        if (alloc_valid && alloc_entry == 2'(e) || merge_valid && merge_entry == 2'(e) && merge_mask[s]) begin
-          res[e][8*s +: 8] <= res_segments[8*s +: 8];
+        if (alloc_valid_q && alloc_entry_q == 2'(e) || merge_valid_q && merge_entry_q == 2'(e) && merge_mask_q[s]) begin
+          res[e][8*s +: 8] <= res_segments_q[8*s +: 8];
         end
       end
     end
@@ -386,17 +433,17 @@ module slice_miss_entries
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
-      if (alloc_valid && alloc_entry == 2'(e)) begin
+      if (alloc_valid_q && alloc_entry_q == 2'(e)) begin
         filled[e] <= 1'b0;
       end else if (beat_valid && beat_last && beat_entry == 2'(e)) begin
         filled[e] <= 1'b1;
       end
-      if (alloc_valid && alloc_entry == 2'(e)) begin
-        map_done[e] <= !alloc_smiss;
+      if (alloc_valid_q && alloc_entry_q == 2'(e)) begin
+        map_done[e] <= !alloc_smiss_q;
       end else if (capture_done && capture_entry == 2'(e)) begin
         map_done[e] <= 1'b1;
       end
-      if (alloc_valid && alloc_entry == 2'(e)) begin
+      if (alloc_valid_q && alloc_entry_q == 2'(e)) begin
         map_written[e] <= 1'b0;
       end else if (fs_valid && map_entry == 2'(e)) begin
         map_written[e] <= 1'b1;
@@ -422,13 +469,13 @@ module slice_miss_entries
     end
   end
 
-  assign idle = busy == 4'd0 && !beat_valid;
+  assign idle = busy == 4'd0 && !alloc_valid_q && !beat_valid;
 
   // a fill beat belongs to a miss that has left
   fill_for_open_miss: assert property (@(posedge clk) disable iff (!rst_n)
     !beat_valid || busy[beat_entry] && sent[beat_entry] && !filled[beat_entry]);
 
   merge_before_send: assert property (@(posedge clk) disable iff (!rst_n)
-    !merge_valid || busy[merge_entry] && !sent[merge_entry]);
+    !merge_valid_q || busy[merge_entry_q] && !sent[merge_entry_q]);
 
 endmodule

@@ -24,8 +24,29 @@ module slice_plru (
   logic       pick_right;
   logic       pick_high;
   logic [1:0] first_invalid;
+  logic       touch_q;
+  logic [4:0] touch_set;
+  logic [1:0] touch_way_q;
+  logic [2:0] stored;
+  logic [2:0] touched;
 
-  assign bits = tree[set];
+  // a touch is registered and written to its set in the next cycle, so the
+  // compare ends at the touch register. A read of that set in the same
+  // cycle takes the touched bits.
+  assign stored = tree[touch_set];
+
+  always_comb begin
+    touched = stored;
+    if (touch_way_q[1]) begin
+      touched[0] = 1'b0;
+      touched[2] = !touch_way_q[0];
+    end else begin
+      touched[0] = 1'b1;
+      touched[1] = !touch_way_q[0];
+    end
+  end
+
+  assign bits = touch_q && touch_set == set ? touched : tree[set];
   assign invalid = ~way_valid;
   assign usable = ~way_pending | invalid;
 
@@ -49,17 +70,24 @@ module slice_plru (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      touch_q <= 1'b0;
+    end else begin
+      touch_q <= touch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    touch_set <= set;
+    touch_way_q <= touch_way;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       for (int s = 0; s < 32; s++) begin
         tree[s] <= 3'd0;
       end
-    end else if (touch) begin
-      if (touch_way[1]) begin
-        tree[set][0] <= 1'b0;
-        tree[set][2] <= !touch_way[0];
-      end else begin
-        tree[set][0] <= 1'b1;
-        tree[set][1] <= !touch_way[0];
-      end
+    end else if (touch_q) begin
+      tree[touch_set] <= touched;
     end
   end
 

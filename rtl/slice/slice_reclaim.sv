@@ -57,7 +57,8 @@ module slice_reclaim (
   logic [3:0] remaining_next;
   logic [1:0] left_next;
   logic       last;
-  logic [8:0] pending_after [5];
+  logic [8:0] pending_loaded;
+  logic [2:0] added;
 
   function automatic logic [1:0] lowest(input logic [3:0] bits);
     logic [1:0] index;
@@ -131,20 +132,19 @@ module slice_reclaim (
   assign capture_segment = rc_segment;
   assign capture_done = rc_valid && walk.fetch && last;
 
-  // the count after each possible eviction, picked when the compare is done
-  always_comb begin
-    for (int k = 0; k < 5; k++) begin
-      pending_after[k] = pending - 9'(free_valid) + 9'(k);
+  // an eviction is registered and counted in the next cycle, so the
+  // compare ends at the added count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_loaded <= 9'd0;
+      added <= 3'd0;
+    end else begin
+      pending_loaded <= pending - 9'(free_valid);
+      added <= evict_valid ? evict_segments : 3'd0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pending <= 9'd0;
-    end else begin
-      pending <= pending_after[evict_valid ? evict_segments : 3'd0];
-    end
-  end
+  assign pending = pending_loaded + 9'(added);
 
   assign idle = used == 3'd0;
 

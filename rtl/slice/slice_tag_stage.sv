@@ -108,6 +108,7 @@ module slice_tag_stage
   logic [3:0]  forward;
   logic [4:0]  w_early_set;
   logic        forward_set;
+  logic        forward_set_q;
 
   // compare
   logic [4:0]  look_set;
@@ -148,9 +149,9 @@ module slice_tag_stage
   logic [3:0]  way_hopeless;
   logic        complete_ready;
   logic        complete_pending;
-  logic        partial_pending;
   logic        partial_ready;
-  logic        absent_reserve_ok;
+  logic [3:0]  way_merge;
+  logic [3:0]  way_sector_miss;
   logic        absent_short;
   logic        absent_hopeless;
   logic [2:0]  way_segments [4];
@@ -181,6 +182,7 @@ module slice_tag_stage
   for (genvar w = 0; w < 4; w++) begin : g_tag
     sram_32x46 u_tag (
       .clk          (clk),
+      .rst_n        (rst_n),
       .ce           (macro_ce[w]),
       .we           (w_valid),
       .addr         (macro_addr),
@@ -257,9 +259,16 @@ module slice_tag_stage
   assign line_entry = line_word.head[1:0];
   assign complete_ready = |way_ready;
   assign complete_pending = |way_waiting;
-  assign partial_pending = |(way_partial & way_pending);
   assign partial_ready = |(way_partial & ~way_pending);
-  assign absent_reserve_ok = |(match & way_reserve_ok);
+
+  // merge and sector miss checks per way, so that the entry of a pending
+  // line is looked up from the tag word alongside the compare
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      way_merge[w] = way_partial[w] && way_pending[w] && way_reserve_ok[w] && entry_unsent[way_word[w].head[1:0]];
+      way_sector_miss[w] = way_partial[w] && !way_pending[w] && way_reserve_ok[w];
+    end
+  end
   assign absent_short = |(match & way_short);
   assign absent_hopeless = |(match & way_hopeless);
 
@@ -318,8 +327,8 @@ module slice_tag_stage
       take_read = complete_ready && hq_space != 3'd0;
       take_wait = complete_pending && hq_space != 3'd0;
       // merge only before the miss leaves, with its segments reserved now
-      take_merge = partial_pending && entry_unsent[line_entry] && w_free && hq_space != 3'd0 && absent_reserve_ok;
-      take_sector_miss = partial_ready && w_free && entry_ok && hq_space >= 3'd2 && absent_reserve_ok;
+      take_merge = |way_merge && w_free && hq_space != 3'd0;
+      take_sector_miss = |way_sector_miss && w_free && entry_ok && hq_space >= 3'd2;
       if (partial_ready) begin
         want_turn = absent_short && absent_hopeless && !evict_turn;
       end
@@ -428,12 +437,12 @@ module slice_tag_stage
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      forward <= 4'd0;
-    end else begin
-      forward <= w_load ? (w_load_ways & {4{forward_set}}) : 4'd0;
-    end
+    forward_set_q <= forward_set;
   end
+
+  // the set check is registered and the ways come from the tag write
+  // register, so the outcome of the compare ends at w_ways
+  assign forward = w_valid ? (w_ways & {4{forward_set_q}}) : 4'd0;
 
   always_ff @(posedge clk) begin
     if (lookup) begin

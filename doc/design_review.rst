@@ -22,11 +22,11 @@ The plan was reviewed against the requirements before design work started, and a
    * - The tag macros keep stale words through reset and MBIST. A request in the first cycle after ``rst_n`` reads a way with ``pending`` set and no miss entry and waits for ever, or hits a stale line whose segments the cleared bitmap has given to a fill
      - serious
      - A 32-set invalidation walk after every reset and every MBIST run, with ``tu_req_ready`` low until it ends
-     - Bench runs ``reset_core`` (access in the first ready cycle) and ``mbist`` (traffic right after MBIST)
+     - Bench runs ``resets`` (access in the first ready cycle) and ``mbist_traffic`` (traffic right after MBIST)
    * - Id 9 asks for line X, ``rst_n`` pulses, the first new miss to line Y takes id 9 again, and X's late fill is stored and returned as Y
      - serious
      - The link restarts by the ``l2_link_active`` and ``l2_link_clear`` handshake. A fill for no open entry is dropped and counted
-     - Bench runs ``reset_core`` (L2 model keeps answering until it sees the handshake) and ``link`` (stray fill), link model
+     - Bench runs ``resets`` (L2 model keeps answering until it sees the handshake) and ``link`` (stray fill), link model
    * - Two ports ask for line X one cycle apart. The second reads the tags before the first's miss writes them, so X gets two ways and two fills
      - serious
      - Tag writes in flight are forwarded into every same-set compare, and a tag write takes its port cycle by a stated stall
@@ -38,7 +38,7 @@ The plan was reviewed against the requirements before design work started, and a
    * - A steady request stream never leaves a slice idle, so invalidate never runs. Caught in a gap, the walk lets a later request hit a line not yet cleared whose segments are already free. MBIST start under traffic drops fill beats
      - serious
      - Stop grants, drain, clear or test, walk the tags, reopen. Busy bits over AHB-Lite. The MBIST select changes only with every macro idle, asserted in the RTL
-     - Bench runs ``invalidate`` and ``mbist`` in mid-traffic, with that assertion
+     - Bench runs ``invalidate`` and ``mbist_traffic`` in mid-traffic, with that assertion
    * - All 1,204 texture-unit wires cross the spine's west mouth and about 1,140 its middle. A 50 um spine offers about 1,700 usable horizontal tracks, a load of 66 to 70 % before clock, scan and local wiring
      - serious
      - Spine about 66 um, slices about 188 x 70 um, die about 411 x 206 um
@@ -58,7 +58,7 @@ The plan was reviewed against the requirements before design work started, and a
    * - Line A of a sparse range has only sector 0 filled. ``hresetn`` alone pulses, the ranges return to their defaults, and a request for sector 1 of A is no longer sparse, matches the tag, and was taken as a hit on a sector never filled
      - serious
      - Presence is decided on every tag match from the stored sector mask, whatever the current range check says, and an absent sector is fetched by a sector miss
-     - Bench runs ``sparse`` (range rewritten while lines are partly filled) and ``reset_fabric``
+     - Bench runs ``sparse`` (range rewritten while lines are partly filled) and ``resets``
    * - L2 may hold ``l2_link_clear`` high until it next sees ``l2_link_active`` low. A two-cycle ``rst_n`` pulse right after the link came up lets the block see the old high clear, raise active and grant credits that L2 then zeroes, or accept an old response on a reused id
      - serious
      - L2 lowers clear within 16 cycles of seeing active high, and raises it only after a later low and a complete discard. The block keeps active low for 32 cycles after its reset before it samples clear
@@ -66,11 +66,11 @@ The plan was reviewed against the requirements before design work started, and a
    * - Software sets enable and a sparse range, then ``rst_n`` alone pulses. Core copies of the configuration reset to defaults while the AHB registers keep their values, so the core stalls or fetches whole sparse lines
      - serious
      - The configuration transfer runs continuously, so the core takes the complete configuration again after every core reset, and ``tu_req_ready`` stays low until it has
-     - Bench run ``reset_core`` (traffic resumes with no register write, sparse ranges still in force)
+     - Bench run ``resets`` (traffic resumes with no register write, sparse ranges still in force)
    * - Software writes invalidate-all and reads its busy bit in the next AHB transfer. The command has not yet crossed to the core, so the read returns 0, and a second MBIST run shows the first run's done and pass
      - serious
      - The AHB write sets busy (and clears MBIST done and pass) in the ``hclk`` domain at once. Busy clears only when the core reports completion of that command
-     - Bench runs ``invalidate`` and ``mbist`` (busy read in the transfer right after the write, two MBIST runs back to back)
+     - Bench runs ``invalidate``, ``mbist`` and ``mbist_traffic`` (busy read in the transfer right after the write)
    * - ``rst_n`` falls just before a ``clk`` edge. The synchronizer clears asynchronously and its output reaches the synchronous-reset flops across the spine untimed, so ``l2_req_valid``, ``l2_fill_credit`` or ``l2_link_active`` can glitch towards the L2, which is not in reset. ``hresetn`` has the same fault towards the bus
      - serious
      - Each reset synchronizer's output passes through two plain flops before any logic uses it, so assertion is launched from the clock and timed like release

@@ -113,7 +113,7 @@ The Specification chapter, under Misses and fills, leaves these points open. The
    * - What is reserved
      - Concrete segments, one per sector (by sector for raw, by segment ordinal for compressed), taken from the allocator's candidates when the miss is decided. A fill beat writes its segment and side word in the cycle it is written. A compressed line returns the reserved segments past its last one after completion, one a cycle in the RTL and at once in the model, and its entry stays busy until they are back
    * - When a miss's request has left
-     - The sender sends the lowest unsent entry, one a cycle, starting the cycle after the miss is decided. A merge in the cycle the entry is sent rides along in the sent mask, so in practice only the request right behind a sparse miss merges
+     - The entry is written from an allocation register one cycle after the miss is decided, and the sender sends the lowest unsent entry, one a cycle, from the cycle after that. An entry in the allocation register counts as taken and as unsent. A merge decided in one cycle is applied in the next, and a merge applied in the cycle its entry is sent rides along in the sent mask, so in practice only the request right behind a sparse miss merges. The model sends one cycle after the decision and has no allocation register, which changes no order
    * - What a merge writes
      - The added sectors go into the entry and, through the tag write register, into the tag's sector mask, so that later requests count them as fetched. A merge therefore also needs the tag write port
    * - Who may merge or take a sector miss
@@ -165,7 +165,7 @@ Each row is a change to the model that rumur rejected, and the bench run that mu
      - ``sparse``: sector miss on a line with two stored sectors and an otherwise empty hit queue
    * - Presence from the request's sparse bit
      - Read of an absent sector: a non-sparse request matches a line with one sector stored
-     - ``sparse`` and ``reset_fabric``: ranges rewritten while lines are partly filled
+     - ``sparse`` and ``resets``: ranges rewritten while lines are partly filled
    * - Miss allocated without enough free segments
      - Fill beat without a reserved segment: a whole line fills the pool, the other way is invalid, and the next miss finds nothing to write into
      - ``pool``: working set larger than the pool
@@ -177,7 +177,7 @@ What the model leaves out
 - MBIST, which drains the same way as invalidate-all.
 - The four-way pseudo-LRU tree (two ways need one bit) and the sweep over several sets.
 - The allocator's candidate buffer and its three-cycle refill. The model reserves straight from the free count.
-- The input skid buffer, the hit queue's staging register and the fill input register, which add a cycle each and no new order.
+- The input skid buffer, the hit queue's staging register, the fill input register and the miss allocation register, which add a cycle each and no new order. The model was last run before the allocation register was added.
 - The spine's miss queue, request credits and fill buffer. The model's L2 can delay any beat for ever, and the slice must take every beat at once.
 - Sector maps of more than one slot. With two sectors the map fetch returns only the head, so the merge of old and new map slots must be covered by the bench's ``sparse`` run.
 - Compressed lines of three or four segments, decompression, return beats and data widths.

@@ -182,7 +182,7 @@ module tb_l2_model (
   task automatic send_stray();
     logic [3:0] id;
     bit open;
-    id = 4'($urandom());
+    id = l2_stray_in_order ? 4'(l2_stray_sent) : 4'($urandom());
     for (int n = 0; n < 16; n++) begin
       open = cycle - closed[id] < 24;
       foreach (responses[i]) begin

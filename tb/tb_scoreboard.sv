@@ -94,6 +94,9 @@ module tb_scoreboard (
       started[p][s] = 1'b0;
       returning_port[s] = -1;
       answered_total++;
+      if (record_ports) begin
+        return_ports[s].push_back(p);
+      end
       last_latency[p][s] = first_latency[p][s];
       if (measure_latency && first_latency[p][s] > measured_latency) begin
         measured_latency = first_latency[p][s];

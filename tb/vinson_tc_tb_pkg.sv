@@ -96,6 +96,10 @@ package vinson_tc_tb_pkg;
 
   // line starts per slice while an interval is measured
   bit measure_starts = 1'b0;
+
+  // request port of each finished return per slice, while recorded
+  bit record_ports = 1'b0;
+  int return_ports [4][$];
   longint starts [4][$];
   longint offer_end = 0;
 
@@ -123,6 +127,7 @@ package vinson_tc_tb_pkg;
   int l2_raise_delay = 3;
   int l2_lower_delay = 3;
   int l2_stray_beats = 0;
+  bit l2_stray_in_order = 1'b0;
   bit l2_pause_fills = 1'b0;
   bit l2_refetch_check = 1'b0;
 
@@ -245,10 +250,13 @@ package vinson_tc_tb_pkg;
     return 0;
   endfunction
 
+  // an answer to a partial mask is raw whatever its format bit says, so that bit is noise there
   function automatic logic [24:0] fill_meta(logic [32:0] address, logic [3:0] mask);
     logic [24:0] meta;
+    logic [31:0] salt;
     meta = line_meta[entry_of(address)];
-    meta[24] = fill_compressed(address, mask);
+    salt = salt_of(address);
+    meta[24] = mask == 4'b1111 ? fill_compressed(address, mask) : salt[mask];
     return meta;
   endfunction
 

@@ -356,9 +356,13 @@ package vinson_tc_tb_tests_pkg;
       ahb_expect(HIT_COUNT, 32'h0);
       ahb_expect(MISS_COUNT, 32'h0);
       ahb_expect(STRAY_FILL_COUNT, 32'h0);
+      // each range read at four hclk phases, so that a bit that moves by itself shows
       for (int n = 0; n < 4; n++) begin
-        ahb_expect(SPARSE_BASE + 12'(8 * n), 32'h0);
-        ahb_expect(SPARSE_LIMIT + 12'(8 * n), 32'h0);
+        for (int phase = 0; phase < 4; phase++) begin
+          repeat (phase) @(posedge vif.hclk);
+          ahb_expect(SPARSE_BASE + 12'(8 * n), 32'h0);
+          ahb_expect(SPARSE_LIMIT + 12'(8 * n), 32'h0);
+        end
       end
 
       // writable bits
@@ -429,6 +433,7 @@ package vinson_tc_tb_tests_pkg;
       int misses;
       int latency;
       int expected_latency;
+      real interval;
       int count;
       int s;
       string key;
@@ -553,6 +558,55 @@ package vinson_tc_tb_tests_pkg;
         end
       end
       $display("FIGURE hit_latency_cycles %0d", measured_latency);
+
+      // head-sector hits on every slice at once, one request a cycle into each slice
+      for (int slice = 0; slice < 4; slice++) begin
+        starts[slice].delete();
+      end
+      offer_end = 0;
+      measure_starts = 1'b1;
+      for (int i = 0; i < 64; i++) begin
+        for (int p = 0; p < 4; p++) begin
+          send(p, raw[(i + p) % 4][(3 * i + p) % 8], 4'b0001);
+        end
+      end
+      wait_idle();
+      measure_starts = 1'b0;
+      for (int slice = 0; slice < 4; slice++) begin
+        interval = line_interval(slice);
+        $display("slice %0d: head-sector hits %0.2f cycles apart", slice, interval);
+        if (interval > 1.001) begin
+          error($sformatf("slice %0d returned head-sector hits %0.2f cycles apart, not every cycle", slice, interval));
+        end
+      end
+
+      // all four ports on one slice, which must grant them in turn
+      for (int slice = 0; slice < 4; slice++) begin
+        return_ports[slice].delete();
+        record_ports = 1'b1;
+        for (int i = 0; i < 16; i++) begin
+          for (int p = 0; p < 4; p++) begin
+            send(p, raw[slice][(i + 2 * p) % 8], 4'b0001);
+          end
+        end
+        wait_idle();
+        record_ports = 1'b0;
+        if (return_ports[slice].size() != 64) begin
+          error($sformatf("slice %0d: %0d returns recorded, not 64", slice, return_ports[slice].size()));
+        end
+        for (int i = 0; i + 3 < return_ports[slice].size(); i++) begin
+          if (return_ports[slice][i] == return_ports[slice][i + 1] || return_ports[slice][i] == return_ports[slice][i + 2]
+              || return_ports[slice][i] == return_ports[slice][i + 3]
+              || return_ports[slice][i + 1] == return_ports[slice][i + 2]
+              || return_ports[slice][i + 1] == return_ports[slice][i + 3]
+              || return_ports[slice][i + 2] == return_ports[slice][i + 3]) begin
+            error($sformatf("slice %0d served ports %0d %0d %0d %0d in a row while all four were waiting", slice,
+                            return_ports[slice][i], return_ports[slice][i + 1], return_ports[slice][i + 2],
+                            return_ports[slice][i + 3]));
+            break;
+          end
+        end
+      end
     endtask
 
     // misses and fills in every order the L2 model can give
@@ -608,12 +662,52 @@ package vinson_tc_tb_tests_pkg;
     // two ports on one line or one set in adjacent cycles, victims included
     task test_collide();
       logic [32:0] set_lines [6];
+      logic [32:0] order_lines [4][5];
+      int requests;
+      int replaced;
+      int asked;
       int s;
       int q;
       int p0;
       int p1;
       configure(1'b1);
       wait_ready();
+
+      // four lines asked for one after another fill a set, and a fifth replaces the first; in a
+      // second set the first two are hit again before the fifth, which then replaces the third
+      for (int round = 0; round < 2; round++) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          for (int n = 0; n < 5; n++) begin
+            order_lines[slice][n] = fresh_line(n % 3, slice, 9 + round);
+          end
+        end
+        for (int step = 0; step < 7; step++) begin
+          if (step < 4 || step == 6 || round == 1) begin
+            for (int slice = 0; slice < 4; slice++) begin
+              send(slice, order_lines[slice][step < 4 ? step : (step == 6 ? 4 : step - 4)], 4'b0000);
+            end
+            wait_idle();
+          end
+        end
+        for (int n = 0; n < 4; n++) begin
+          replaced = round == 0 ? 0 : 2;
+          asked = (replaced + 1 + n) % 4;
+          for (int slice = 0; slice < 4; slice++) begin
+            requests = l2_requests;
+            send(slice, order_lines[slice][asked], 4'b0000);
+            wait_idle();
+            if (asked != replaced && l2_requests != requests) begin
+              error($sformatf("line %h missed, but the fifth line of its set should have replaced line %h",
+                              order_lines[slice][asked], order_lines[slice][replaced]));
+            end
+            if (asked == replaced && l2_requests == requests) begin
+              error($sformatf("line %h still hit after the fifth line of its set should have replaced it",
+                              order_lines[slice][asked]));
+            end
+          end
+        end
+      end
+
       l2_order = 1;
       l2_latency_min = 2;
       l2_latency_max = 30;
@@ -708,6 +802,32 @@ package vinson_tc_tb_tests_pkg;
         if (l2_fetched[address] != fetched) begin
           error($sformatf("sparse line %h fetched sectors %b, the requests asked for %b",
                           address, l2_fetched[address], fetched));
+        end
+      end
+
+      // a merge below the first miss's sector, into miss entry 0, 1 or 2 of slice 0, the lower
+      // entries taken by earlier misses that no fill can answer yet
+      for (int trial = 0; trial < 6; trial++) begin
+        hold_requests();
+        for (int n = 0; n <= trial % 3; n++) begin
+          edge_lines[n] = fresh_line(REGION_SPARSE, 0, $urandom_range(31));
+          send(n, edge_lines[n], n < trial % 3 ? 4'b0001 : (trial < 3 ? 4'b1000 : 4'b0100));
+          if (n == trial % 3) begin
+            send(n + 1, edge_lines[n], trial < 3 ? 4'b0010 : 4'b0001, 1);
+          end
+          cycles(20);
+        end
+        l2_credit_limit = 16;
+        wait_idle();
+        for (int n = 0; n <= trial % 3; n++) begin
+          send(n, edge_lines[n], 4'b0000);
+        end
+        wait_idle();
+        for (int n = 0; n <= trial % 3; n++) begin
+          if (l2_fetched[edge_lines[n]] != 4'b1111) begin
+            error($sformatf("sparse line %h fetched sectors %b, the requests asked for all", edge_lines[n],
+                            l2_fetched[edge_lines[n]]));
+          end
         end
       end
 
@@ -829,6 +949,7 @@ package vinson_tc_tb_tests_pkg;
     task test_mbist();
       longint taken;
       longint first_taken;
+      logic [35:0] map;
       configure(1'b1);
       wait_ready();
       warm_lines(8);
@@ -849,6 +970,19 @@ package vinson_tc_tb_tests_pkg;
       plant_fault(0, "u_slice_nw", "fakeram_256x64", 3, 0, 1'b0);
       plant_fault(1, "u_slice_sw", "fakeram_32x46", 3, 0, 1'b0);
       run_mbist({18'h0, 6'd4, 8'h0a}, 32'h003c_00f0, 32'h0, taken);
+
+      // bridges between adjacent bits of a word, which only the checkerboard background shows: in
+      // every side macro at an even address and every data macro at an odd one, then the reverse
+      map = '0;
+      for (int slice = 0; slice < 4; slice++) begin
+        map[9 * slice + 4 +: 5] = 5'b11111;
+      end
+      plant_bridge(0, "u_slice", "fakeram7_256x32", 40, 7);
+      plant_bridge(1, "u_slice", "fakeram_256x64", 41, 10);
+      run_mbist({18'h0, 6'd8, 8'h0a}, map[31:0], {28'h0, map[35:32]}, taken);
+      plant_bridge(0, "u_slice", "fakeram7_256x32", 41, 6);
+      plant_bridge(1, "u_slice", "fakeram_256x64", 40, 13);
+      run_mbist({18'h0, 6'd4, 8'h0a}, map[31:0], {28'h0, map[35:32]}, taken);
       clear_faults();
 
       warm_lines(4);
@@ -952,6 +1086,18 @@ package vinson_tc_tb_tests_pkg;
       logic [3:0] seen;
       configure(1'b1);
       wait_ready();
+
+      // one stray beat for every id before any id has been opened
+      l2_stray_in_order = 1'b1;
+      l2_stray_beats = 16;
+      cycles(80);
+      l2_stray_in_order = 1'b0;
+      if (l2_stray_sent != 16) begin
+        error($sformatf("%0d stray beats sent after the reset, not 16", l2_stray_sent));
+      end
+      cycles(120);
+      ahb_expect(STRAY_FILL_COUNT, 32'd16);
+
       // a 16-cycle round trip, and the latest lowering that the L2 rules allow
       l2_view_delay = 8;
       l2_clear_delay = 3;
@@ -1001,8 +1147,8 @@ package vinson_tc_tb_tests_pkg;
       l2_stray_beats = 0;
       l2_credit_limit = 16;
       wait_idle();
-      if (l2_stray_sent != 3) begin
-        error($sformatf("%0d stray beats sent, not 3", l2_stray_sent));
+      if (l2_stray_sent != 19) begin
+        error($sformatf("%0d stray beats sent, not 19", l2_stray_sent));
       end
       cycles(120);
       ahb_expect(STRAY_FILL_COUNT, 32'd3);
@@ -1080,6 +1226,15 @@ package vinson_tc_tb_tests_pkg;
       sustained(compressed, compressed_interval);
       $display("FIGURE raw_line_interval_cycles %0.2f", raw_interval);
       $display("FIGURE compressed_line_interval_cycles %0.2f", compressed_interval);
+
+      // sustained hits give a raw line every four cycles, a compressed one every 32 / DECODE_TEXELS
+      if (raw_interval > 4.001) begin
+        error($sformatf("raw lines %0.2f cycles apart under sustained hits, not 4", raw_interval));
+      end
+      if (compressed_interval > 32.0 / real'(DECODE_TEXELS) + 0.001) begin
+        error($sformatf("compressed lines %0.2f cycles apart under sustained hits, not %0.2f", compressed_interval,
+                        32.0 / real'(DECODE_TEXELS)));
+      end
 
       lines.delete();
       for (int s = 0; s < 4; s++) begin

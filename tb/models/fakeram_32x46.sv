@@ -25,7 +25,9 @@ module fakeram_32x46 (
       rd_out <= 'x;
     end else if (ce_in === 1'b1) begin
       rd_out <= memory[addr_in];
-      if (fault >= 0 && int'(addr_in) == fault_address[fault]) begin
+      if (fault >= 0 && int'(addr_in) == fault_address[fault] && fault_bridge[fault]) begin
+        rd_out[fault_bit[fault]] <= memory[addr_in][fault_bit[fault]] & memory[addr_in][fault_bit[fault] ^ 1];
+      end else if (fault >= 0 && int'(addr_in) == fault_address[fault]) begin
         rd_out[fault_bit[fault]] <= fault_value[fault];
       end
       if (we_in) begin

@@ -1,6 +1,6 @@
 package fakeram_fault_pkg;
 
-  // planted stuck-at faults, set by the testbench while the macros are idle
+  // planted stuck-at or bridging faults, set by the testbench while the macros are idle
   localparam int FAULTS = 2;
 
   string fault_slice [FAULTS] = '{"", ""};
@@ -8,6 +8,7 @@ package fakeram_fault_pkg;
   int fault_address [FAULTS] = '{0, 0};
   int fault_bit [FAULTS] = '{0, 0};
   bit fault_value [FAULTS] = '{1'b0, 1'b0};
+  bit fault_bridge [FAULTS] = '{1'b0, 1'b0};
   int fault_epoch = 0;
 
   function automatic bit contains(string text, string part);
@@ -38,7 +39,15 @@ package fakeram_fault_pkg;
     fault_address[n] = address;
     fault_bit[n] = bit_index;
     fault_value[n] = value;
+    fault_bridge[n] = 1'b0;
     fault_epoch++;
+  endtask
+
+  // the bit reads as the AND of itself and its neighbour in the word, which only a word whose
+  // adjacent bits differ can show
+  task automatic plant_bridge(int n, string slice, string macro, int address, int bit_index);
+    plant_fault(n, slice, macro, address, bit_index, 1'b0);
+    fault_bridge[n] = 1'b1;
   endtask
 
   task automatic clear_faults();

@@ -104,7 +104,7 @@ Returns of one request port from one slice keep request order. Returns from diff
 Hit latency
 ^^^^^^^^^^^
 
-The request handshake is cycle 0. The hit latency is the cycle in which the first return beat is valid on ``tu_rsp``, for a request that hits and meets no contention. With ``s`` the segment of the line's stream that holds the last bit of the first requested sector's second sub-block (0 to 3), it is as follows.
+The request handshake is cycle 0. The hit latency is the cycle in which the first return beat is valid on ``tu_rsp``, for a request that hits and meets no contention. For a compressed line, ``s`` is the segment of the line's stream that holds the last bit of the first requested sector (0 to 3), and ``m`` is 0 when the first requested sector is sector 0, 1 when it is sector 1, and 2 when it is sector 2 or 3.
 
 .. list-table::
    :header-rows: 1
@@ -113,20 +113,24 @@ The request handshake is cycle 0. The hit latency is the cycle in which the firs
      - First requested sector
      - Latency at ``DECODE_TEXELS`` 8
      - Latency at ``DECODE_TEXELS`` 4
-   * - Raw or sparse
-     - The head sector (sector 0 of a whole raw line, the lowest sector of a sparse line's first fill)
+   * - Raw, whole line
+     - Sector 0
      - 9
      - 9
-   * - Raw or sparse
-     - Any other sector
+   * - Raw, whole line
+     - Sector 1, 2 or 3
+     - 10
+     - 10
+   * - Sparse
+     - Any
      - 10
      - 10
    * - Compressed
      - Any
-     - 9 + s, at most 12
-     - 10 + s, at most 13
+     - 9 + max(s, m), at most 12
+     - 10 + max(s, m), at most 13
 
-Under sustained hits one slice returns a whole raw line every four cycles (one beat a cycle), and a whole compressed line every four cycles at ``DECODE_TEXELS`` 8 and every eight at 4.
+Under sustained hits one slice returns a whole raw line every four cycles (one beat a cycle), and a whole compressed line every four cycles at ``DECODE_TEXELS`` 8 and every eight at 4. Under sustained hits that each ask only for the head sector of a raw line, a slice takes a request and returns a beat every cycle.
 
 Line format
 -----------
@@ -223,6 +227,8 @@ Fills
 L2 may send a fill beat only while it holds a fill credit, and spends one on each. The block grants eight credits once the link comes up (at most one a cycle) and then one more for every beat it takes, stray beats included. Every slice writes a fill beat in the cycle it arrives, so beats never wait in the block and L2 can send one a cycle.
 
 L2 answers a request with mask 4'b1111 either raw, as four beats for sectors 0 to 3, or compressed, as one beat per segment of the stream, in segment order. It answers any other mask raw, with one beat for each sector of the mask, in ascending sector order. ``l2_fill_last`` marks the final beat. Beats of different requests may interleave in any way, and responses may come back in any order relative to the requests.
+
+The block takes a response as compressed only when its request had mask 4'b1111 and ``l2_fill_meta[24]`` is 1. On the beats of any other response ``l2_fill_meta`` is ignored, since such a response is always raw.
 
 A beat that arrives while the link is up and whose id is not open is a stray fill. The block drops it, returns its credit, and counts it in ``STRAY_FILL_COUNT``. A stray beat whose id has been opened again by a new request before the beat arrives cannot be told from that request's fill, so L2 must never send a beat for an id that has no open request. A beat that arrives while ``l2_link_active`` is low is ignored. It is not counted and gets no credit, because L2 has zeroed its fill credits.
 
@@ -414,7 +420,7 @@ MBIST start drains the slices in the same way, then tests all 36 macros at once 
    * - 8
      - Side array (``fakeram7_256x32``)
 
-When several macros fail, the first failing index is the lowest index among those that failed at the earliest failing read. Requests that wait while MBIST runs are served after it, as misses.
+In the checkerboard background, adjacent bits of every word differ, and each bit alternates between adjacent addresses, so a short between neighbouring bits of any word is reported. When several macros fail, the first failing index is the lowest index among those that failed at the earliest failing read. Requests that wait while MBIST runs are served after it, as misses.
 
 Where requests meet
 -------------------
@@ -428,6 +434,8 @@ Where requests meet
      - Both are answered with the line's data. The line takes one way and L2 sees one request for it
    * - Requests to different lines of one set
      - Each line takes its own way. A line held in the set is not fetched again while it stays valid
+   * - A miss in a set whose four lines are valid and none pending
+     - It replaces the line picked by a pseudo-LRU tree per set, which every fill and hit in the set updates. After four lines of a set are filled in the order A, B, C, D, a fifth line replaces A. If A and then B are hit before the fifth line arrives, it replaces C
    * - A request to a line whose fill is still in flight
      - It waits for that fill and sends no request of its own if the fill brings its sectors
    * - A sparse request for sectors that a pending sparse request to the same line lacks

@@ -248,10 +248,10 @@ The request handshake is cycle 0. Each row gives the cycle in which a register's
      - Data and side read
    * - 6
      - Decompressor register
-     - Sub-block offsets from the head's header, extract and add in one stage. Raw sectors pass
+     - Sub-block offsets from the head's header, extraction of the sub-blocks from a four-segment buffer by one rotator. Raw sectors pass
    * - 7
      - Slice return register (slice, spine edge)
-     - 
+     - Delta add
    * - 8
      - Return station (spine)
      - 
@@ -259,7 +259,7 @@ The request handshake is cycle 0. Each row gives the cycle in which a register's
      - ``tu_rsp`` output register
      - First beat valid at the port
 
-A raw line gives 9 for its head sector and 10 for any other first sector. A compressed line reads its segments along the chain, one a cycle, so a first sector whose sub-blocks end in the fourth segment gives 12 at ``DECODE_TEXELS`` 8. At 4 the first beat takes one more decode cycle, so the bound is 13, which is the texture unit's FIFO depth. Each chain hop is one side read whose data is the side macro's own next address in the same cycle. That loop is kept short in the channel at the side macro's pins.
+A whole raw line gives 9 for sector 0 and 10 for any other first sector, and a sparse line 10. A compressed line reads its segments along the chain, one a cycle, so a first sector whose sub-blocks end in the fourth segment gives 12 at ``DECODE_TEXELS`` 8. The sub-block starts of sectors 2 and 3 are summed one cycle after those of sectors 0 and 1, so a first sector 1 gives at least 10 and a first sector 2 or 3 at least 11. At 4 the first beat takes one more decode cycle, so the bound is 13, which is the texture unit's FIFO depth. The Interface chapter gives the latency of every case. The delta add was moved behind the decompressor register, because extraction and add in one cycle missed the period at the slow corner by far. Each chain hop is one side read whose data is the side macro's own next address in the same cycle. That loop is kept short in the channel at the side macro's pins.
 
 Throughput
 ^^^^^^^^^^
@@ -269,9 +269,9 @@ A raw line reads one segment a cycle, so a slice returns a whole raw line every 
 Misses and fills
 ^^^^^^^^^^^^^^^^
 
-The tag stage runs ahead of the data stage, with the hit queue between them. A miss picks the least recently used way that is not pending (pseudo-LRU per set), writes the new tag with ``pending`` set, and takes one of four miss entries, so ``l2_req_id`` is the slice and the entry. Tag writes of requests still in the tag stage are forwarded into every compare of the same set, so a request one or two cycles behind sees the new tag. A tag write takes its port cycle by stalling the lookup behind it.
+The tag stage runs ahead of the data stage, with the hit queue between them. A miss picks an invalid way, or else the least recently used way that is not pending (pseudo-LRU per set), writes the new tag with ``pending`` set, and takes one of four miss entries, so ``l2_req_id`` is the slice and the entry. The entry is written from an allocation register one cycle after the compare decides the miss, which keeps the allocation off the compare cycle, and its request leaves the slice from the cycle after that. Tag writes of requests still in the tag stage are forwarded into every compare of the same set, so a request one or two cycles behind sees the new tag. A tag write takes its port cycle by stalling the lookup behind it.
 
-Before its L2 request leaves, a miss reserves from the free pool every segment its fill can need: four for a whole line, one per requested sector of a sparse line. When the pool cannot cover that, the tag stage evicts valid lines that are not pending, its own victim first and then by a round-robin pointer over the sets, and the miss waits at the tag stage until reclaim has freed enough. Fills therefore never wait on the pool, and a fill returns the reserved segments that it did not use. A sparse request that finds its line pending ORs its sectors into the pending miss entry only while that entry's L2 request has not left and only if one free segment per added sector is reserved in the same cycle. Otherwise it waits until the line is filled and then issues a sector miss, whose fill extends the head's sector map. Presence is decided on every tag match from the stored sector mask, whatever the request's sparse bit says, so a partly filled sparse line never returns a sector that it lacks, even after the sparse ranges change.
+Before its L2 request leaves, a miss reserves from the free pool every segment its fill can need: four for a whole line, one per requested sector of a sparse line. When the pool cannot cover that, the tag stage evicts valid lines that are not pending, its own victim first and then by a round-robin pointer over the sets, and the miss waits at the tag stage until reclaim has freed enough. Fills therefore never wait on the pool, and a fill returns the reserved segments that it did not use. A sparse request that finds its line pending ORs its sectors into the pending miss entry only while that entry's L2 request has not left and only if one free segment per added sector is reserved in the same cycle. Otherwise it waits until the line is filled and then issues a sector miss, whose fill extends the head's sector map. The control side never sees the head's side word, so a sector miss first sends a map fetch through the hit queue, ahead of its own read. The data stage walks it like an eviction, and the segments it finds go to the miss entry instead of the pool. The merged map is written once the fill and the fetch are both done. Presence is decided on every tag match from the stored sector mask, whatever the request's sparse bit says, so a partly filled sparse line never returns a sector that it lacks, even after the sparse ranges change.
 
 The data stage keeps request order. A request behind a pending line waits for its fill. Every eviction, forced or not, passes through the hit queue, and its chain goes to the reclaim engine only when it reaches the data stage, after every earlier hit to that line has read its segments. A segment is at every cycle free, reserved for one miss, in one line, or being reclaimed, never two of these. The free-segment bitmap (256 flops) feeds a four-pick allocator that finds up to four free segments a cycle.
 

@@ -68,12 +68,8 @@ def check_keepouts(level):
     if not macros:
         return False, "no macros found"
     problems = []
-    blockages = [b.getBBox() for b in level.block.getBlockages()]
     for macro in macros:
         box = macro.getBBox()
-        if not any(b.xMin() <= box.xMin() - halo and b.yMin() <= box.yMin() - halo and
-                   b.xMax() >= box.xMax() + halo and b.yMax() >= box.yMax() + halo for b in blockages):
-            problems.append(f"no placement blockage over the halo of {macro.getName()}")
         x0, y0 = box.xMin() - halo + 1, box.yMin() - halo + 1
         x1, y1 = box.xMax() + halo - 1, box.yMax() + halo - 1
         for row in level.block.getRows():
@@ -95,7 +91,7 @@ def check_keepouts(level):
             break
     if problems:
         return False, "; ".join(problems[:5])
-    return True, f"{len(macros)} macros, {level.setting('macro_halo')} um halo blocked and free of rows and cells"
+    return True, f"{len(macros)} macros, {level.setting('macro_halo')} um halo free of rows and cells"
 
 
 def check_pin_sides(level):

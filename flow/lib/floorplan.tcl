@@ -45,14 +45,20 @@ proc macros_of {master_name} {
     return $insts
 }
 
-# a hard placement blockage over each macro and its halo
+# hard placement blockages over the halo ring of each macro
 proc add_halos {halo} {
     set block [ord::get_db_block]
     set margin [expr {round($halo * [dbu])}]
     foreach inst [block_instances] {
         set box [$inst getBBox]
-        odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+        set x0 [expr {[$box xMin] - $margin}]
+        set y0 [expr {[$box yMin] - $margin}]
+        set x1 [expr {[$box xMax] + $margin}]
+        set y1 [expr {[$box yMax] + $margin}]
+        odb::dbBlockage_create $block $x0 $y0 [$box xMin] $y1
+        odb::dbBlockage_create $block [$box xMax] $y0 $x1 $y1
+        odb::dbBlockage_create $block [$box xMin] $y0 [$box xMax] [$box yMin]
+        odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] $y1
     }
 }
 

@@ -49,7 +49,7 @@ check_macros {R0 MX}
 # fence for global placement alone; the place stage lifts it before repair and legalization.
 set core [$block getCoreArea]
 set column [odb::dbRegion_create $block port_column]
-odb::dbBox_create $column [$core xMin] [$core yMin] [expr {round(($west_x - $macro_halo) * [dbu])}] [$core yMax]
+odb::dbBox_create $column [$core xMin] [$core yMin] [expr {round(($west_x - 2 * $macro_halo) * [dbu])}] [$core yMax]
 $column setRegionType EXCLUSIVE
 set group [odb::dbGroup_create $column port_registers]
 set registers [port_registers {tu_*} $port_register_depth]
@@ -58,10 +58,10 @@ foreach inst $registers {
 }
 puts "floorplan: [llength $registers] texture unit port registers in the port column"
 
-# keep-outs: rows end, and placement stops, a halo away from every slice
+# Keep-outs: rows end a halo away from every slice. Placement blockages over the halos, as in the slice,
+# leave global placement of the port column without a solution here, so the rows alone hold the halos.
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
-add_halos $macro_halo
 
 # pins
 set m6_straps [list $m6_offset $m6_pitch [expr {2 * $m6_width + $m6_spacing}]]

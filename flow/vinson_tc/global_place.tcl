@@ -21,4 +21,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 scan_stitch $max_chain_length $build_dir/reports/scan_chains.txt
 check_constraints
 
+# legal before repair, so that the CI gate holds a placement it can check
+detailed_placement
+
 save_stage global_place

@@ -14,6 +14,7 @@ foreach group [[ord::get_db_block] getGroups] {
 foreach region [[ord::get_db_block] getRegions] {
     odb::dbRegion_destroy $region
 }
+
 read_constraints $constraints_dir/func.sdc
 
 # the collar select is left free, so that placement and repair work on the functional and the MBIST

@@ -76,3 +76,4 @@ Records of the runs that decided something:
 - Top port timing (``top_port_timing.rst``)
 - Cell counts at first synthesis (``first_synthesis.rst``)
 - RTL read by Yosys (``yosys_read.rst``)
+- Flow and floorplan checks on bad inputs (``flow_checks.rst``)

@@ -87,3 +87,11 @@ The plan was reviewed against the requirements before design work started, and a
      - serious
      - L2 rule: a lowering still due is made before clear is raised again
      - Link model, and the bench's L2 model, which keeps the rule
+   * - A sector miss on a sparse line with two stored sectors must extend the head's sector map, but the slice control never sees the head's side word and cannot rebuild the segment numbers kept there
+     - serious
+     - The sector miss sends a map fetch through the hit queue ahead of its own read. The data stage walks it like an eviction and hands its segments to the miss entry, which writes the merged map after the fill
+     - Pipeline model (map fetch queued behind its read deadlocks), bench run ``sparse``
+   * - Extracting a sub-block and adding its deltas in the one cycle after the segment read missed the period at the slow corner by about 570 ps
+     - moderate
+     - The delta add moved behind the decompressor register, and sub-block starts of sectors 2 and 3 are summed one cycle later. First sectors 1 to 3 of a compressed line can take one or two cycles more, with the worst case unchanged at 12 (13 at ``DECODE_TEXELS`` 4)
+     - ``FIGURE hit_latency_cycles`` (12), the hit latency table of the Interface chapter

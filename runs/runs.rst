@@ -77,3 +77,4 @@ Records of the runs that decided something:
 - Cell counts at first synthesis (``first_synthesis.rst``)
 - RTL read by Yosys (``yosys_read.rst``)
 - Flow and floorplan checks on bad inputs (``flow_checks.rst``)
+- The project's own checks (``own_checks.rst``)

@@ -325,6 +325,8 @@ Sizes
      - about 411 x 206 um (2.0:1)
      - 25 + 2 x 188 + 10 wide, 2 x 70 + 66 high
 
+The first synthesis corrected these sizes. The slice's core area is the macros plus the synthesized cell area with every flop counted as its scan twin, grown by 12 % for repair, tree and hold buffers, over the 52 % utilization: (3,432.5 + 4,069.5 x 1.12) / 0.52 = 15,366 um2. With the die held at 2:1, that gives a slice core of 204.1 x 75.6 um (206.2 x 77.8 um with its margin) and a die of 451.8 x 226.0 um, with the 25 um port column, the 10 um channel and the 66 um spine kept as planned. The spine height was not derived again for the larger die.
+
 All 1,204 texture-unit wires cross the spine's west mouth, and about as many cross its middle, where the west slices' fill and miss pins meet the east slices' request and return pins. That sets the spine height.
 
 Slice pin order

@@ -135,7 +135,7 @@ Spine
    * - Clock and reset
      - Reset synchronizers, configuration and status crossings
 
-The slice request link is a valid pulse with a registered ``req_ready`` from the slice. The crossbar sees that ready one cycle late, so each slice takes one more request after it lowers ready. A slice's misses leave as a one-cycle pulse into its miss queue. Fill beats go to a slice with no back-pressure, because a slice always writes a fill beat in the cycle it arrives. The fill buffer therefore never holds more than one beat. It has two entries, and the eight fill credits that L2 holds cover the link's round trip.
+The slice request link is a valid pulse with a registered ``req_ready`` from the slice. The crossbar registers that ready again next to its arbiters, because the wire from the east slices crosses the spine, so it sees ready two cycles late and each slice takes two more requests after it lowers ready. The slice's input buffer holds four requests and raises ready while it holds at most one, so a slice still takes one request a cycle. A slice's misses leave as a one-cycle pulse into its miss queue. Fill beats go to a slice with no back-pressure, because a slice always writes a fill beat in the cycle it arrives. The fill buffer therefore never holds more than one beat. It has two entries, and the eight fill credits that L2 holds cover the link's round trip.
 
 Slice
 -----

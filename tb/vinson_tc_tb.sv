@@ -188,6 +188,14 @@ module vinson_tc_tb;
   assign u_signals.tu_req_valid = tu_req_valid;
   assign u_signals.tu_req_ready = tu_req_ready;
 
+  // A gate-level run starts every flop at random, and the reset needs a few cycles through its
+  // synchronizers to reach the assertions' disable terms. Both resets are held for eight cycles.
+  initial begin
+    $assertoff;
+    repeat (8) @(posedge clk);
+    $asserton;
+  end
+
   initial begin
     vinson_tc_tests tests;
     u_signals.rst_n = 1'b0;

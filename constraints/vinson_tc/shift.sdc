@@ -1,7 +1,11 @@
 # clocks
-# The tester drives both clocks at one rate and phase, so paths between them are timed as synchronous.
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name hclk -period 10000 [get_ports hclk]
+
+# The tester drives both clocks at one rate, but no chain mixes the two domains, and with scan_en high
+# every scan flop takes its scan input, so no path between the clocks is shifted. The two are not timed
+# together, because their trees are balanced for the functional modes only.
+set_clock_groups -asynchronous -group clk -group hclk
 set_clock_uncertainty -setup 27 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk hclk}]
 

@@ -77,11 +77,12 @@ proc iterm_location {iterm} {
     return [list $x $y]
 }
 
-# Each macro clock pin gets a buffer of its own, placed at the pin and driven from the register tree two
-# levels above the nearest leaf buffer. The macro's clock pin is a load of 25 fF, about three times a
-# leaf's, so its buffer is a stronger one. Driven from the leaf's own input, the macros were clocked about
-# 70 ps after the registers, which the tag read paths, the slice's longest, lost in full.
-proc attach_macro_clocks {detached master} {
+# Each macro clock pin gets a buffer of its own, placed at the pin and driven from the register tree a
+# number of levels above the nearest leaf buffer (two unless the master is named in levels). The macro's
+# clock pin is a load of 25 fF, about three times a leaf's, so its buffer is a stronger one. Driven from
+# the leaf's own input, the macros were clocked about 70 ps after the registers, which the tag read paths,
+# the slice's longest, lost in full.
+proc attach_macro_clocks {detached master {levels {}}} {
     set block [ord::get_db_block]
     set count 0
     foreach entry $detached {
@@ -104,11 +105,18 @@ proc attach_macro_clocks {detached master} {
             error "attach_macro_clocks: no leaf net below [$root getName]"
         }
 
+        set macro_master [[[$iterm getInst] getMaster] getName]
+        set wanted [expr {[dict exists $levels $macro_master] ? [dict get $levels $macro_master] : 2}]
         set leaf [net_driver $best]
         set source [[$leaf findITerm A] getNet]
-        set parent [net_driver $source]
-        if {[string match BUF* [[$parent getMaster] getName]]} {
+        set climbed 1
+        while {$climbed < $wanted && $source ne $root} {
+            set parent [net_driver $source]
+            if {![string match BUF* [[$parent getMaster] getName]]} {
+                break
+            }
             set source [[$parent findITerm A] getNet]
+            incr climbed
         }
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_macro_$count]
         set net [odb::dbNet_create $block clknet_macro_$count]
@@ -119,9 +127,9 @@ proc attach_macro_clocks {detached master} {
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         incr count
-        puts [format "attach_macro_clocks: %s/%s from %s, two levels above %s, %.1f um away" \
-            [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$source getName] [$leaf getName] \
-            [expr {$best_distance / double([dbu])}]]
+        puts [format "attach_macro_clocks: %s/%s from %s, %d levels above %s, %.1f um away" \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$source getName] $climbed \
+            [$leaf getName] [expr {$best_distance / double([dbu])}]]
     }
 }
 
@@ -146,4 +154,29 @@ proc pin_latency {pin corner} {
         error "pin_latency: no clock reaches $pin at $corner ($times)"
     }
     return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+
+# the mean rising-edge latency at one corner, in ps, of the registers on the tree below a net
+proc mean_tap_arrival {root corner} {
+    sta::worst_slack_cmd max
+    set total 0.0
+    set count 0
+    foreach net [clock_tree_nets $root] {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![is_flop [[$iterm getInst] getMaster]]} {
+                continue
+            }
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+            if {![dict exists $times clk $corner]} {
+                error "mean_tap_arrival: no clock reaches [$iterm getName] at $corner"
+            }
+            set total [expr {$total + [dict get $times clk $corner]}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "mean_tap_arrival: no register below [$root getName]"
+    }
+    return [sta::time_sta_ui [expr {$total / $count}]]
 }

@@ -16,14 +16,18 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing $min_routing_layer $max_routing_layer
 set_dont_use $dont_use
 
-# the spine's sinks and the slices' clock pins leave the port net
+# the spine's sinks, the port column's and the slices' clock pins leave the port net
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
+set column_edge [[[$block findInst u_slice_nw] getBBox] xMin]
 set slice_pins {}
 set spine_pins {}
+set column_pins {}
 foreach iterm [$clock_net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
         dict set slice_pins [[$iterm getInst] getName] $iterm
+    } elseif {[lindex [iterm_location $iterm] 0] < $column_edge} {
+        lappend column_pins $iterm
     } else {
         lappend spine_pins $iterm
     }
@@ -55,6 +59,9 @@ set index 0
 foreach point $points {
     set net [place_clock_buffer clk_trunk_$index $trunk_buffer {*}$point $net]
     lappend trunk_nets $net
+    if {[lindex $point 0] == $pin_x} {
+        set trunk_corner $net
+    }
     incr index
 }
 set trunk_end $net
@@ -70,13 +77,22 @@ foreach side {w e} x [list $west_x $east_x] {
     }
 }
 
-# the spine's own tree hangs from the trunk's end, behind a delay chain that is sized below
+# The spine's own tree hangs from the trunk's end and the port column's from the trunk's corner, each
+# behind a delay chain that is sized below. Clocked from the root, the column's registers 230 um west of
+# it came about 200 ps after the rest of the spine.
 set tap [place_clock_buffer clk_spine_tap $clock_buffer $root_x $spine_y $trunk_end]
 foreach iterm $spine_pins {
     $iterm connect $tap
 }
+set column_x [expr {($core_margin + $column_edge / double([dbu])) / 2}]
+set column_tap [place_clock_buffer clk_column_tap $clock_buffer $column_x $spine_y $trunk_corner]
+foreach iterm $column_pins {
+    $iterm connect $column_tap
+}
 puts [format "clock: trunk of %d buffers from %.1f %.1f to the root at %.1f %.1f, branches at %.1f and %.1f" \
     [llength $points] $pin_x $pin_y $root_x $spine_y $west_x $east_x]
+puts [format "clock: %d spine sinks at the root, %d port column sinks at %.1f %.1f" \
+    [llength $spine_pins] [llength $column_pins] $column_x $spine_y]
 
 # double width and spacing on the trunk's upper layers
 set widths {}
@@ -100,7 +116,7 @@ foreach net $trunk_nets {
 # wire repeaters put one end of a leaf 190 ps behind the other.
 set cluster_diameter 50
 # (the tree builder looks nets up by a pattern, so the gated nets, whose names hold brackets, are renamed)
-set tree_nets [list [$tap getName] [[[$block findBTerm hclk] getNet] getName]]
+set tree_nets [list [$tap getName] [$column_tap getName] [[[$block findBTerm hclk] getNet] getName]]
 set gates 0
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -116,8 +132,8 @@ repair_clock_nets
 detailed_placement
 
 # Balance: the spine's registers should see the clock when the slices' registers do, which is the
-# arrival at a slice's clock pin plus the slice's own mean latency. Delay buffers go in ahead of the tap
-# until the spine's mean comes within half a buffer of that.
+# arrival at a slice's clock pin plus the slice's own mean latency. Delay buffers go in ahead of each tap
+# until the mean of its registers comes within half a buffer of that.
 set channel [open build/vinson_tc_slice/reports/clock_mean_slow.txt]
 set slice_latency [string trim [read $channel]]
 close $channel
@@ -127,27 +143,29 @@ estimate_parasitics -placement
 set slice_pin [pin_latency u_slice_nw/clk slow]
 set target [expr {$slice_pin + $slice_latency}]
 puts [format "clock: %.1f ps at the slice clock pins, %.1f ps to the slice registers" $slice_pin $target]
-set chain 0
-set step 15.0
-while 1 {
-    estimate_parasitics -placement
-    set spine [mean_clock_arrival clk slow]
-    puts [format "clock: spine mean %.1f ps, slice registers %.1f ps, %d delay buffers" $spine $target $chain]
-    if {$spine + $step / 2 >= $target} {
-        break
+foreach {name tap_net x} [list spine $tap $root_x column $column_tap $column_x] {
+    set chain 0
+    set step 15.0
+    while 1 {
+        estimate_parasitics -placement
+        set mean [mean_tap_arrival $tap_net slow]
+        puts [format "clock: %s mean %.1f ps, slice registers %.1f ps, %d delay buffers" $name $mean $target $chain]
+        if {$mean + $step / 2 >= $target} {
+            break
+        }
+        if {$chain >= 40} {
+            error "clock: the $name stays [expr {$target - $mean}] ps ahead after $chain delay buffers"
+        }
+        set tap_inst [net_driver $tap_net]
+        set input [[$tap_inst findITerm A] getNet]
+        [$tap_inst findITerm A] disconnect
+        set delayed [place_clock_buffer clk_${name}_delay_$chain $delay_buffer $x $spine_y $input]
+        [$tap_inst findITerm A] connect $delayed
+        detailed_placement
+        estimate_parasitics -placement
+        set step [expr {max([mean_tap_arrival $tap_net slow] - $mean, 1.0)}]
+        incr chain
     }
-    if {$chain >= 40} {
-        error "clock: the spine stays [expr {$target - $spine}] ps ahead after $chain delay buffers"
-    }
-    set tap_inst [net_driver $tap]
-    set input [[$tap_inst findITerm A] getNet]
-    [$tap_inst findITerm A] disconnect
-    set delayed [place_clock_buffer clk_spine_delay_$chain $delay_buffer $root_x $spine_y $input]
-    [$tap_inst findITerm A] connect $delayed
-    detailed_placement
-    estimate_parasitics -placement
-    set step [expr {max([mean_clock_arrival clk slow] - $spine, 1.0)}]
-    incr chain
 }
 report_clock_latency -digits 1 > [report_file clock_latency.txt]
 

@@ -18,7 +18,10 @@ set_dont_use $dont_use
 # tree
 set macro_clocks [detach_macro_clocks]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer -sink_clustering_enable
-attach_macro_clocks $macro_clocks $clock_root_buffer
+# The tag macros are clocked two levels further up, about 60 ps ahead of the other macros, because their
+# read data runs through the compare into the data and side addresses in the same cycle, while their own
+# inputs come from registers with about 180 ps to spare.
+attach_macro_clocks $macro_clocks $clock_root_buffer {fakeram_32x46 4}
 repair_clock_nets
 detailed_placement
 

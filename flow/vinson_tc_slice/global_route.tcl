@@ -22,7 +22,9 @@ report_stage global_route func
 
 # repair against the routed wires
 global_route -start_incremental
-repair_design
+
+# Routed nets came out up to 11 ps over the fast corner's 320 ps slew limit, so repair aims 10 % inside it.
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin

@@ -23,17 +23,17 @@ module slice_input_buffer (
   output logic        empty
 );
 
-  localparam int DEPTH = 3;
+  localparam int DEPTH = 4;
   localparam int WIDTH = 38;
 
   logic [WIDTH-1:0] entry [DEPTH];
-  logic [1:0]       count;
-  logic [1:0]       count_next;
-  logic [1:0]       count_stay;
-  logic [1:0]       count_popped;
+  logic [2:0]       count;
+  logic [2:0]       count_next;
+  logic [2:0]       count_stay;
+  logic [2:0]       count_popped;
   logic             room_stay;
   logic             room_popped;
-  logic [1:0]       keep;
+  logic [2:0]       keep;
   logic [1:0]       write_index;
   logic [1:0]       read_index;
   logic             ready_last;
@@ -44,17 +44,17 @@ module slice_input_buffer (
   endfunction
 
   // both counts are formed ahead of the pop, which picks one at the end
-  assign keep = count - {1'b0, head_pop};
-  assign count_stay = count + {1'b0, req_valid};
-  assign count_popped = count_stay - 2'd1;
+  assign keep = count - {2'b00, head_pop};
+  assign count_stay = count + {2'b00, req_valid};
+  assign count_popped = count_stay - 3'd1;
   assign count_next = head_pop ? count_popped : count_stay;
-  assign room_stay = count_stay <= 2'd1;
-  assign room_popped = count_popped <= 2'd1;
+  assign room_stay = count_stay <= 3'd1;
+  assign room_popped = count_popped <= 3'd1;
 
-  // the crossbar sees ready a cycle late, so ready needs room for two more
+  // the crossbar sees ready two cycles late, so ready needs room for three more
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= 2'd0;
+      count <= 3'd0;
       write_index <= 2'd0;
       read_index <= 2'd0;
       req_ready <= 1'b0;
@@ -78,11 +78,11 @@ module slice_input_buffer (
     end
   end
 
-  assign head_valid = count != 2'd0;
+  assign head_valid = count != 3'd0;
   assign {head_sparse, head_mask, head_port, head_line} = entry[read_index];
-  assign empty = count == 2'd0 && !req_ready && !ready_last && !req_valid;
+  assign empty = count == 3'd0 && !req_ready && !ready_last && !req_valid;
 
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-    !(req_valid && keep == 2'(DEPTH)));
+    !(req_valid && keep == 3'(DEPTH)));
 
 endmodule

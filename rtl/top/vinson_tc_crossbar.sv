@@ -28,6 +28,7 @@ module vinson_tc_crossbar (
   logic [3:0]  grant [4];
   logic [1:0]  last [4];
   logic [3:0]  full_mask [4];
+  logic [3:0]  ready_q;
 
   // sparse-range check on every head
   always_comb begin
@@ -50,11 +51,20 @@ module vinson_tc_crossbar (
     end
   end
 
+  // the slices' ready is registered again here, so that its wire across the spine ends on a flop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 4'b0000;
+    end else begin
+      ready_q <= slice_ready;
+    end
+  end
+
   // round-robin arbiter per slice, starting after the last port granted
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       for (int p = 0; p < 4; p++) begin
-        asking[s][p] = enable & slice_ready[s] & head_valid[p] & (head_addr[33*p +: 2] == 2'(s));
+        asking[s][p] = enable & ready_q[s] & head_valid[p] & (head_addr[33*p +: 2] == 2'(s));
       end
     end
   end

@@ -49,15 +49,23 @@ from = ["config_request", "config_acknowledge", "status_request", "status_acknow
 reason = "request and acknowledge toggles of the configuration and status handshakes, each into a two-flop synchronizer of the other clock"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "test_mode holds both resets at their pins through the bypass muxes for the whole test, so the tester drives them directly and no synchronizer is used"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.u_synchronizer.stage", "u_core_reset.u_synchronizer.synced"]
+modes = ["func", "mbist"]
 reason = "the core reset is asserted asynchronously into its reset synchronizer and released on clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
 to = ["u_fabric_reset.u_synchronizer.stage", "u_fabric_reset.u_synchronizer.synced", "u_handshake_reset.u_synchronizer.stage", "u_handshake_reset.u_synchronizer.synced"]
+modes = ["func", "mbist"]
 reason = "the fabric reset is asserted asynchronously into its synchronizers on hclk and, for the handshake's core end, on clk"
 
 [[crossing]]

@@ -25,11 +25,8 @@ module vinson_tc_request_port (
   logic [1:0]  held;
   logic [32:0] buffer_addr [2];
   logic [3:0]  buffer_mask [2];
-
-  logic        pop;
-  logic        push;
-  logic [1:0]  push_slot;
-  logic [1:0]  load;
+  logic        write_slot;
+  logic        read_slot;
 
   // pin registers
   always_ff @(posedge clk) begin
@@ -49,42 +46,33 @@ module vinson_tc_request_port (
 
   assign input_taken = input_valid & input_ready;
 
-  // head of the port, oldest first
+  // Two-entry ring. Every request taken is written, so the grant, which comes late from the arbiters,
+  // moves only the read slot and the count. A request granted straight from the pin register is written
+  // and read in the same cycle, and with two held, a request taken while the head leaves overwrites it.
   assign head_valid = (held != 2'd0) | input_taken;
-  assign head_addr = (held != 2'd0) ? buffer_addr[0] : input_addr;
-  assign head_mask = (held != 2'd0) ? buffer_mask[0] : input_mask;
-
-  // two-entry buffer
-  assign pop = head_grant & (held != 2'd0);
-  assign push = input_taken & ~(head_grant & (held == 2'd0));
-  assign push_slot = held - {1'b0, pop};
-
-  always_comb begin
-    load = 2'b00;
-    if (pop) begin
-      load[0] = 1'b1;
-    end
-    if (push) begin
-      load[push_slot[0]] = 1'b1;
-    end
-  end
+  assign head_addr = (held != 2'd0) ? buffer_addr[read_slot] : input_addr;
+  assign head_mask = (held != 2'd0) ? buffer_mask[read_slot] : input_mask;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held <= 2'd0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
     end else begin
-      held <= held - {1'b0, pop} + {1'b0, push};
+      held <= held + {1'b0, input_taken} - {1'b0, head_grant};
+      if (input_taken) begin
+        write_slot <= ~write_slot;
+      end
+      if (head_grant) begin
+        read_slot <= ~read_slot;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load[0]) begin
-      buffer_addr[0] <= (push && push_slot == 2'd0) ? input_addr : buffer_addr[1];
-      buffer_mask[0] <= (push && push_slot == 2'd0) ? input_mask : buffer_mask[1];
-    end
-    if (load[1]) begin
-      buffer_addr[1] <= input_addr;
-      buffer_mask[1] <= input_mask;
+    if (input_taken) begin
+      buffer_addr[write_slot] <= input_addr;
+      buffer_mask[write_slot] <= input_mask;
     end
   end
 
@@ -99,6 +87,6 @@ module vinson_tc_request_port (
   end
 
   buffer_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
-    !(push && held == 2'd2 && !pop));
+    !(input_taken && held == 2'd2 && !head_grant));
 
 endmodule

@@ -52,9 +52,6 @@ set m6_offset 0.513
 set m7_width 0.544
 set m7_spacing 0.128
 set m7_pitch 10.8
-# The slices' only feed is where these straps cross their M6 pins. This offset puts one VSS and one VDD
-# strap over each slice's tag macro column at its west end, which had drawn its current 5 um along M6.
-set m7_offset 6.84
 set mesh_width 1.6
 set mesh_spacing 0.4
 set mesh_pitch 21.6

@@ -119,7 +119,7 @@ Spine
    * - Unit
      - Function
    * - Request crossbar
-     - Two-entry buffer and input register per port, sparse-range check, round-robin 4:1 arbiter per slice, registered request to each slice
+     - Input register and two-entry ring buffer per port, sparse-range check, round-robin 4:1 arbiter per slice behind a register of each slice's ready, registered request to each slice
    * - Return stations
      - One pipeline stage per slice return on the way west, then the ``tu_rsp`` output register
    * - Fill distribution
@@ -394,4 +394,14 @@ Inside a slice the tree builder balances the registers, including those behind t
 RTL freeze
 ----------
 
-The RTL was frozen at commit 05b1818. Every later change to ``rtl/`` must give its reason from a report, a review or a failing test in its commit message, and CI runs coverage from the freeze on.
+The RTL was frozen at commit 05b1818. Every later change to ``rtl/`` must give its reason from a report, a review or a failing test in its commit message, and CI runs coverage from the freeze on. The changes since the freeze are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The crossbar registers each slice's ``req_ready``, and the slice input buffer holds four requests
+     - Every top setup miss at global route (-124 ps) ran from a slice's ready across the spine through the arbiters into the port buffers
+   * - The port buffer is a ring written on every taken request, so the grant moves only its pointers
+     - The worst top paths after the tree (-31.3 ps) ran from a port's slice-select bits through the arbiters into the enables of the other ports' buffers

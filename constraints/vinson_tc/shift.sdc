@@ -2,10 +2,18 @@
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name hclk -period 10000 [get_ports hclk]
 
+# clock crossings
 # The tester drives both clocks at one rate, but no chain mixes the two domains, and with scan_en high
-# every scan flop takes its scan input, so no path between the clocks is shifted. The two are not timed
-# together, because their trees are balanced for the functional modes only.
-set_clock_groups -asynchronous -group clk -group hclk
+# every scan flop takes its scan input, so no path between the clocks is shifted. The crossings keep the
+# functional modes' bound of one core period and have no hold check, because the two trees are balanced
+# for the functional modes only.
+set_max_delay 888 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# no hold check between the clocks in shift
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# status back to the fabric, bounded like the configuration
+set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# no hold check between the clocks in shift
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_clock_uncertainty -setup 27 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk hclk}]
 

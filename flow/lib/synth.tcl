@@ -42,6 +42,11 @@ proc synthesize {top files blackboxes period build_dir} {
         }
     }
 
+    # register arrays become flops before synth can share or widen their ports and fold address
+    # registers into them, so every element keeps its own flops under its RTL name
+    memory_collect
+    memory_map
+
     synth -flatten -top $top -noabc
     opt -purge
 

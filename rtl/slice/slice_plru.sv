@@ -76,9 +76,14 @@ module slice_plru (
     end
   end
 
+  // loaded only on a touch, because a free-running copy of set would equal the
+  // miss entries' alloc_line_q, and synthesis would merge the two into a
+  // register that the netlist-to-RTL comparison cannot pair
   always_ff @(posedge clk) begin
-    touch_set <= set;
-    touch_way_q <= touch_way;
+    if (touch) begin
+      touch_set <= set;
+      touch_way_q <= touch_way;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -47,6 +47,8 @@ Each survivor that the ports can reach got a check that fails on it. The mutated
      - ``sparse``: a merge must leave the other misses' reserved segments alone, with L2 answering one line late so that it stays pending
    * - slice 106, ``way_pending[2]`` stuck at 0
      - ``pool``: the first sweep for segments after reset passes over three pending misses in one set
+   * - slice 109, ``c_valid && c_stale`` inverted in a tag macro's enable (drawn after the RTL changes since the freeze)
+     - ``pool``: a sector miss on way 3 of a full set that must wait for a sweep, with no request behind it, reads its set again after the sweep
 
 Four slice survivors remain. Each changes nothing that the ports are specified to show, so no test can catch it, and the design is not changed to remove it.
 
@@ -59,7 +61,7 @@ Four slice survivors remain. Each changes nothing that the ports are specified t
      - The tree picks a victim only when all four ways are valid. By then fills have rewritten every tree bit since the tag walk.
    * - 90, ``slice_control`` ``select_seen``
      - The condition that leaves the hold state already implies that the select was high.
-   * - 100, ``slice_miss_entries`` ``smiss`` stuck at 0 in the head beat
+   * - 99, ``slice_miss_entries`` ``smiss`` stuck at 0 in the head beat
      - Its only effect is a spare side-word write to a new non-head raw segment, which no later read uses.
    * - 22, ``slice_decompressor`` slot release
      - It moves a segment slot's release by one cycle. Segments arrive in order, so no data, rate or latency changes.

@@ -981,11 +981,44 @@ package vinson_tc_tb_tests_pkg;
       wait_idle();
     endtask
 
+    // a sector miss on the last way of a full set finds the pool empty and waits out a sweep with no
+    // request behind it, so the tag stage reads its set again on its own
+    task sector_miss_alone();
+      logic [32:0] address;
+      int set;
+
+      // from an empty cache, so that the set fills its ways in order
+      run_command(0, 4000);
+      set = 9;
+      for (int n = 0; n < 3; n++) begin
+        send(n, fresh_line(REGION_RAW, 0, set), 4'b0000);
+      end
+      wait_idle();
+      address = fresh_line(REGION_SPARSE, 0, set);
+      send(3, address, 4'b0001);
+      wait_idle();
+
+      // all of the pool but one segment
+      for (int n = 0; n < 60; n++) begin
+        send(n % 4, fresh_line(REGION_RAW, 0, (set + 1 + n % 31) % 32), 4'b0000);
+      end
+      send(0, fresh_line(REGION_SPARSE, 0, set + 1), 4'b0011);
+      wait_idle();
+
+      l2_refetch_check = 1'b1;
+      send(1, address, 4'b1110);
+      wait_idle();
+      send(2, address, 4'b0001);
+      wait_idle();
+      l2_refetch_check = 1'b0;
+    endtask
+
     // more lines than a slice's 256 segments hold
     task test_pool();
       configure(1'b1);
       wait_ready();
       sweep_past_pending();
+      sector_miss_alone();
       l2_order = 1;
       l2_latency_min = 2;
       l2_latency_max = 20;

@@ -82,3 +82,8 @@ reason = "status held stable on clk while its request toggle crosses, and taken 
 module = "vinson_tc_mbist_controller"
 text = ["default: begin"]
 reason = "the MBIST state register leaves reset as IDLE and is only ever loaded with the six named states, so its two spare codes cannot occur"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[29]", "ahb_hwdata[30]"]
+reason = "the slave decodes its 4 KB window from haddr[11:0] behind ahb_hsel, takes every transfer alike whatever its burst and protection, tells active transfers by htrans[1] alone, and no writable register field holds bit 29 or 30"

@@ -35,18 +35,25 @@ set_case_analysis 1 [get_ports scan_en]
 # test_mode takes the resets from their pins for the whole test
 set_case_analysis 1 [get_ports test_mode]
 
+# resets
+# rst_n and hresetn take the bypass to their flops in shift, and are bounded to one core period as when
+# they are asserted asynchronously in the functional modes
+set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+# an asynchronous assertion has no hold check
+set_false_path -hold -from [get_ports {rst_n hresetn}]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
 # every port, 3 ns of the shift cycle
-set inputs [get_ports {rst_n tu_req_valid* tu_req_addr* tu_req_mask* l2_req_credit l2_link_clear l2_fill_valid l2_fill_id* l2_fill_sector* l2_fill_last l2_fill_meta* l2_fill_data* scan_en test_mode}]
+set inputs [get_ports {tu_req_valid* tu_req_addr* tu_req_mask* l2_req_credit l2_link_clear l2_fill_valid l2_fill_id* l2_fill_sector* l2_fill_last l2_fill_meta* l2_fill_data* scan_en test_mode}]
 set outputs [get_ports {tu_req_ready* tu_rsp_* l2_req_valid l2_req_addr* l2_req_mask* l2_req_id* l2_link_active l2_fill_credit}]
 set_input_delay {*}$core -max 3000 $inputs
 set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max 3000 $outputs
 set_output_delay {*}$core -min 0 $outputs
-set inputs [get_ports {hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
+set inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
 set outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
 set_input_delay {*}$fabric -max 3000 $inputs
 set_input_delay {*}$fabric -min 0 $inputs

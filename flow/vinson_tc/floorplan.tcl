@@ -108,7 +108,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice -halo [lrepeat 4 $macro_halo]
+# The slices' grid keeps the core's straps 1 um from a slice, inside the rows' halo of 2 um. With the
+# same halo the straps ended short of the rail that the last row under each north slice shares with the
+# row below it, and the cells on that rail were fed along 200 um of M1 (315 mV of drop).
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice -halo [lrepeat 4 [expr {$macro_halo / 2}]]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
 pdngen
 check_supply

@@ -25,7 +25,10 @@ report_stage global_route func
 
 # repair against the routed wires
 global_route -start_incremental
-repair_design
+
+# Routed nets from the crossbar to the east slices came out up to 124 ps over the 320 ps slew limit,
+# so repair aims 10 % inside it.
+repair_design -slew_margin 10
 # No setup repair here: after the tree every failing endpoint of the top lies behind a slice's req_ready,
 # whose path through the crossbar to the port buffers needs an RTL change, and setup repair spent over
 # ten minutes on them at this stage without moving the worst slack.

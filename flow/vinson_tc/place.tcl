@@ -25,13 +25,13 @@ set_platform_rc
 set_routing $min_routing_layer $max_routing_layer
 set_dont_use $dont_use
 
-# scan_en is held low in the functional SDC, yet its net needs buffering like any other: the port buffers
-# and the design repair see it free, and setup repair sees it held again
-unset_case_analysis [get_ports scan_en]
+# scan_en and test_mode are held in the functional SDC, yet their nets need buffering like any other:
+# the port buffers and the design repair see them free, and setup repair sees them held again
+unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
 
 # repair puts buffers on long wires over the slices, up to half a slice wide from the nearest row

@@ -89,6 +89,27 @@ set column_tap [place_clock_buffer clk_column_tap $clock_buffer $column_x $spine
 foreach iterm $column_pins {
     $iterm connect $column_tap
 }
+# The fabric registers by the east mouth (the AHB-Lite port registers) stand 350 um from the rest of
+# their domain, and the tree from the domain's centroid reached them up to 160 ps after its mean. Those
+# in the die's east half get a tap of their own by the hclk pin, delayed to the domain's mean below.
+set hclk_net [[$block findBTerm hclk] getNet]
+set die_middle [expr {[[$block getDieArea] xMax] / 2}]
+set east_pins {}
+foreach iterm [$hclk_net getITerms] {
+    if {[lindex [iterm_location $iterm] 0] > $die_middle} {
+        lappend east_pins $iterm
+    }
+}
+set hclk_box [[$block findBTerm hclk] getBBox]
+set fabric_x [expr {[$hclk_box xMin] / double([dbu]) - 20}]
+set fabric_y [expr {[$hclk_box yMin] / double([dbu])}]
+set fabric_tap [place_clock_buffer hclk_east_tap $clock_buffer $fabric_x $fabric_y $hclk_net]
+foreach iterm $east_pins {
+    $iterm disconnect
+    $iterm connect $fabric_tap
+}
+puts "clock: [llength $east_pins] fabric sinks in the east half on their own tap"
+
 puts [format "clock: trunk of %d buffers from %.1f %.1f to the root at %.1f %.1f, branches at %.1f and %.1f" \
     [llength $points] $pin_x $pin_y $root_x $spine_y $west_x $east_x]
 puts [format "clock: %d spine sinks at the root, %d port column sinks at %.1f %.1f" \
@@ -116,7 +137,7 @@ foreach net $trunk_nets {
 # wire repeaters put one end of a leaf 190 ps behind the other.
 set cluster_diameter 50
 # (the tree builder looks nets up by a pattern, so the gated nets, whose names hold brackets, are renamed)
-set tree_nets [list [$tap getName] [$column_tap getName] [[[$block findBTerm hclk] getNet] getName]]
+set tree_nets [list [$tap getName] [$column_tap getName] [$hclk_net getName] [$fabric_tap getName]]
 set gates 0
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -161,12 +182,63 @@ foreach {name tap_net x} [list spine $tap $root_x column $column_tap $column_x] 
         [$tap_inst findITerm A] disconnect
         set delayed [place_clock_buffer clk_${name}_delay_$chain $delay_buffer $x $spine_y $input]
         [$tap_inst findITerm A] connect $delayed
-        detailed_placement
         estimate_parasitics -placement
         set step [expr {max([mean_tap_arrival $tap_net slow] - $mean, 1.0)}]
         incr chain
     }
 }
+
+# the east fabric tap, to the mean of the domain's other registers
+proc fabric_mean {nets corner} {
+    sta::worst_slack_cmd max
+    set total 0.0
+    set count 0
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![is_flop [[$iterm getInst] getMaster]]} {
+                continue
+            }
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+            set total [expr {$total + [dict get $times hclk $corner]}]
+            incr count
+        }
+    }
+    return [sta::time_sta_ui [expr {$total / $count}]]
+}
+
+set chain 0
+set step 15.0
+while 1 {
+    estimate_parasitics -placement
+    set east_nets [clock_tree_nets $fabric_tap]
+    set west_nets {}
+    foreach net [clock_tree_nets $hclk_net] {
+        if {$net ni $east_nets} {
+            lappend west_nets $net
+        }
+    }
+    set east [fabric_mean $east_nets slow]
+    set west [fabric_mean $west_nets slow]
+    puts [format "clock: fabric east mean %.1f ps, the rest %.1f ps, %d delay buffers" $east $west $chain]
+    if {$east + $step / 2 >= $west} {
+        break
+    }
+    if {$chain >= 40} {
+        error "clock: the east fabric tap stays [expr {$west - $east}] ps ahead after $chain delay buffers"
+    }
+    set tap_inst [net_driver $fabric_tap]
+    set input [[$tap_inst findITerm A] getNet]
+    [$tap_inst findITerm A] disconnect
+    set delayed [place_clock_buffer hclk_east_delay_$chain $delay_buffer $fabric_x $fabric_y $input]
+    [$tap_inst findITerm A] connect $delayed
+    estimate_parasitics -placement
+    set step [expr {max([fabric_mean [clock_tree_nets $fabric_tap] slow] - $east, 1.0)}]
+    incr chain
+}
+
+# the delay chains stand on their taps' spots until here
+detailed_placement
 report_clock_latency -digits 1 > [report_file clock_latency.txt]
 
 # port budgets against the built tree

@@ -39,7 +39,32 @@ A macro grid of its own for the tag macros, with M5 straps at a fifth of the cor
      - 27 mV
      - tag macro 2
 
+Fix and result
+--------------
+
+The probe also showed where the tag macros' drop arises: their current ran about 5 um along the M6 straps from the first feed column at x = 9.06 um (M6 at 1.32 ohm a um), then through one M5 strap pair. With the feed points moved 4.96 um west onto the tag column, the same probe gave 11.7 mV instead of 18.2 mV. The top's M7 strap offset was changed to 6.84 um (``flow/vinson_tc/floorplan.tcl``), which puts one VSS and one VDD strap over each slice's tag column (VSS at 3.43 um and VDD at 4.10 um in slice coordinates), and the feed points were generated again from that floorplan.
+
+The slice's sign-off run on the rebuilt slice then measured:
+
+::
+
+   fail drop/VDD: 1.656 % (at most 1), 11.6 mV at u_tag.g_tag[0].u_tag.u_macro (4.12, 70.896)
+   fail drop/VSS: 1.6004 % (at most 1), 11.2 mV at u_tag.g_tag[0].u_tag.u_macro (4.12, 70.896)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - VDD
+     - VSS
+   * - First pass, feed from x = 19.7 um
+     - 2.56 %
+     - 2.43 %
+   * - Rebuilt slice, feed over the tag column
+     - 1.66 %
+     - 1.60 %
+
 Open
 ----
 
-The limit file's macro power is added to the kit view's internal power, so the analysis uses about seven times the specification's power for a tag macro. The item stays in ``signoff/pending``. The grid still needs M5 straps that reach the top row's ends between macros, and denser M5 over the tag column without losing the core straps, before the slice meets 1 % even at the specification's power.
+Sign-off adds the limit file's macro power to the kit view's internal power, so the analysis uses about seven times the specification's power for a tag macro. The item stays in ``signoff/pending``. Denser M5 over the tag column without losing the core's straps, and straps that reach the top row's ends between macros, are still to be tried.

@@ -169,6 +169,69 @@ Slack is in ps at the slow corner (SS Liberty, the SRAMs' typical view derated b
      - 0 before repair
      - not routed
      - 
+   * - Top routability trial with hold repair, crossbar ready register, slice of the first pass: global route
+     - top
+     - global route, hold repaired (413 buffers)
+     - -63.7 / not run
+     - 
+     - not analysed
+     - 0
+     - not routed
+     - 
+   * - Top routability trial: detailed route and ECO
+     - top
+     - GDS
+     - -89.6 routed, -11.2 after the ECO / -11.2 (sign-off)
+     - -28.7 after the ECO
+     - +6.5 (flow, FF)
+     - 0
+     - 0 router violations
+     - 
+   * - Slice rebuilt (commit 56db980): placement
+     - slice
+     - detailed placement
+     - -34.6 / not run
+     - 
+     - not analysed
+     - not routed
+     - not routed
+     - 
+   * - Slice rebuilt: clock tree, tag macros four levels up
+     - slice
+     - clock tree, repaired
+     - -21.9 / not run
+     - 
+     - not analysed
+     - not routed
+     - not routed
+     - 
+   * - Slice rebuilt: global route
+     - slice
+     - global route, repaired (232 hold buffers)
+     - -72.1 before repair, -15.9 after / not run
+     - 
+     - not analysed
+     - 0
+     - not routed
+     - 
+   * - Slice rebuilt: detailed route and ECO
+     - slice
+     - GDS and views
+     - -14.9 routed, -3.0 after the ECO / not run
+     - 
+     - not analysed
+     - 0
+     - 0 router violations
+     - 37,715, 4,863 um2
+   * - Slice rebuilt: sign-off (``signoff run --record``, routed and extracted)
+     - slice
+     - SIGNOFF OPEN
+     - -3.0 / +3.2
+     - -3.0
+     - +5.8 (FF)
+     - 0
+     - 0 violations, 12,947 stock markers
+     - 37,715, 4,863 um2
 
 Records of the runs that decided something:
 
@@ -182,3 +245,6 @@ Records of the runs that decided something:
 - Top level clock tree and global route (``top_clock_and_route.rst``)
 - Coverage and mutants (``coverage_and_mutants.rst``)
 - First full sign-off of both levels (``first_signoff.rst``)
+- Slice IR drop at the tag macros (``slice_ir.rst``)
+- Slice netlist against the RTL (``slice_rtl_check.rst``)
+- Top level: routed trial and a first sign-off of it (``top_trial_signoff.rst``)

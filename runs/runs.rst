@@ -232,6 +232,51 @@ Slack is in ps at the slow corner (SS Liberty, the SRAMs' typical view derated b
      - 0
      - 0 violations, 12,947 stock markers
      - 37,715, 4,863 um2
+   * - Second full pass, top of commit 31626e9: placement
+     - top
+     - detailed placement
+     - +1.7 / +1.7
+     - 
+     - not analysed
+     - not routed
+     - not routed
+     - 
+   * - Second full pass: clock tree with column and fabric taps
+     - top
+     - clock tree, repaired
+     - -43.6 / not run
+     - -169.3
+     - not analysed
+     - not routed
+     - not routed
+     - 
+   * - Second full pass: global route
+     - top
+     - global route, repaired (692 hold buffers)
+     - -70.9 before repair, -53.4 after / not run
+     - 
+     - not analysed
+     - 0
+     - not routed
+     - 
+   * - Second full pass: detailed route and ECO
+     - top
+     - GDS
+     - -65.6 routed, -6.3 after the ECO / not run
+     - -19.9 after the ECO
+     - -1.5 (flow, FF)
+     - 0
+     - 0 router violations
+     - 33,230, 4,725 um2
+   * - Second full pass: sign-off (``signoff run``, routed and extracted)
+     - top
+     - SIGNOFF FAIL, misses listed afterwards
+     - -6.3 / -6.3
+     - -19.9
+     - -1.5 (FF)
+     - 0
+     - 0 router violations
+     - 33,230, 4,725 um2
 
 Records of the runs that decided something:
 
@@ -248,3 +293,4 @@ Records of the runs that decided something:
 - Slice IR drop at the tag macros (``slice_ir.rst``)
 - Slice netlist against the RTL (``slice_rtl_check.rst``)
 - Top level: routed trial and a first sign-off of it (``top_trial_signoff.rst``)
+- Second full sign-off of both levels (``second_signoff.rst``)

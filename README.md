@@ -6,55 +6,54 @@ The design has two levels: the slice `vinson_tc_slice`, hardened once and placed
 
 ![Routed top level](doc/images/vinson_tc_final.png)
 
-The routed top level of the routability trial (slices blue, cells yellow, the clock trunk, root and branch buffers green). The routed slice is in `doc/images/vinson_tc_slice_final.png`.
+The routed top level (slices blue, cells yellow, the clock trunk, root, branch and tap buffers green). The routed slice is in `doc/images/vinson_tc_slice_final.png`.
 
 ## Status
 
-Figures below come from the first full pass, on the RTL frozen at commit 05b1818 and the flow of commit ad85629: the slice's sign-off run (`signoff run signoff/vinson_tc_slice.toml`, routed and extracted), and the top level at global route (its detailed routing did not finish in this pass, see below). Function figures come from CI on the same RTL.
+The design is **not signed off**. Both levels are built by the flow from synthesis to GDS and have been through `signoff run` with every check. Figures below come from the slice built at commit 56db980 and the top built by `make top-final` at commit 31626e9 (same RTL), from their sign-off runs and from the project's own checks on the routed databases (`make checks CHECKS_STAGE=final`). Function figures come from the bench on the same RTL, and CI passed on commit 0b96f3b.
 
-The design is **not signed off**. The slice has been taken through the whole flow, from synthesis through its clock tree, routing, extraction, GDS and timing views, and `signoff run` has been run on it with every check. The top level has been built through its designed clock trunk and H-tree and global routing against those views. Its first detailed route stopped on a texture-unit pin placed in the die's corner margin, which the floorplan now avoids, and the second attempt stopped at global route when hold repair crowded the port column, so the flow has not yet produced a routed top. A trial with hold repair left out of the top's global route then detailed-routed the top with no violation and gave a GDS, which shows the top is routable; that trial is not a result of the flow, and no `signoff run` of the top has been made. The RTL is frozen at commit 05b1818. Every miss stands in `signoff/pending` with its figure and cause.
+The slice's run ends SIGNOFF OPEN: 23 checks pass, and slack, clocks, electrical and IR drop are open with their figures in `signoff/pending`. The top's run passed 24 checks, among them rtl, equiv, crossings, routing, LVS (metal trace), bench, coverage and mutants, and failed slack, clocks, electrical, gatesim and IR drop, which the pending list now carries (the run was made before they were listed). The RTL was frozen at commit 05b1818, and the changes since then, each with the report that called for it, are listed in the specification's RTL freeze section.
 
 Closed:
 - Specification, interface and register map, integration notes, review table (doc/).
-- Murphi models of the L2 link and the slice pipeline (`make model`), both re-run on the frozen RTL's cycle order.
-- RTL of both levels at full size, frozen. The four-state reset check (`make x-check`) passes.
-- Testbench of 11 runs: bench, coverage (slice 100 % lines, 99.8 % branches; top 100 % and 99.9 %) and mutants (slice 28/30 and 18/20, top 30/30 and 20/20) pass at both levels, and CI runs all of them.
-- The slice through GDS, clean in routing, DRC, LVS (metal trace), equivalence and crossings, with its views written one corner a session.
-- The top's designed clock trunk and H-tree: 302.6 ps to the four slice clock pins, and the spine's tree balanced to the slices' registers (498.6 ps against 502.2 ps at the slow corner).
+- Murphi models of the L2 link and the slice pipeline (`make model`).
+- RTL of both levels at full size. The four-state reset check (`make x-check`) passes.
+- Testbench of 11 runs: bench, coverage (slice 100 % lines, 99.8 % branches; top 100 % and 99.9 %) and mutants (slice 28/30 and 18/20, top 30/30 and 20/20) pass at both levels, and CI runs all of them. Four slice survivors are listed with the reason no port can show them.
+- Both levels through GDS with clean routing (0 router violations), DRC of the slice, LVS, equivalence, rtl and crossings. The slice's netlist now matches its RTL (sign-off `rtl`), after register arrays are mapped to flops before synthesis.
+- Gate-level simulation of the slice from every random start, MBIST with its planted faults included.
+- The top's designed clock trunk and H-tree, with taps of their own for the port column and the fabric registers at the east pins; the AHB port registers are within the port skew bar.
+- The project's own checks that pass: floorplan and scan targets, SLVT share, the one-gate rule at the 2,236 macro input pins, the scan shift simulation through all 77 chains.
 
 Open (the signoff keys are in `signoff/pending`):
-- Top level: detailed routing, GDS and `signoff run`. The port column's registers are clocked from the root 230 um east, up to 220 ps after their neighbours, which causes the insertion and skew misses and the scan-hop hold misses whose repair buffers congest the column. The column needs its own tap on the trunk.
-- Top setup: every failing endpoint (-134 ps after the tree) lies behind a slice's `req_ready`, which passes 22 levels of crossbar and port buffer logic across the spine in one cycle. The crossbar must register the slices' ready, an RTL change after the freeze.
-- Clock insertion and skew across both levels: 714.6 ps and 220.4 ps at the slow corner (limits 595 ps and 100 ps). The slices sit at 524 to 583 ps, and the spine's port column registers, clocked from the root 230 um east, reach 715 ps. The port column needs its own tap on the trunk, which passes through it.
-- Slice setup: -33.1 ps (`func`) and -26.1 ps (`mbist`) at the slow corner, on the tag compare paths.
-- Slice IR drop: 2.56 % against 1 %, at the tag macros, which the M5 strap pitch crosses at most once.
-- Slice slew: 33 pins 11 ps over the fast corner's limit, on one buffered enable.
-- Gate-level simulation: every run passes from the first random start on both slice netlists, MBIST included, but three of four starts stop at time 0 on an RTL assertion that fires before the reset has reached its module.
-- Sign-off's `rtl` check finds the netlists different from the RTL as it reads it, although the final netlist equals the synthesized one. Not yet explained.
-- The block is larger than planned: 37,847 placed cells a slice and 33,736 in the spine, against about 24,000 and 15,000.
+- Setup: slice -3.0 ps on one endpoint (tag stage into the side macro's address), top -6.3 ps on four (the crossbar's sparse-range check, which belongs ahead of the port's pin register). Hold: top -1.5 ps on one endpoint at the fast corner.
+- Clock insertion and skew across both levels: 610.6 ps and 181.3 ps at the slow corner (limits 595 and 100). The spine's non-scan flops sit on one leaf that spans 177 um, and the slices spread 140 ps, between the tag macros (clocked early on purpose) and the free pool bitmap's late leaf. The slice's port registers stand up to 57 ps from its mean (bar 44 ps), and 63 top clock pins exceed the 60 ps clock slew.
+- Slew: 38 slice pins and 28 top pins over the 320 ps limit on routed long wires.
+- IR drop: slice 1.66 % (limit 1 %), top 7.5 % (limit 2 %). Sign-off adds the specification's macro power to about 3 mW of internal power in each fakeram view, so a tag macro draws 3.67 mW against the 0.5 mW specified; the top's M7, M8 and M9 feed to the slices needs strengthening as well.
+- Gate-level simulation of the top: the resets run fails on both netlists (ready does not return after a core reset that follows a fabric reset), while the RTL bench, rtl and equiv pass. Not yet explained.
+- Flat timing across both levels: setup -10.4 ps (`func`) and -20.2 ps (`mbist`, the MBIST broadcast into the tag macros that are now clocked early), hold -2.0 ps at the fast corner.
+- The block is larger than planned: 37,715 placed cells a slice and 33,230 in the spine, against about 24,000 and 15,000.
 
 ## Targets and results
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| Core clock, slice | 0.888 ns, every mode, SS and FF | setup -33.1 ps `func`, -26.1 ps `mbist` (SS); +114 ps (TT), +149 ps (FF); `shift` +6,479 ps; hold +2.2 ps (FF) | slice sign-off |
-| Core clock, top | 0.888 ns | -128.1 ps at global route (SS), all behind the slices' `req_ready` | top global route |
-| Hold, top | met | -72.6 ps at global route, on scan hops in the port column | top global route |
+| Core clock, slice | 0.888 ns, every mode, SS and FF | setup -3.0 ps `func`, +3.2 ps `mbist` (SS); +156 ps (TT), +220 ps (FF); `shift` +6,473 ps; hold +5.8 ps (FF) | slice sign-off |
+| Core clock, top | 0.888 ns | setup -6.3 ps `func` and `mbist` (SS, 4 endpoints); hold -1.5 ps (FF, 1 endpoint) | top sign-off |
 | Hit latency | at most 13 cycles | 12 | bench, `FIGURE hit_latency_cycles` |
 | Raw line interval | at most 4.0 cycles | 4.00 | bench, workload run |
 | Compressed line interval | at most 8.0 cycles | 4.00 | bench, workload run |
-| MBIST | all 36 macros, at most 30,000 cycles, pass and failing macro readable | 5,178 cycles, pass; planted faults reported as their macros, on RTL and on both slice netlists (first random start) | bench, gatesim |
-| Utilization | 52 % per slice | 54.0 % of 204.1 x 75.6 um (routed) | slice sign-off, `check_floorplan.py` |
+| MBIST | all 36 macros, at most 30,000 cycles, pass and failing macro readable | 5,167 cycles, pass; planted faults reported as their macros on RTL and on both slice netlists; top netlists pass every run but `resets` | bench, gatesim |
+| Utilization | 52 % per slice | 54.2 % of 204.1 x 75.6 um (routed) | slice sign-off, `check_floorplan.py` |
 | Channels | at most 12 um | 10.0 um between west and east slices | `check_floorplan.py` |
 | Die | 2:1 | 451.8 x 226.0 um, spine 66 um; slice 206.2 x 77.8 um | floorplan |
-| SLVT share | at most 35 % | 14.6 % slice, 6.8 % spine, 13.2 % in all | `check_slvt.py`, routed slice, top at global route |
-| One gate on macro pins | at most one | 0 of 2,236 macro input pins over one | `check_macro_pins.py`, same netlists |
-| Scan chains | at most 400 flops, no slice crossing | slice 14 x 297 to 298, spine 18 x 294 to 295 (`clk`) and 3 x 248 to 249 (`hclk`) | `check_floorplan.py`, scan report |
-| Routing layers | slice M1-M6, top M1-M7 | slice routed on M2-M6, 0 violations; top globally routed on M2-M7 without overflow, and the trial detailed route clean | slice sign-off, top global route and trial |
-| Clock insertion and skew | 595 ps, 100 ps across both levels | 714.6 ps and 220.4 ps (SS), top at global route; 671.5 ps and 226.5 ps on the routed trial; slices 498 to 583 ps | `clock_tree_check.tcl`, routed slice |
-| Static IR drop | 1 % slice, 2 % top | slice 2.56 % (VDD), 2.43 % (VSS); top not run | slice sign-off |
-| Flat timing, every mode, both corners | met | setup -119.6 ps (`func`, `mbist`, SS), +117.8 ps (FF); hold +15.4 ps (SS), +4.9 ps (FF); `shift` hold -236.4 ps (SS), -211.9 ps (FF) | `flat_timing.tcl`, routed slice, top at global route |
-| Cells | about 111,000 placed | about 185,000 (4 x 37,847 + 33,736) | routed slice, top at global route |
+| SLVT share | at most 35 % | 13.7 % slice, 5.5 % spine, 12.2 % in all | `check_slvt.py`, routed levels |
+| One gate on macro pins | at most one | 0 of 2,236 macro input pins over one | `check_macro_pins.py`, routed netlists |
+| Scan chains | at most 400 flops, no slice crossing | slice 14 x 299 to 300, spine 21 x 248 to 295 (18 on `clk`, 3 on `hclk`); shift simulation through all 77 chains passes | `check_floorplan.py`, `scan_shift.py` |
+| Routing layers | slice M1-M6, top M1-M7 | slice on M2-M6, top on M2-M7, 0 router violations at both levels | sign-off routing |
+| Clock insertion and skew | 595 ps, 100 ps across both levels | 610.6 ps and 181.3 ps (SS), 449.8 ps and 130.0 ps (FF) | `clock_tree_check.tcl` |
+| Static IR drop | 1 % slice, 2 % top | slice 1.66 % (VDD), 1.60 % (VSS); top 7.18 % and 7.54 % | sign-off |
+| Flat timing, every mode, both corners | met | setup -10.4 ps (`func`), -20.2 ps (`mbist`) at SS, +171.8 ps at FF; hold +18.6 ps (SS), -2.0 ps (FF); `shift` met | `flat_timing.tcl` |
+| Cells | about 111,000 placed | 184,090 (4 x 37,715 + 33,230) | routed levels |
 
 ## Building and testing
 

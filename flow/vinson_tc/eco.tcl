@@ -21,7 +21,9 @@ foreach cell $fill_cells {
         lappend fillers [regsub {_R$} $cell _$tag]
     }
 }
-swap_for_setup 0 $fillers
+# Eight rounds left the sparse-range paths at -6.3 ps, still closing by about 2 ps a round.
+swap_for_setup 0 $fillers 16
+
 report_checks -path_delay min -group_path_count 5 -digits 1 > [report_file eco_hold.txt]
 report_stage eco func
 save_stage eco

@@ -62,7 +62,14 @@ Top
    fail hold/func/FF: -0.001539 ns (at least 0), u_fill_distribution.g_entry[0].data[25]$_DFF_P_/QN to fill_data[25]$_DFF_P_/D; 1 of 13542 endpoints miss
    fail resets: BENCH FAIL: 4 errors, after: ERROR cycle 5675 (5038.956 ns): tu_req_ready did not rise again
 
-The top's misses were entered in ``signoff/pending`` after the run, so the run itself ends SIGNOFF FAIL.
+The top's misses were entered in ``signoff/pending`` after the run, so the run itself ends SIGNOFF FAIL. Its setup miss was then closed by the ECO stage: sixteen rounds of threshold swaps instead of eight took the sparse-range paths from -6.3 ps to +1.1 ps, and a second run with ``--record`` found setup met in every mode and corner.
+
+Top gate-level ``resets`` run
+-----------------------------
+
+The failing reset is the core reset with ``test_mode`` high (the bench's fourth reset, at cycle 1668). Probes in private copies of the RTL and gate-level benches matched every register up to that cycle. After it, the gate-level run asserted the fabric and handshake resets while ``hresetn`` stayed high, which cleared ``CTRL.enable``, so ``tu_req_ready`` never rose again. The netlist gate that forms ``~hresetn | ~test_mode`` for the reset bypass muxes is correct, but Verilator 5.046 computed it only in its time-zero settle function and never again, because its only inputs are interface members that the tests write. In the RTL the same mux also reads a flop output, so it is evaluated every clock and the fault stays hidden.
+
+The bench now copies ``test_mode`` to the design by a process of its own, with a non-blocking assignment (a blocking copy was folded back by Verilator and failed the same way). Rebuilt with sign-off's own build and run commands, every run passed from all four starts on both top netlists (44 of 44 each) and on the RTL, the other runs' logs were unchanged line for line, and a copy of the RTL whose fabric reset really follows ``test_mode`` still failed ``resets`` at the same cycles. ``rst_n`` and ``hresetn`` reach the design the same way, and are safe today only because every gate they feed also reads a flop.
 
 Own checks
 ----------

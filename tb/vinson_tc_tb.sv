@@ -184,7 +184,11 @@ module vinson_tc_tb;
   assign u_signals.hclk = hclk;
   assign rst_n = u_signals.rst_n;
   assign hresetn = u_signals.hresetn;
-  assign test_mode = u_signals.test_mode;
+  // test_mode is copied by a process of its own, because Verilator 5.046 never re-evaluates a netlist
+  // gate whose only inputs are interface members that the tests write (hresetn and test_mode)
+  always @(u_signals.test_mode) begin
+    test_mode <= u_signals.test_mode;
+  end
   assign u_signals.tu_req_valid = tu_req_valid;
   assign u_signals.tu_req_ready = tu_req_ready;
 

@@ -277,6 +277,24 @@ Slack is in ps at the slow corner (SS Liberty, the SRAMs' typical view derated b
      - 0
      - 0 router violations
      - 33,230, 4,725 um2
+   * - Second full pass: ECO of sixteen rounds (commit c38a8e7)
+     - top
+     - GDS
+     - +1.1 after the ECO / not run
+     - 0
+     - -1.5 (flow, FF)
+     - 0
+     - 0 router violations
+     - 33,230, 4,725 um2
+   * - Second full pass: sign-off with ``--record``
+     - top
+     - SIGNOFF OPEN, 22 passed
+     - met / met
+     - 0
+     - -1.5 (FF)
+     - 0
+     - 0 router violations, 6 DRC markers (M6.W.3)
+     - 33,230, 4,725 um2
 
 Records of the runs that decided something:
 

@@ -62,7 +62,11 @@ Top
    fail hold/func/FF: -0.001539 ns (at least 0), u_fill_distribution.g_entry[0].data[25]$_DFF_P_/QN to fill_data[25]$_DFF_P_/D; 1 of 13542 endpoints miss
    fail resets: BENCH FAIL: 4 errors, after: ERROR cycle 5675 (5038.956 ns): tu_req_ready did not rise again
 
-The top's misses were entered in ``signoff/pending`` after the run, so the run itself ends SIGNOFF FAIL. Its setup miss was then closed by the ECO stage: sixteen rounds of threshold swaps instead of eight took the sparse-range paths from -6.3 ps to +1.1 ps, and a second run with ``--record`` found setup met in every mode and corner.
+The top's misses were entered in ``signoff/pending`` after the run, so the run itself ends SIGNOFF FAIL. Its setup miss was then closed by the ECO stage: sixteen rounds of threshold swaps instead of eight took the sparse-range paths from -6.3 ps to +1.1 ps, and a second run with ``--record`` found setup met in every mode and corner (+1.1 ps at SS):
+
+::
+
+   SIGNOFF OPEN vinson_tc (not signed off): 22 passed; open: gatesim, ir, drc, slack, clocks, electrical, levels
 
 Top gate-level ``resets`` run
 -----------------------------
@@ -104,4 +108,4 @@ Own checks
      - +4.9 ps (``func``), -211.9 ps (``shift``)
      - -2.0 ps (``func``), +2.8 ps (``shift``)
 
-The clock skew grew inside the slices: the tag macros, now clocked about 35 ps ahead to meet their read paths, start at 429 ps, and the free pool bitmap's leaf ends at 571 ps. The spine's latest sinks are its non-scan flops on one wide leaf (610.6 ps). The MBIST broadcast into the tag macros lost the same 35 ps in flat timing.
+The flat timing figures come from the database after the sixteen-round ECO, the clock figures from the one before it (the extra rounds swapped data cells only). The clock skew grew inside the slices: the tag macros, now clocked about 35 ps ahead to meet their read paths, start at 429 ps, and the free pool bitmap's leaf ends at 571 ps. The spine's latest sinks are its non-scan flops on one wide leaf (610.6 ps). The MBIST broadcast into the tag macros lost the same 35 ps in flat timing.

@@ -10,9 +10,9 @@ The routed top level (slices blue, cells yellow, the clock trunk, root, branch a
 
 ## Status
 
-The design is **not signed off**. Both levels are built by the flow from synthesis to GDS and have been through `signoff run` with every check. Figures below come from the slice built at commit 56db980 and the top built by `make top-final` at commit 31626e9 (same RTL), from their sign-off runs and from the project's own checks on the routed databases (`make checks CHECKS_STAGE=final`). Function figures come from the bench on the same RTL, and CI passed on commit 0b96f3b.
+The design is **not signed off**. Both levels are built by the flow from synthesis to GDS and have been through `signoff run` with every check. Figures below come from the slice built at commit 56db980 and the top built by `make top-final` at commit c38a8e7 (same RTL; the ECO stage of that commit), from their sign-off runs (both with `--record`, so `runs/signoff.csv` holds their figures) and from the project's own checks on the routed databases (`make checks CHECKS_STAGE=final`). Function figures come from the bench on the same RTL.
 
-The slice's run ends SIGNOFF OPEN: 23 checks pass, and slack, clocks, electrical and IR drop are open with their figures in `signoff/pending`. The top's run passed 24 checks, among them rtl, equiv, crossings, routing, LVS (metal trace), bench, coverage and mutants, and failed slack, clocks, electrical, gatesim and IR drop, which the pending list now carries (the run was made before they were listed). The RTL was frozen at commit 05b1818, and the changes since then, each with the report that called for it, are listed in the specification's RTL freeze section.
+The slice's run ends SIGNOFF OPEN: 23 checks pass, and slack, clocks, electrical and IR drop are open with their figures in `signoff/pending`. The top's run ends SIGNOFF OPEN (22 passed): rtl, equiv, crossings, routing, LVS (metal trace), bench, coverage, mutants and setup pass, and hold, clocks, electrical, IR drop and DRC are open, with the slice's own open items under `levels`. Its gate-level runs were made before the bench fix below and are open in it; `signoff run --only gatesim` with the fix passes at both levels. The RTL was frozen at commit 05b1818, and the changes since then, each with the report that called for it, are listed in the specification's RTL freeze section.
 
 Closed:
 - Specification, interface and register map, integration notes, review table (doc/).
@@ -20,17 +20,17 @@ Closed:
 - RTL of both levels at full size. The four-state reset check (`make x-check`) passes.
 - Testbench of 11 runs: bench, coverage (slice 100 % lines, 99.8 % branches; top 100 % and 99.9 %) and mutants (slice 28/30 and 18/20, top 30/30 and 20/20) pass at both levels, and CI runs all of them. Four slice survivors are listed with the reason no port can show them.
 - Both levels through GDS with clean routing (0 router violations), DRC of the slice, LVS, equivalence, rtl and crossings. The slice's netlist now matches its RTL (sign-off `rtl`), after register arrays are mapped to flops before synthesis.
-- Gate-level simulation of the slice from every random start, MBIST with its planted faults included.
+- Gate-level simulation of both levels from every random start, MBIST with its planted faults included. The top's `resets` run needed a bench fix: Verilator never re-evaluated a netlist gate fed only by interface members, so `test_mode` now reaches the design through a process of its own.
 - The top's designed clock trunk and H-tree, with taps of their own for the port column and the fabric registers at the east pins; the AHB port registers are within the port skew bar.
 - The project's own checks that pass: floorplan and scan targets, SLVT share, the one-gate rule at the 2,236 macro input pins, the scan shift simulation through all 77 chains.
 
 Open (the signoff keys are in `signoff/pending`):
-- Setup: slice -3.0 ps on one endpoint (tag stage into the side macro's address), top -6.3 ps on four (the crossbar's sparse-range check, which belongs ahead of the port's pin register). Hold: top -1.5 ps on one endpoint at the fast corner.
+- Setup: slice -3.0 ps on one endpoint (tag stage into the side macro's address). The top meets setup after sixteen rounds of ECO threshold swaps on the crossbar's sparse-range check, which belongs ahead of the port's pin register. Hold: top -1.5 ps on one endpoint at the fast corner.
+- DRC of the top: 6 markers of M6.W.3 on the clock trunk's M6 jogs, whose non-default rule doubles the minimum width (an even multiple, which the rule forbids for vertical M6).
 - Clock insertion and skew across both levels: 610.6 ps and 181.3 ps at the slow corner (limits 595 and 100). The spine's non-scan flops sit on one leaf that spans 177 um, and the slices spread 140 ps, between the tag macros (clocked early on purpose) and the free pool bitmap's late leaf. The slice's port registers stand up to 57 ps from its mean (bar 44 ps), and 63 top clock pins exceed the 60 ps clock slew.
 - Slew: 38 slice pins and 28 top pins over the 320 ps limit on routed long wires.
 - IR drop: slice 1.66 % (limit 1 %), top 7.5 % (limit 2 %). Sign-off adds the specification's macro power to about 3 mW of internal power in each fakeram view, so a tag macro draws 3.67 mW against the 0.5 mW specified; the top's M7, M8 and M9 feed to the slices needs strengthening as well.
-- Gate-level simulation of the top: the resets run fails on both netlists (ready does not return after a core reset that follows a fabric reset), while the RTL bench, rtl and equiv pass. Not yet explained.
-- Flat timing across both levels: setup -10.4 ps (`func`) and -20.2 ps (`mbist`, the MBIST broadcast into the tag macros that are now clocked early), hold -2.0 ps at the fast corner.
+- Flat timing across both levels: setup -10.4 ps (`func`) and -20.2 ps (`mbist`, 45 endpoints, the MBIST broadcast into the tag macros that are now clocked early), hold -2.0 ps at the fast corner.
 - The block is larger than planned: 37,715 placed cells a slice and 33,230 in the spine, against about 24,000 and 15,000.
 
 ## Targets and results
@@ -38,11 +38,11 @@ Open (the signoff keys are in `signoff/pending`):
 | target | requirement | measured | source |
 |---|---|---|---|
 | Core clock, slice | 0.888 ns, every mode, SS and FF | setup -3.0 ps `func`, +3.2 ps `mbist` (SS); +156 ps (TT), +220 ps (FF); `shift` +6,473 ps; hold +5.8 ps (FF) | slice sign-off |
-| Core clock, top | 0.888 ns | setup -6.3 ps `func` and `mbist` (SS, 4 endpoints); hold -1.5 ps (FF, 1 endpoint) | top sign-off |
+| Core clock, top | 0.888 ns | setup +1.1 ps (SS), +125 ps (TT), +190 ps (FF); `shift` +509 ps; hold -1.5 ps (FF, 1 endpoint), +18.8 ps (SS) | top sign-off |
 | Hit latency | at most 13 cycles | 12 | bench, `FIGURE hit_latency_cycles` |
 | Raw line interval | at most 4.0 cycles | 4.00 | bench, workload run |
 | Compressed line interval | at most 8.0 cycles | 4.00 | bench, workload run |
-| MBIST | all 36 macros, at most 30,000 cycles, pass and failing macro readable | 5,167 cycles, pass; planted faults reported as their macros on RTL and on both slice netlists; top netlists pass every run but `resets` | bench, gatesim |
+| MBIST | all 36 macros, at most 30,000 cycles, pass and failing macro readable | 5,167 cycles, pass; planted faults reported as their macros on RTL and on the netlists of both levels | bench, gatesim |
 | Utilization | 52 % per slice | 54.2 % of 204.1 x 75.6 um (routed) | slice sign-off, `check_floorplan.py` |
 | Channels | at most 12 um | 10.0 um between west and east slices | `check_floorplan.py` |
 | Die | 2:1 | 451.8 x 226.0 um, spine 66 um; slice 206.2 x 77.8 um | floorplan |
@@ -52,7 +52,7 @@ Open (the signoff keys are in `signoff/pending`):
 | Routing layers | slice M1-M6, top M1-M7 | slice on M2-M6, top on M2-M7, 0 router violations at both levels | sign-off routing |
 | Clock insertion and skew | 595 ps, 100 ps across both levels | 610.6 ps and 181.3 ps (SS), 449.8 ps and 130.0 ps (FF) | `clock_tree_check.tcl` |
 | Static IR drop | 1 % slice, 2 % top | slice 1.66 % (VDD), 1.60 % (VSS); top 7.18 % and 7.54 % | sign-off |
-| Flat timing, every mode, both corners | met | setup -10.4 ps (`func`), -20.2 ps (`mbist`) at SS, +171.8 ps at FF; hold +18.6 ps (SS), -2.0 ps (FF); `shift` met | `flat_timing.tcl` |
+| Flat timing, every mode, both corners | met | setup -10.4 ps (`func`, a scan hop into a slice register), -20.2 ps (`mbist`, the MBIST broadcast into the early-clocked tag macros) at SS, +171.8 ps at FF; hold +18.6 ps (SS), -2.0 ps (FF); `shift` met | `flat_timing.tcl` |
 | Cells | about 111,000 placed | 184,090 (4 x 37,715 + 33,230) | routed levels |
 
 ## Building and testing

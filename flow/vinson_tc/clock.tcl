@@ -152,6 +152,14 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_buffer -buf_list $clo
 repair_clock_nets
 detailed_placement
 
+# a delay buffer between a tap and the net that drives it
+proc delay_tap {tap_net name x y} {
+    set tap_inst [net_driver $tap_net]
+    set input [[$tap_inst findITerm A] getNet]
+    [$tap_inst findITerm A] disconnect
+    [$tap_inst findITerm A] connect [place_clock_buffer $name $::delay_buffer $x $y $input]
+}
+
 # Balance: the spine's registers should see the clock when the slices' registers do, which is the
 # arrival at a slice's clock pin plus the slice's own mean latency. Delay buffers go in ahead of each tap
 # until the mean of its registers comes within half a buffer of that.
@@ -177,11 +185,7 @@ foreach {name tap_net x} [list spine $tap $root_x column $column_tap $column_x] 
         if {$chain >= 40} {
             error "clock: the $name stays [expr {$target - $mean}] ps ahead after $chain delay buffers"
         }
-        set tap_inst [net_driver $tap_net]
-        set input [[$tap_inst findITerm A] getNet]
-        [$tap_inst findITerm A] disconnect
-        set delayed [place_clock_buffer clk_${name}_delay_$chain $delay_buffer $x $spine_y $input]
-        [$tap_inst findITerm A] connect $delayed
+        delay_tap $tap_net clk_${name}_delay_$chain $x $spine_y
         estimate_parasitics -placement
         set step [expr {max([mean_tap_arrival $tap_net slow] - $mean, 1.0)}]
         incr chain
@@ -227,11 +231,7 @@ while 1 {
     if {$chain >= 40} {
         error "clock: the east fabric tap stays [expr {$west - $east}] ps ahead after $chain delay buffers"
     }
-    set tap_inst [net_driver $fabric_tap]
-    set input [[$tap_inst findITerm A] getNet]
-    [$tap_inst findITerm A] disconnect
-    set delayed [place_clock_buffer hclk_east_delay_$chain $delay_buffer $fabric_x $fabric_y $input]
-    [$tap_inst findITerm A] connect $delayed
+    delay_tap $fabric_tap hclk_east_delay_$chain $fabric_x $fabric_y
     estimate_parasitics -placement
     set step [expr {max([fabric_mean [clock_tree_nets $fabric_tap] slow] - $east, 1.0)}]
     incr chain

@@ -10,7 +10,7 @@ The routed top level (slices blue, cells yellow, the clock trunk, root, branch a
 
 ## Status
 
-The design is **not signed off**. Both levels are built by the flow from synthesis to GDS and have been through `signoff run` with every check. Figures below come from the slice built at commit 56db980 and the top built by `make top-final` at commit c38a8e7 (same RTL; the ECO stage of that commit), from their sign-off runs (both with `--record`, so `runs/signoff.csv` holds their figures) and from the project's own checks on the routed databases (`make checks CHECKS_STAGE=final`). Function figures come from the bench on the same RTL.
+The design is **not signed off**. Both levels are built by the flow from synthesis to GDS and have been through `signoff run` with every check. Figures below come from the slice built at commit 56db980 and the top built by `make top-final` at commit c38a8e7 (same RTL; the ECO stage of that commit), from their sign-off runs (both with `--record`, so `runs/signoff.csv` holds their figures) and from the project's own checks on the routed databases (`make checks CHECKS_STAGE=final`). Function figures come from the bench on the same RTL. Commit ca15034 then moved the top clock stage's delay-buffer insertion into a procedure, and a rerun of that stage balanced its taps exactly as before.
 
 The slice's run ends SIGNOFF OPEN: 23 checks pass, and slack, clocks, electrical and IR drop are open with their figures in `signoff/pending`. The top's run ends SIGNOFF OPEN (22 passed): rtl, equiv, crossings, routing, LVS (metal trace), bench, coverage, mutants and setup pass, and hold, clocks, electrical, IR drop and DRC are open, with the slice's own open items under `levels`. Its gate-level runs were made before the bench fix below and are open in it; `signoff run --only gatesim` with the fix passes at both levels. The RTL was frozen at commit 05b1818, and the changes since then, each with the report that called for it, are listed in the specification's RTL freeze section.
 

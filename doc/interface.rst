@@ -31,7 +31,7 @@ A core reset alone clears the slices, the crossbar, the return path, the fill an
 
 A fabric reset alone returns every AHB register to its default. The core domain keeps its lines and in-flight work and takes the default configuration through its normal configuration transfer. Since ``CTRL.enable`` resets to 0, the crossbar stops granting once that copy has arrived, and requests that were already accepted wait in the port buffers until software sets ``CTRL.enable`` again. A command that the core had already received (invalidate-all, MBIST) runs to completion.
 
-While a domain is in reset, none of its ports accepts a transfer. ``tu_req_ready``, ``l2_req_valid``, ``l2_fill_credit`` and ``l2_link_active`` are low from the cycle in which the core reset takes effect. In fabric reset ``ahb_hreadyout`` is high and the slave ignores every transfer.
+While a domain is in reset, none of its ports accepts a transfer. ``tu_req_ready``, ``l2_req_valid``, ``l2_fill_credit`` and ``l2_link_active`` are low from the cycle in which the core reset takes effect, and ``tu_rsp_valid`` from the cycle after it, since the output registers at the west edge copy the return stations, which the reset clears (still within four cycles after ``rst_n`` falls). In fabric reset ``ahb_hreadyout`` is high and the slave ignores every transfer.
 
 Texture unit requests
 ---------------------

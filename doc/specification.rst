@@ -601,8 +601,10 @@ The RTL was frozen at commit 05b1818. Every later change to ``rtl/`` must give i
      - Every top setup miss at global route (-124 ps) ran from a slice's ready across the spine through the arbiters into the port buffers
    * - The port buffer is a ring written on every taken request, so the grant moves only its pointers
      - The worst top paths after the tree (-31.3 ps) ran from a port's slice-select bits through the arbiters into the enables of the other ports' buffers
-   * - The sparse-range check is split across the port's pin register: each range's base and limit are compared with the upper 15 and the lower 14 bits of the line address ahead of it, and the halves are joined behind it, and the result travels with the request
-     - The top's worst routed paths ran from the pin registers through the range compare into the crossbar registers, -40.8 ps at the slow corner before the ECO stage, which needed 16 rounds of threshold swaps to reach +1.1 ps. The whole check ahead of the pin register (the first form of this change) then took 546 ps of logic from the pin, against the 533 ps that the pin budget leaves, and missed by 136.4 ps after the top's clock tree
+   * - The sparse-range check is split across the port's pin register: each range's base and limit are compared with four segments of the line address (8, 7, 7 and 7 bits) ahead of it, and the segments are joined behind it, and the result travels with the request
+     - The top's worst routed paths ran from the pin registers through the range compare into the crossbar registers, -40.8 ps at the slow corner before the ECO stage, which needed 16 rounds of threshold swaps to reach +1.1 ps. The whole check ahead of the pin register (the first form of this change) then took 546 ps of logic from the pin, against the 533 ps that the pin budget leaves, and missed by 136.4 ps after the top's clock tree. Split into two halves of 15 and 14 bits (the second form), the halves' carry chains still missed by 66.1 ps after a trial top's clock tree, where the pins' input delay counts from a register clocked at the spine's mean and the on-chip variation derates take about 56 ps of the budget
+   * - The return stations' output registers at the west edge take no reset of their own; they copy the station registers, which the core reset clears, so the pins show the reset one cycle after the stations
+     - The core reset's synchronous fan-out into the port column missed by up to 125.4 ps at a trial top's global route (seven placement buffers on 250 um of wire)
    * - ``DECODE_TEXELS`` is 4 (it was 8)
      - The first synthesis gave 27,762 cells a slice at 4 and 30,387 at 8, against about 24,000 planned, and 4 keeps the hit latency at 13 cycles and the compressed line interval at 8.0 cycles, both within their bounds
    * - Each slice registers the MBIST broadcast (clear, enable, write, address, invert, background) at its pins

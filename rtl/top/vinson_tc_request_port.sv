@@ -29,20 +29,23 @@ module vinson_tc_request_port (
   logic        input_sparse;
   logic        input_taken;
 
-  // sparse-range check, split at the pin register between the upper 15 and the lower 14 bits of the
-  // line address (tu_addr[32:18] and tu_addr[17:4])
-  logic [3:0]  tu_base_above;
-  logic [3:0]  tu_base_equal;
-  logic [3:0]  tu_base_low;
-  logic [3:0]  tu_limit_below;
-  logic [3:0]  tu_limit_equal;
-  logic [3:0]  tu_limit_low;
-  logic [3:0]  input_base_above;
-  logic [3:0]  input_base_equal;
-  logic [3:0]  input_base_low;
-  logic [3:0]  input_limit_below;
-  logic [3:0]  input_limit_equal;
-  logic [3:0]  input_limit_low;
+  // sparse-range check, split at the pin register into four segments of the line address:
+  // tu_addr[32:25], [24:18], [17:11] and [10:4], segments 3 to 0. Index 2 to 0 of the above, below and
+  // equal flags are segments 3 to 1, and the low flags are segment 0.
+  logic [3:0][2:0] tu_base_above;
+  logic [3:0][2:0] tu_base_equal;
+  logic [3:0]      tu_base_low;
+  logic [3:0][2:0] tu_limit_below;
+  logic [3:0][2:0] tu_limit_equal;
+  logic [3:0]      tu_limit_low;
+  logic [3:0][2:0] input_base_above;
+  logic [3:0][2:0] input_base_equal;
+  logic [3:0]      input_base_low;
+  logic [3:0][2:0] input_limit_below;
+  logic [3:0][2:0] input_limit_equal;
+  logic [3:0]      input_limit_low;
+  logic [3:0]      input_above_base;
+  logic [3:0]      input_below_limit;
 
   logic [1:0]  held;
   logic [32:0] buffer_addr [2];
@@ -53,25 +56,37 @@ module vinson_tc_request_port (
 
   // The sparse-range check is split across the pin register. Whole, behind the register, it and the wire
   // to the crossbar in the spine's middle met the period only after many threshold swaps; whole, ahead of
-  // it, it took 546 ps of the 533 ps that the pin budget leaves. Ahead of the register each range's base
-  // and limit are compared with the address in two halves of 15 and 14 bits, and behind it the halves
-  // are joined in two gate levels.
+  // it, it took 546 ps of the 533 ps that the pin budget leaves; split in two halves of 15 and 14 bits,
+  // the halves' carry chains still missed by 66 ps once the clock tree was built. Ahead of the register
+  // each range's base and limit are now compared with the address in four segments of 8, 7, 7 and 7 bits,
+  // and behind it the segments are joined from the most significant down, in three gate levels.
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      tu_base_above[n] = sparse_enable[n] && tu_addr[32:18] > sparse_base[29*n+14 +: 15];
-      tu_base_equal[n] = sparse_enable[n] && tu_addr[32:18] == sparse_base[29*n+14 +: 15];
-      tu_base_low[n] = tu_addr[17:4] >= sparse_base[29*n +: 14];
-      tu_limit_below[n] = tu_addr[32:18] < sparse_limit[29*n+14 +: 15];
-      tu_limit_equal[n] = tu_addr[32:18] == sparse_limit[29*n+14 +: 15];
-      tu_limit_low[n] = tu_addr[17:4] <= sparse_limit[29*n +: 14];
+      tu_base_above[n][2] = sparse_enable[n] && tu_addr[32:25] > sparse_base[29*n+21 +: 8];
+      tu_base_equal[n][2] = sparse_enable[n] && tu_addr[32:25] == sparse_base[29*n+21 +: 8];
+      tu_base_above[n][1] = tu_addr[24:18] > sparse_base[29*n+14 +: 7];
+      tu_base_equal[n][1] = tu_addr[24:18] == sparse_base[29*n+14 +: 7];
+      tu_base_above[n][0] = tu_addr[17:11] > sparse_base[29*n+7 +: 7];
+      tu_base_equal[n][0] = tu_addr[17:11] == sparse_base[29*n+7 +: 7];
+      tu_base_low[n] = tu_addr[10:4] >= sparse_base[29*n +: 7];
+      tu_limit_below[n][2] = tu_addr[32:25] < sparse_limit[29*n+21 +: 8];
+      tu_limit_equal[n][2] = tu_addr[32:25] == sparse_limit[29*n+21 +: 8];
+      tu_limit_below[n][1] = tu_addr[24:18] < sparse_limit[29*n+14 +: 7];
+      tu_limit_equal[n][1] = tu_addr[24:18] == sparse_limit[29*n+14 +: 7];
+      tu_limit_below[n][0] = tu_addr[17:11] < sparse_limit[29*n+7 +: 7];
+      tu_limit_equal[n][0] = tu_addr[17:11] == sparse_limit[29*n+7 +: 7];
+      tu_limit_low[n] = tu_addr[10:4] <= sparse_limit[29*n +: 7];
     end
   end
 
   always_comb begin
     input_sparse = 1'b0;
     for (int n = 0; n < 4; n++) begin
-      if ((input_base_above[n] || input_base_equal[n] && input_base_low[n])
-          && (input_limit_below[n] || input_limit_equal[n] && input_limit_low[n])) begin
+      input_above_base[n] = input_base_above[n][2] || input_base_equal[n][2] && (input_base_above[n][1]
+          || input_base_equal[n][1] && (input_base_above[n][0] || input_base_equal[n][0] && input_base_low[n]));
+      input_below_limit[n] = input_limit_below[n][2] || input_limit_equal[n][2] && (input_limit_below[n][1]
+          || input_limit_equal[n][1] && (input_limit_below[n][0] || input_limit_equal[n][0] && input_limit_low[n]));
+      if (input_above_base[n] && input_below_limit[n]) begin
         input_sparse = 1'b1;
       end
     end

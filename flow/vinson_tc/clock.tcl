@@ -115,16 +115,16 @@ puts [format "clock: trunk of %d buffers from %.1f %.1f to the root at %.1f %.1f
 puts [format "clock: %d spine sinks at the root, %d port column sinks at %.1f %.1f" \
     [llength $spine_pins] [llength $column_pins] $column_x $spine_y]
 
-# Three times the minimum width and twice the spacing on the trunk's upper layers. The kit forbids a
-# width that is an even multiple of the minimum on M4 to M7 (M6.W.3 and its like).
-set widths {}
+# Twice the spacing on the trunk's upper layers, at the minimum width. The second pass's double width
+# broke M6.W.3 (a width may not be an even multiple of the minimum on M4 to M7), and three times the
+# width on the slice's clock branches left Rect Only violations that detailed routing never cleared,
+# where a wide wire met a via stack or a pin. The trunk's 60 um segments need no extra width for slew.
 set spacings {}
 foreach layer $trunk_layers {
     set tech_layer [[ord::get_db_tech] findLayer $layer]
-    lappend widths $layer [expr {3 * [$tech_layer getWidth] / double([dbu])}]
     lappend spacings $layer [expr {2 * [$tech_layer getSpacing] / double([dbu])}]
 }
-create_ndr -name clock_trunk -width $widths -spacing $spacings
+create_ndr -name clock_trunk -spacing $spacings
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }

@@ -149,16 +149,28 @@ proc repair_routed {hold_margin fillers drc_report} {
     puts [format "repair_routed: worst hold slack %.1f ps after repair" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     set_case_analysis 0 [get_ports scan_en]
 
+    # New and resized cells keep a site free on each side: abutting a routed neighbour, the slice's first
+    # ECO took the access points of two scan enable pins beside them (DRT-1231).
     set locked {}
+    set moved {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [placement_signature $inst] \
-            && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+        if {[dict exists $before $name] && [dict get $before $name] eq [placement_signature $inst]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        } else {
+            lappend moved $name
         }
     }
+    if {[llength $moved]} {
+        set_placement_padding -instances [get_cells $moved] -left 1 -right 1
+    }
     detailed_placement
+    if {[llength $moved]} {
+        set_placement_padding -instances [get_cells $moved] -left 0 -right 0
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
@@ -204,6 +216,14 @@ proc route_routed_level {block drc_report} {
         set command [list detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter 64 \
             -verbose 1]
         if {![catch {tee -variable route_log $command} result]} {
+            # the router ends after its last iteration whatever is left, so what is left stops the stage
+            set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
+            if {![llength $counts]} {
+                error "route_routed_level: no violation count in the router's log"
+            }
+            if {[lindex $counts end] != 0} {
+                error "route_routed_level: [lindex $counts end] violations left after detailed routing, see $drc_report"
+            }
             return
         }
         set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]

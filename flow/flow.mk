@@ -148,12 +148,12 @@ $(TOP)/reports/place_%_paths.txt: $(TOP)/timing.stamp | $(TOP)/place.odb
 	$(call run,env FLOW_MODE=$* $(OPENROAD) flow/vinson_tc/timing.tcl,$(TOP)/logs/timing_$*.log)
 
 $(TOP)/clock.stamp: $(TOP)/place.stamp $(SLICE)/views.stamp FORCE
-	$(call stamp,$(TOP)/place.stamp $(SLICE)/views.stamp,$(TOP_SETUP) flow/lib/clock.tcl flow/vinson_tc/clock.tcl $(TOP_SDC))
+	$(call stamp,$(TOP)/place.stamp $(SLICE)/views.stamp,$(TOP_SETUP) flow/lib/clock.tcl flow/lib/hold.tcl flow/vinson_tc/clock.tcl $(TOP_SDC))
 $(TOP)/clock.odb: $(TOP)/clock.stamp | $(TOP)/place.odb
 	$(call run,$(OPENROAD) flow/vinson_tc/clock.tcl,$(TOP)/logs/clock.log)
 
 $(TOP)/global_route.stamp: $(TOP)/clock.stamp FORCE
-	$(call stamp,$<,$(TOP_SETUP) flow/vinson_tc/global_route.tcl $(TOP_SDC))
+	$(call stamp,$<,$(TOP_SETUP) flow/lib/hold.tcl flow/vinson_tc/global_route.tcl $(TOP_SDC))
 $(TOP)/global_route.odb: $(TOP)/global_route.stamp | $(TOP)/clock.odb
 	$(call run,$(OPENROAD) flow/vinson_tc/global_route.tcl,$(TOP)/logs/global_route.log)
 

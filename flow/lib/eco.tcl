@@ -133,7 +133,7 @@ proc placement_signature {inst} {
 # where repair puts them, and only they and the resized cells are legalized, with every other cell locked.
 # The nets whose pins were added, moved or resized lose their wires and are routed again, global route
 # first and then the detailed router; every other wire stays as it is.
-proc repair_routed {hold_margin fillers drc_report} {
+proc repair_routed {hold_margin fillers drc_report {repair_slew 1}} {
     set block [ord::get_db_block]
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -142,7 +142,11 @@ proc repair_routed {hold_margin fillers drc_report} {
 
     remove_fillers
     global_route -start_incremental
-    repair_routed_slew
+    if {$repair_slew} {
+        repair_routed_slew
+    } else {
+        puts "repair_routed: slew left as routed, [llength [slew_violators]] pins over the limit"
+    }
     unset_case_analysis [get_ports scan_en]
     puts [format "repair_routed: worst hold slack %.1f ps before repair" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     repair_timing -hold -hold_margin $hold_margin

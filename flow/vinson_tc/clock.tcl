@@ -4,6 +4,7 @@ source flow/lib/checks.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/clock.tcl
 source flow/lib/report.tcl
+source flow/lib/hold.tcl
 
 read_platform [list $slice_view] {slow fast}
 read_db $build_dir/place.odb
@@ -256,6 +257,9 @@ if {[llength $late_leaves]} {
         [$leaf findITerm A] connect $late_tap
     }
     lappend balanced late $late_tap $late_x $late_y
+    # the late leaves lie far apart, and unrepeated the tap's net reached one of them with 230 ps of slew
+    estimate_parasitics -placement
+    repair_clock_nets
     puts [format "clock: %d late leaves on a tap of their own at %.1f %.1f" [llength $late_leaves] $late_x $late_y]
 }
 # The two fill buffer entries are gated, and the builder hangs a clock gate near the top of its tree, so
@@ -342,6 +346,7 @@ estimate_parasitics -placement
 
 # repair
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_input_hold $hold_margin BUFx2_ASAP7_75t_R 40 {estimate_parasitics -placement}
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]

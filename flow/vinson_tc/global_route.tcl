@@ -3,6 +3,7 @@ source flow/lib/platform.tcl
 source flow/lib/checks.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/report.tcl
+source flow/lib/hold.tcl
 
 read_platform [list $slice_view] {slow fast}
 read_db $build_dir/clock.odb
@@ -32,6 +33,7 @@ repair_design -slew_margin 10
 # No setup repair here: after the tree every failing endpoint of the top lies behind a slice's req_ready,
 # whose path through the crossbar to the port buffers needs an RTL change, and setup repair spent over
 # ten minutes on them at this stage without moving the worst slack.
+repair_input_hold $hold_margin BUFx2_ASAP7_75t_R 40 {estimate_parasitics -global_routing}
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]

@@ -140,3 +140,42 @@ Two causes stood out at global route:
 The second trial, with the split check, also reached global route: before its repair the worst path was ``l2_fill_data[105]`` into the fill distribution's beat register (-145.0 ps), then the split compares (-99.8 ps), with 21 overflowed edges on one layer's horizontal tracks. Its repair was still running when this record was written.
 
 The first trial's detailed routing was started, to see whether the top's trunk, now three times the minimum width on M6 and M7, meets the same Rect Only markers as the slice did. It was stopped after 25 minutes, in its first iteration, to give its threads back to the slice's routing, so this is still open.
+
+The second trial's global-route repair was not waited for: the next changes were judged on a third trial instead.
+
+Third trial: four segments, and hold at the pins
+------------------------------------------------
+
+A third trial top (same slice views, 4 threads) carried commit 7be125c: the range check ahead of the pin register in four segments of 8, 7, 7 and 7 bits, joined behind it in three gate levels, and the return stations' west-edge registers without a reset of their own. A 400,000-vector comparison of the port's ``input_sparse`` against the range formula (scratch bench, not committed) found no difference and caught a planted ``>`` for ``>=``; the top bench (15 of 15), coverage and mutants passed under ``signoff run --only``. Synthesis gave the spine 21,443 cells (21,387 with two halves).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst setup, ``func``
+   * - Detailed placement (ideal clocks)
+     - +9.5 ps
+   * - Clock tree, after setup repair
+     - +10.4 ps
+   * - Clock tree, after hold repair
+     - -48.0 ps (``tu_req_addr[125]`` into ``g_port[3].u_port.input_limit_below[11]``)
+
+The compare met the period until hold repair. The path after it shows where the time went:
+
+::
+
+   tu_req_addr[125] (in)                                 3.4   909.2
+   input9898/Y (BUFx3_ASAP7_75t_L)                      33.5   942.7
+   hold12317/Y (BUFx2_ASAP7_75t_R)       fanout 3       62.7  1009.6
+   _30888_/Y (BUFx3_ASAP7_75t_SL)        fanout 10      39.9  1057.2
+   ...
+   slack (VIOLATED)                                           -63.3   (placement estimate, slow corner)
+
+Every pin path needs delay for hold, because the input's minimum delay of 0 counts from the clock at a register near the spine's mean arrival, early (0.95), and the pin register is clocked late (1.05): on the fill data pin ``l2_fill_data[105]``, with its hold buffers taken out, hold missed by 37.6 ps at the slow corner and 35.0 ps at the fast one. ``repair_timing -hold`` puts that delay at the first driver on the path, the pin's own input buffer, whose loads are the plain pin register and the compare alike, so the compare's setup path carried a 62.7 ps hold buffer. On the fill data pin, where the first trial had eight hold buffers and a setup miss of -145.0 ps at global route, the same repair run again from scratch inserted five and left +21.0 ps of hold (fast) and +94.0 ps of setup. Commit f749aed gives each register that misses hold from an input its own buffers at its D pin, a buffer a round while its setup slack has 40 ps of room, ahead of ``repair_timing -hold`` (``repair_input_hold`` in ``flow/lib/hold.tcl``). On the third trial's database, with a margin of 60 ps, two rounds found 476 and 378 endpoints and inserted 506 buffers, the plain pin register ``input_addr[14]`` then holding by 61.5 ps.
+
+The same tree put the register that the pins' budgets count from, ``g_return[0].u_station.station_data[193]``, and ``fill_valid[3]`` on the late leaves' tap, whose net reached one leaf through 76.7 ps of wire with 230 ps of slew. The clock stage now repeats that net (``repair_clock_nets``) before it balances the taps.
+
+Slice ECO: routing after the slew repair
+----------------------------------------
+
+The ECO stage with the DRT-1231 retry (commit 6d3b2c9) was run to its end: its first attempt stopped on the same two scan enable pins, and the second routed 64 iterations and ended at 114 violations, the same from its fourth iteration on (52 metal spacing, 40 shorts, 18 end-of-line keep-out, 3 end-of-line spacing, 1 cut spacing): shorts of the nets routed again (the net of the resized inverter among them) with their neighbours in the slice's dense core, and the clock nets' double spacing at clock buffer pins against the supply rails. The placement beside the markers was unchanged from the routed database, and the stage went on regardless, because the routing procedure did not read the router's count. Commit 04f5977 stops the stage on any violation left, and keeps a free site on each side of a new or resized cell; run again with that, the first attempt stopped on DRT-1231 at the same two pins, so the padding does not cure it. The 72 slew pins are loads of one placement buffer's net (``net7239``, BUFx24, 147 loads); a faster flavour of that buffer took them from 388.4 to 386.6 ps only, since the wire dominates. The slice's ECO stage now repairs hold only (none was needed: +10.1 ps) and leaves slew as routed, which stays open in ``signoff/pending``. The threshold swaps took the flow's worst path from -37.3 ps (the ``bist_select`` paths that sign-off holds constant) to +0.7 ps with 396 cells swapped to SLVT.

@@ -7,7 +7,9 @@
 # compare's setup path (a trial top went from +10.4 ps to -48.0 ps so). Here each endpoint that misses
 # hold from an input gets its delay in front of its own pin instead, a buffer a round, as long as its
 # setup slack has room for the buffer at the slow corner. repair_timing -hold then sees to the rest.
-proc repair_input_hold {margin buffer_cell setup_reserve estimate {rounds 10}} {
+# With ports given, only paths from them are repaired: repair_timing leaves a few scan enable pins of
+# late-clocked registers (-57 ps on fill_valid[3], a trial top's late leaf), which get theirs here.
+proc repair_input_hold {margin buffer_cell setup_reserve estimate {rounds 10} {ports {}}} {
     set clocks {}
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] {
@@ -21,6 +23,9 @@ proc repair_input_hold {margin buffer_cell setup_reserve estimate {rounds 10}} {
             && [get_full_name $port] ni {test_mode rst_n hresetn}} {
             lappend inputs $port
         }
+    }
+    if {[llength $ports]} {
+        set inputs $ports
     }
     set block [ord::get_db_block]
     set total 0

@@ -349,6 +349,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_input_hold $hold_margin BUFx2_ASAP7_75t_R 40 {estimate_parasitics -placement}
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
+repair_input_hold $hold_margin BUFx2_ASAP7_75t_R 40 {estimate_parasitics -placement} 10 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement {150 100}
 check_placement -verbose

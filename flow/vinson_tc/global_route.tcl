@@ -36,6 +36,7 @@ repair_design -slew_margin 10
 repair_input_hold $hold_margin BUFx2_ASAP7_75t_R 40 {estimate_parasitics -global_routing}
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
+repair_input_hold $hold_margin BUFx2_ASAP7_75t_R 40 {estimate_parasitics -global_routing} 10 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement {150 100}
 global_route -end_incremental -congestion_report_file [report_file congestion_repaired.rpt] -allow_congestion

@@ -347,13 +347,13 @@ estimate_parasitics -placement
 # repair
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # Each hold buffer on a pin path costs about 35 ps of setup at the slow corner, and the fill data pins
-# had room for no more than their hold needs: pin paths are repaired to 8 ps of hold here, and every
-# path to 5 ps on the extracted wires in the ECO stage.
+# had room for no more than their hold needs: hold is repaired to 8 ps here, the pins' paths first, so
+# that repair_timing finds them met, and every path to 5 ps on the extracted wires in the ECO stage.
 set input_hold_margin 8
 repair_input_hold $input_hold_margin BUFx2_ASAP7_75t_R 45 {estimate_parasitics -placement}
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-repair_input_hold $hold_margin BUFx2_ASAP7_75t_R 40 {estimate_parasitics -placement} 10 [get_ports scan_en]
+repair_timing -hold -hold_margin $input_hold_margin
+repair_input_hold $input_hold_margin BUFx2_ASAP7_75t_R 40 {estimate_parasitics -placement} 10 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement {150 100}
 check_placement -verbose

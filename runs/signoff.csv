@@ -16,19 +16,19 @@ vinson_tc,setup_slack_ns,0.001092
 vinson_tc,synth_cells,21265
 vinson_tc,timed_endpoints,44274
 vinson_tc,wire_length_um,681864
-vinson_tc_slice,bench_compressed_line_interval_cycles,4
-vinson_tc_slice,bench_hit_latency_cycles,12
+vinson_tc_slice,bench_compressed_line_interval_cycles,8
+vinson_tc_slice,bench_hit_latency_cycles,13
 vinson_tc_slice,bench_mbist_cycles,5167
 vinson_tc_slice,bench_raw_line_interval_cycles,4
-vinson_tc_slice,cell_area_um2,4862.95
-vinson_tc_slice,core_area_um2,15427.4
-vinson_tc_slice,die_area_um2,16036.1
+vinson_tc_slice,cell_area_um2,4455.62
+vinson_tc_slice,core_area_um2,15523.5
+vinson_tc_slice,die_area_um2,16134
 vinson_tc_slice,excepted_endpoints,0
 vinson_tc_slice,exceptions,5
-vinson_tc_slice,hold_slack_ns,0.005772
+vinson_tc_slice,hold_slack_ns,0.010479
 vinson_tc_slice,period_ns,0.888
-vinson_tc_slice,power_mw,55.2275
-vinson_tc_slice,setup_slack_ns,-0.003027
-vinson_tc_slice,synth_cells,30316
-vinson_tc_slice,timed_endpoints,27852
-vinson_tc_slice,wire_length_um,297163
+vinson_tc_slice,power_mw,53.6258
+vinson_tc_slice,setup_slack_ns,-0.00431
+vinson_tc_slice,synth_cells,28047
+vinson_tc_slice,timed_endpoints,27372
+vinson_tc_slice,wire_length_um,284381

@@ -542,9 +542,9 @@ Clock
 
 The clock enters at the south-west corner. A designed trunk runs north in the west column to the spine and east along the spine's centre line to an H-tree root between the four slices. Its branches have equal length to the four slice clock pins at the middle of each slice's spine edge, so the four slices see the same arrival. Each slice builds its own tree, and the spine's tree is balanced to the slices' registers and macros.
 
-Insertion is at most 595 ps from the corner pin to every register and macro clock pin of both levels, with at most 100 ps of skew across both levels. The route from the corner to the north-east slice's far macros is about 600 um, so the budget is about 300 ps for the trunk and H-tree and 200 ps inside a slice, with 95 ps of margin. That needs the trunk and H-tree on M6 and M7 at double width and spacing with strong buffers. Port registers of the top sit within 44 ps of the mean arrival.
+Insertion is at most 595 ps from the corner pin to every register and macro clock pin of both levels, with at most 100 ps of skew across both levels. The route from the corner to the north-east slice's far macros is about 600 um, so the budget is about 300 ps for the trunk and H-tree and 200 ps inside a slice, with 95 ps of margin. That needs the trunk and H-tree on M6 and M7 with strong buffers, at twice the minimum spacing. Port registers of the top sit within 44 ps of the mean arrival.
 
-The flow builds the trunk by placing its buffers (BUFx24, SLVT) every 60 um along that path, then the root at the midpoint of the two west and east slice clock pins, and one branch buffer on the spine's centre line below each slice column, which drives the slice north and the slice south of it over 33 um each. The trunk, root and branch nets carry a non-default rule of double width and spacing on M6 and M7. The spine's tree hangs from the trunk's end behind a chain of delay buffers, which the flow lengthens until the spine registers' mean arrival comes within half a buffer of the slice registers' mean (the arrival at a slice clock pin plus the slice's own mean latency, which the slice flow writes with its timing views). The port column's registers, west of the slices, have a tap of their own at the trunk's corner in the column, balanced the same way; clocked from the root 230 um east, they had come up to 200 ps after the rest of the spine. The fabric clock's tree is built from the hclk pin, and the fabric registers in the die's east half (the AHB-Lite port registers by the pins) hang on a tap of their own beside the pin, delayed to the mean of the rest of the domain when they run ahead of it, because placement puts the register file about 350 um west of its pins.
+The flow builds the trunk by placing its buffers (BUFx24, SLVT) every 60 um along that path, then the root at the midpoint of the two west and east slice clock pins, and one branch buffer on the spine's centre line below each slice column, which drives the slice north and the slice south of it over 33 um each. The trunk, root and branch nets carry a non-default rule of twice the minimum spacing on M6 and M7, at the minimum width: double width breaks the rule against widths that are even multiples of the minimum (M6.W.3), and three times the width left Rect Only violations that detailed routing never cleared where a wide wire met a via stack or a pin (the slice's clock branches, closure run). The spine's tree hangs from the trunk's end behind a chain of delay buffers, which the flow lengthens until the spine registers' mean arrival comes within half a buffer of the slice registers' mean (the arrival at a slice clock pin plus the slice's own mean latency, which the slice flow writes with its timing views). The port column's registers, west of the slices, have a tap of their own at the trunk's corner in the column, balanced the same way; clocked from the root 230 um east, they had come up to 200 ps after the rest of the spine. The fabric clock's tree is built from the hclk pin, and the fabric registers in the die's east half (the AHB-Lite port registers by the pins) hang on a tap of their own beside the pin, delayed to the mean of the rest of the domain when they run ahead of it, because placement puts the register file about 350 um west of its pins.
 
 Inside a slice the tree builder balances the registers, including those behind the nine clock gates. The nine macro clock pins are taken off the clock before the tree is built, because the builder would give them a tree of their own that runs well ahead of the registers. Each then gets its own BUFx24 at its pin, driven from the register tree two levels above the nearest leaf buffer, and the tag macros four levels above it. The tag macros' read data runs through the compare into the data and side addresses in the same cycle, while their own inputs have about 180 ps to spare, so they are clocked about 35 ps ahead of the other macros. The macro clock pin is a 25 fF load and the tag macros stand up to 49 um from their nearest leaf, so a buffer on the leaf's own input clocked them about 70 ps late, on the slice's longest paths (see the run record of the slice clock tree).
 

@@ -179,3 +179,57 @@ Slice ECO: routing after the slew repair
 ----------------------------------------
 
 The ECO stage with the DRT-1231 retry (commit 6d3b2c9) was run to its end: its first attempt stopped on the same two scan enable pins, and the second routed 64 iterations and ended at 114 violations, the same from its fourth iteration on (52 metal spacing, 40 shorts, 18 end-of-line keep-out, 3 end-of-line spacing, 1 cut spacing): shorts of the nets routed again (the net of the resized inverter among them) with their neighbours in the slice's dense core, and the clock nets' double spacing at clock buffer pins against the supply rails. The placement beside the markers was unchanged from the routed database, and the stage went on regardless, because the routing procedure did not read the router's count. Commit 04f5977 stops the stage on any violation left, and keeps a free site on each side of a new or resized cell; run again with that, the first attempt stopped on DRT-1231 at the same two pins, so the padding does not cure it. The 72 slew pins are loads of one placement buffer's net (``net7239``, BUFx24, 147 loads); a faster flavour of that buffer took them from 388.4 to 386.6 ps only, since the wire dominates. The slice's ECO stage now repairs hold only (none was needed: +10.1 ps) and leaves slew as routed, which stays open in ``signoff/pending``. The threshold swaps took the flow's worst path from -37.3 ps (the ``bist_select`` paths that sign-off holds constant) to +0.7 ps with 396 cells swapped to SLVT.
+
+Slice sign-off
+--------------
+
+The slice's final database is the routed slice of this run with the ECO stage's threshold swaps (396 cells to SLVT) and no new cell; its flow files are those of commit f749aed. ``signoff run signoff/vinson_tc_slice.toml -j 4 --record`` ended SIGNOFF FAIL only because two rows of ``signoff/pending`` had nothing failing under them (port skew and IR drop), which commit 4533df1 removed; run again without ``--record`` on the same database it ended:
+
+::
+
+   SIGNOFF OPEN vinson_tc_slice (not signed off): 26 passed; open: slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Second pass
+     - Closure run
+   * - Setup, SS
+     - -3.0 ps (``func``), tag stage into the side macro's address
+     - -4.3 ps (``func`` and ``mbist``, 2 and 3 endpoints): ``req_valid`` into ``u_control.bist_walk``, a pin path with two hold buffers (63 ps) at the pin's own buffer
+   * - Setup, TT and FF
+     - +156 and +220 ps
+     - +107.1 and +152.4 ps
+   * - Hold, worst corner
+     - +5.8 ps (FF)
+     - +10.5 ps (FF)
+   * - Port skew, SS
+     - 57 ps on 12 of 1,234 port registers (bar 44.4 ps)
+     - 23.7 ps, 0 of 1,250 over
+   * - Clock slew, TT
+     - under 60 ps
+     - 45.2 ps, 0 of 4,119 pins over
+   * - Mean clock latency, SS
+     -
+     - 230.4 ps (skew 49.0 ps)
+   * - Slew
+     - 38 pins up to 0.344 ns
+     - 52 (SS) to 70 (FF) pins up to 0.388 ns, all loads of ``net7239``
+   * - Capacitance
+     - met
+     - met (19.5 fF of 23.0 at worst)
+   * - IR drop, VDD / VSS
+     - 1.66 / 1.60 %
+     - 0.745 / 0.623 % (limit 1 %), at tag macro 0; the specification's derivation predicted 0.75 / 0.62 %
+   * - Power (workload, TT)
+     -
+     - 53.6 mW
+   * - Routing, DRC, LVS, antenna
+     - clean
+     - clean (0 router violations; the deck's 258 rules; LVS with 35,062 nets)
+   * - Function
+     - pass
+     - bench 14 of 14, coverage, mutants, gate-level simulation of the synthesized and final netlists from every start, equivalence, rtl, crossings
+
+The hold buffers on ``req_valid`` are the same effect that the third trial showed at the top; the slice's flow does not yet repair pin hold at each register.

@@ -30,19 +30,19 @@ module vinson_tc_request_port (
   logic        input_taken;
 
   // sparse-range check, split at the pin register into four segments of the line address:
-  // tu_addr[32:25], [24:18], [17:11] and [10:4], segments 3 to 0. Index 2 to 0 of the above, below and
-  // equal flags are segments 3 to 1, and the low flags are segment 0.
-  logic [3:0][2:0] tu_base_above;
-  logic [3:0][2:0] tu_base_equal;
+  // tu_addr[32:25], [24:18], [17:11] and [10:4], segments 3 to 0. Bits 3n+2 to 3n of range n's above,
+  // below and equal flags are segments 3 to 1, and bit n of the low flags is segment 0.
+  logic [11:0]     tu_base_above;
+  logic [11:0]     tu_base_equal;
   logic [3:0]      tu_base_low;
-  logic [3:0][2:0] tu_limit_below;
-  logic [3:0][2:0] tu_limit_equal;
+  logic [11:0]     tu_limit_below;
+  logic [11:0]     tu_limit_equal;
   logic [3:0]      tu_limit_low;
-  logic [3:0][2:0] input_base_above;
-  logic [3:0][2:0] input_base_equal;
+  logic [11:0]     input_base_above;
+  logic [11:0]     input_base_equal;
   logic [3:0]      input_base_low;
-  logic [3:0][2:0] input_limit_below;
-  logic [3:0][2:0] input_limit_equal;
+  logic [11:0]     input_limit_below;
+  logic [11:0]     input_limit_equal;
   logic [3:0]      input_limit_low;
   logic [3:0]      input_above_base;
   logic [3:0]      input_below_limit;
@@ -62,19 +62,19 @@ module vinson_tc_request_port (
   // and behind it the segments are joined from the most significant down, in three gate levels.
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      tu_base_above[n][2] = sparse_enable[n] && tu_addr[32:25] > sparse_base[29*n+21 +: 8];
-      tu_base_equal[n][2] = sparse_enable[n] && tu_addr[32:25] == sparse_base[29*n+21 +: 8];
-      tu_base_above[n][1] = tu_addr[24:18] > sparse_base[29*n+14 +: 7];
-      tu_base_equal[n][1] = tu_addr[24:18] == sparse_base[29*n+14 +: 7];
-      tu_base_above[n][0] = tu_addr[17:11] > sparse_base[29*n+7 +: 7];
-      tu_base_equal[n][0] = tu_addr[17:11] == sparse_base[29*n+7 +: 7];
+      tu_base_above[3*n+2] = sparse_enable[n] && tu_addr[32:25] > sparse_base[29*n+21 +: 8];
+      tu_base_equal[3*n+2] = sparse_enable[n] && tu_addr[32:25] == sparse_base[29*n+21 +: 8];
+      tu_base_above[3*n+1] = tu_addr[24:18] > sparse_base[29*n+14 +: 7];
+      tu_base_equal[3*n+1] = tu_addr[24:18] == sparse_base[29*n+14 +: 7];
+      tu_base_above[3*n+0] = tu_addr[17:11] > sparse_base[29*n+7 +: 7];
+      tu_base_equal[3*n+0] = tu_addr[17:11] == sparse_base[29*n+7 +: 7];
       tu_base_low[n] = tu_addr[10:4] >= sparse_base[29*n +: 7];
-      tu_limit_below[n][2] = tu_addr[32:25] < sparse_limit[29*n+21 +: 8];
-      tu_limit_equal[n][2] = tu_addr[32:25] == sparse_limit[29*n+21 +: 8];
-      tu_limit_below[n][1] = tu_addr[24:18] < sparse_limit[29*n+14 +: 7];
-      tu_limit_equal[n][1] = tu_addr[24:18] == sparse_limit[29*n+14 +: 7];
-      tu_limit_below[n][0] = tu_addr[17:11] < sparse_limit[29*n+7 +: 7];
-      tu_limit_equal[n][0] = tu_addr[17:11] == sparse_limit[29*n+7 +: 7];
+      tu_limit_below[3*n+2] = tu_addr[32:25] < sparse_limit[29*n+21 +: 8];
+      tu_limit_equal[3*n+2] = tu_addr[32:25] == sparse_limit[29*n+21 +: 8];
+      tu_limit_below[3*n+1] = tu_addr[24:18] < sparse_limit[29*n+14 +: 7];
+      tu_limit_equal[3*n+1] = tu_addr[24:18] == sparse_limit[29*n+14 +: 7];
+      tu_limit_below[3*n+0] = tu_addr[17:11] < sparse_limit[29*n+7 +: 7];
+      tu_limit_equal[3*n+0] = tu_addr[17:11] == sparse_limit[29*n+7 +: 7];
       tu_limit_low[n] = tu_addr[10:4] <= sparse_limit[29*n +: 7];
     end
   end
@@ -82,10 +82,10 @@ module vinson_tc_request_port (
   always_comb begin
     input_sparse = 1'b0;
     for (int n = 0; n < 4; n++) begin
-      input_above_base[n] = input_base_above[n][2] || input_base_equal[n][2] && (input_base_above[n][1]
-          || input_base_equal[n][1] && (input_base_above[n][0] || input_base_equal[n][0] && input_base_low[n]));
-      input_below_limit[n] = input_limit_below[n][2] || input_limit_equal[n][2] && (input_limit_below[n][1]
-          || input_limit_equal[n][1] && (input_limit_below[n][0] || input_limit_equal[n][0] && input_limit_low[n]));
+      input_above_base[n] = input_base_above[3*n+2] || input_base_equal[3*n+2] && (input_base_above[3*n+1]
+          || input_base_equal[3*n+1] && (input_base_above[3*n+0] || input_base_equal[3*n+0] && input_base_low[n]));
+      input_below_limit[n] = input_limit_below[3*n+2] || input_limit_equal[3*n+2] && (input_limit_below[3*n+1]
+          || input_limit_equal[3*n+1] && (input_limit_below[3*n+0] || input_limit_equal[3*n+0] && input_limit_low[n]));
       if (input_above_base[n] && input_below_limit[n]) begin
         input_sparse = 1'b1;
       end

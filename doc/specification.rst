@@ -330,7 +330,7 @@ The first synthesis corrected these sizes. The slice's core area is the macros p
 Measured size
 """""""""""""
 
-The plan's 24,000 cells a slice and 15,000 in the spine were estimates before the RTL existed. The measured counts below replace them; they count standard cells without the macros, and taps separately. Synthesis is at ``DECODE_TEXELS`` 4 with the RTL of the closure run (see the run record "Closure run"). The spine's placed figures come from trial tops of that run, built from the slice's global-route views, and stand until the top is built again.
+The plan's 24,000 cells a slice and 15,000 in the spine were estimates before the RTL existed. The measured counts below replace them; they count standard cells without the macros, and taps separately. The slice's routed and final database of the closure run has the same 34,534 cells as after its global route (its ECO stage added none) and 2,264 taps. Synthesis is at ``DECODE_TEXELS`` 4 with the RTL of the closure run (see the run record "Closure run"). The spine's placed figures come from trial tops of that run, built from the slice's global-route views, and stand until the top is built again.
 
 .. list-table::
    :header-rows: 1
@@ -496,7 +496,7 @@ The drop was analysed on the pass-2 routed databases with the grids rebuilt, wit
      - 1.38 / 1.62 %
      - 0.89 / 0.78 % (127 mW)
 
-The slice's drop now peaks at tag macro 0. The top's peaks at the four slices, where the current crowds onto the middle of each pin, and most of the rest lies in the M8 and M9 path from the bump columns.
+The closure run's slice sign-off measured 0.745 % (VDD) and 0.623 % (VSS) at tag macro 0, against the 0.75 and 0.62 % derived here. The slice's drop now peaks at tag macro 0. The top's peaks at the four slices, where the current crowds onto the middle of each pin, and most of the rest lies in the M8 and M9 path from the bump columns.
 
 Power feed points
 ^^^^^^^^^^^^^^^^^

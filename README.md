@@ -10,58 +10,52 @@ The routed top level (slices blue, cells yellow, the clock trunk, root, branch a
 
 ## Status
 
-The design is **not signed off**. The last sign-off runs of both levels are the second pass's: the slice built at commit 56db980 and the top at commit c38a8e7, on the RTL before the closure changes (`DECODE_TEXELS` 8, the sparse-range check in the crossbar, the MBIST broadcast unregistered). The sign-off figures below and in `signoff/pending` come from those runs (both with `--record`, so `runs/signoff.csv` holds them) and from the project's own checks on those databases (`make checks CHECKS_STAGE=final`).
+The design is **not signed off**.
 
-The closure run (run record "Closure run") has since built the closure changes on a new machine from an empty build folder, with the slice's flow at commit 6d3b2c9 from its ECO stage on (af700e9 before it): `DECODE_TEXELS` 4, the MBIST broadcast registered at the slice pins, the derived power grids and outline, the legal trunk width and balanced late leaves at the top, and the ECO stage on the extracted wires (the top's changes only in trial tops). The slice routed clean once the wide rule on its clock branches was dropped (commit af700e9); its ECO stage then stopped on the router's DRT-1231, which the stage now retries (commit 6d3b2c9; the retry took over and routed past the point of the first stop), and that run had not finished at this commit, so the slice has no sign-off run on the closure RTL yet. The top was built only as trials through global route, from views of the slice at global route; they showed the sparse-range check ahead of the pin register missing by 157 ps, which commit 9b47985 addresses by splitting it across the register (placed trial: -0.6 ps with ideal clocks; -66.1 ps after the trial's clock tree). Function figures (bench, coverage, mutants) are on the closure RTL at commit 9b47985. The RTL was frozen at commit 05b1818, and the changes since then, each with the report that called for it, are listed in the specification's RTL freeze section.
-
-The second pass's slice run ends SIGNOFF OPEN (23 passed; slack, clocks, electrical and IR drop open), and its top run SIGNOFF OPEN (22 passed; hold, clocks, electrical, IR drop and DRC open, with the slice's open items under `levels`).
+The closure run rebuilt both levels on the closure RTL from an empty build folder (run record "Closure run"). Its slice is final: built with the flow of commit f749aed and signed off on that database, where `signoff run` ends **SIGNOFF OPEN** (26 passed; open: slack, electrical): setup misses by 4.3 ps on two pin paths (`req_valid` into the control's walk registers) and 52 to 70 loads of one net stay over the slew limit. Port skew, clock slew, IR drop, routing, DRC, LVS and every function check pass there. The top of the closure run is being built from the flow of commit 73ebb64 (detailed routing at this commit) on those slice views; its figures below are still the second pass's, as each row says. Commit 3055598 then rewrote the port's range flags as flat vectors so that the four-state check (Icarus) elaborates them; the function is the same, and the top's databases of the closure run, synthesized from the earlier text, are to be checked against it by sign-off's equivalence. The RTL was frozen at commit 05b1818, and the changes since then, each with the report that called for it, are listed in the specification's RTL freeze section.
 
 Closed:
 - Specification, interface and register map, integration notes, review table (doc/).
 - Murphi models of the L2 link and the slice pipeline (`make model`).
 - RTL of both levels at full size. The four-state reset check (`make x-check`) passes.
-- Testbench of 11 runs: bench, coverage (slice 100 % lines, 99.8 % branches; top 100 % and 99.9 %) and mutants (slice 28/30 and 18/20, top 30/30 and 20/20) pass at both levels, and CI runs all of them. Four slice survivors are listed with the reason no port can show them.
-- Both levels through GDS with clean routing (0 router violations), DRC of the slice, LVS, equivalence, rtl and crossings. The slice's netlist now matches its RTL (sign-off `rtl`), after register arrays are mapped to flops before synthesis.
-- Gate-level simulation of both levels from every random start, MBIST with its planted faults included. The top's `resets` run needed a bench fix: Verilator never re-evaluated a netlist gate fed only by interface members, so `test_mode` now reaches the design through a process of its own.
-- The top's designed clock trunk and H-tree, with taps of their own for the port column and the fabric registers at the east pins; the AHB port registers are within the port skew bar.
-- `DECODE_TEXELS` 4, the specification's sizing setting nearest the planned size: hit latency 13 cycles and compressed line interval 8.0, both at their bounds; the bench's reset count now starts where the reset takes effect, with a directed case that failed before the fix, and the bench also passes at 8 (`runs/bench_decode_texels.rst`).
-- The routed slice of the closure run stands at 51.2 % utilization, within the 52 % +- 1 point that the floorplan check now demands of a routed slice (it fails the second pass's 54.2 %).
-- The project's own checks that pass: floorplan and scan targets, SLVT share, the one-gate rule at the 2,236 macro input pins, the scan shift simulation through all 77 chains.
+- Testbench: bench, coverage and mutants pass at both levels on the closure RTL (top 15 of 15, coverage, mutants at commit 7be125c; slice in the slice's sign-off), and CI runs all of them. Four slice survivors of earlier passes are listed with the reason no port can show them.
+- The slice through sign-off on the closure run: routing (0 violations), DRC (the deck's 258 rules), LVS, equivalence, rtl, crossings, gate-level simulation of the synthesized and final netlists from every start with MBIST and its planted faults, power 53.6 mW, IR drop 0.745 % and 0.623 % against 1 % (the grid derived in the specification predicted 0.75 and 0.62 %), port skew 23.7 ps against 44.4 ps, clock slew 45.2 ps against 60 ps.
+- `DECODE_TEXELS` 4, the specification's sizing setting nearest the planned size: hit latency 13 cycles and compressed line interval 8.0, both at their bounds; the bench also passes at 8 (`runs/bench_decode_texels.rst`).
+- The routed slice stands at 51.2 % utilization, within the 52 % +- 1 point that the floorplan check demands of a routed slice.
+- The top's sparse-range check in four segments ahead of the pin register, joined behind it (commit 7be125c), and the return stations' west-edge registers without a reset of their own; on a trial top the compares met setup after the tree (+10.4 ps) until hold repair put its buffers at the pins' own buffers, which the flow now avoids (below).
+- The top's flow repairs hold on the input pins at each register (`repair_input_hold`, commit f749aed onward): on the closure run's top, the clock stage then read -0.5 ps of setup and -5.1 ps of hold in a session of its own, against -48.0 ps of setup on the trial before it.
+- The top's clock trunk carries twice the spacing at the minimum width, legal on every layer (the second pass's double width broke M6.W.3; three times the width left Rect Only violations on the slice).
 
-Open (the signoff keys are in `signoff/pending`; figures are the second pass's, and each item says what the closure run has done about it):
-- Setup: slice -3.0 ps on one endpoint (tag stage into the side macro's address); the rebuilt slice is not signed off yet. The top met setup only after sixteen rounds of ECO threshold swaps on the crossbar's sparse-range check; the check is now split across the port's pin register (commit 9b47985, trial top placed at -0.6 ps with ideal clocks), but after the trial's clock tree the split compares still miss by up to 66.1 ps, since the pins' input delay counts from a reference register clocked about 80 ps after the port registers. A trial top at global route also showed the core reset's synchronous fan-out missing by up to 125 ps into the port column (a long leaf wire at the synchronizer and weak repeaters), which is not yet addressed. Hold: top -1.5 ps on one endpoint at the fast corner; the ECO stage now repairs hold on the extracted wires.
-- DRC of the top: 6 markers of M6.W.3 on the clock trunk's M6 jogs, whose non-default rule doubled the minimum width. The trunk's rule is now three times the minimum, not yet routed at the top; the same width on the slice's clock branches left Rect Only markers that the router could not clear, so that risk stands for the trunk.
-- Clock insertion and skew across both levels: 610.6 ps and 181.3 ps at the slow corner (limits 595 and 100). The specification's clock budget shows that the tag macros, clocked about 60 ps early for their single-cycle compare, take most of the 100 ps. The slice's port registers stood up to 57 ps from its mean (bar 44 ps), and 63 top clock pins exceeded the 60 ps clock slew.
-- Slew: 38 slice pins and 28 top pins over the 320 ps limit on routed long wires. The ECO stage repairs slew on the extracted wires: on the rebuilt slice it met 72 pins with 4 new or resized cells, and its routing then stopped on DRT-1231 (a pin without an access point beside a new cell), which the stage now retries; that run has not finished.
-- IR drop: slice 1.66 % (limit 1 %), top 7.5 % (limit 2 %). The grids are now derived in the specification for the pessimistic macro power that sign-off uses (predicted slice 0.75 %, top 1.62 %), built in the closure run's slice and trial tops, and not yet through sign-off.
-- Flat timing across both levels: setup -10.4 ps (`func`, a scan hop into a slice register) and -20.2 ps (`mbist`, the MBIST broadcast into the early-clocked tag macros, now registered at each slice's pins), hold -2.0 ps at the fast corner.
-- The flow times the slice's `bist_select` port as data, which sign-off holds constant in each mode; after routing those paths are the flow's worst (-37.3 ps) and take the repair's effort. A false path needs a bench assertion first.
-- Size: the measured counts replace the plan's 24,000 and 15,000 in the specification (a slice places at 29,843 cells and reaches 34,534 after the tree and global route; the spine's trials 25,284 and 32,919).
-- Hand-off views, the port budget table and release 1.0 wait for the closure's final databases.
+Open (the signoff keys are in `signoff/pending`):
+- Slice setup: -4.3 ps on `req_valid` (2 endpoints in `func`, 3 in `mbist`), through two hold buffers at the pin's own buffer; the slice's flow does not yet repair pin hold at each register, as the top's now does.
+- Slice slew: 52 to 70 loads of one placement buffer's net (147 loads) up to 0.388 ns. The ECO's repair on the routed slice (three buffers and a resized inverter) was followed by detailed routing that stopped on DRT-1231 at two scan enable pins and, with their nets' wires destroyed, ended 64 iterations at 114 violations; the slice's ECO now leaves slew as routed, and the ECO stage stops on any violation left.
+- Top: the closure run's layout, sign-off and the project's own checks across both levels (flat timing, clock insertion and skew) are in progress; until they land, the top's figures and pending rows are the second pass's: hold -1.5 ps, slew 28 pins, clock slew 63 pins, IR drop 7.5 %, 6 M6.W.3 markers, insertion 610.6 ps and skew 181.3 ps across both levels, flat setup -10.4 ps (`func`) and -20.2 ps (`mbist`).
+- The flow times the slice's `bist_select` port as data, which sign-off holds constant in each mode; those paths were the flow's worst after routing (-37.3 ps) and take the repair's effort. A false path needs a bench assertion first.
+- Hand-off views, the port budget table and release 1.0 wait for the closure's final top.
 
 ## Targets and results
 
-Sign-off and own-check figures are the second pass's (slice at commit 56db980, top at commit c38a8e7, the RTL before the closure changes); function and size figures are on the closure RTL (commit 9b47985), as each row says.
+Slice figures are from the closure run's slice sign-off (flow of commit f749aed; the slice RTL is unchanged since commit 62b2aff); top and flat figures are the second pass's (slice at commit 56db980, top at commit c38a8e7, the RTL before the closure changes) until the closure run's top is signed off.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| Core clock, slice | 0.888 ns, every mode, SS and FF | setup -3.0 ps `func`, +3.2 ps `mbist` (SS); +156 ps (TT), +220 ps (FF); `shift` +6,473 ps; hold +5.8 ps (FF) | slice sign-off, second pass |
+| Core clock, slice | 0.888 ns, every mode, SS and FF | setup -4.3 ps `func` and `mbist` (SS, 2 and 3 endpoints); +107.1 ps (TT), +152.4 ps (FF); `shift` +6,463 ps; hold +10.5 ps (FF) | slice sign-off, closure run |
 | Core clock, top | 0.888 ns | setup +1.1 ps (SS), +125 ps (TT), +190 ps (FF); `shift` +509 ps; hold -1.5 ps (FF, 1 endpoint), +18.8 ps (SS) | top sign-off, second pass |
-| Hit latency | at most 13 cycles | 13 at `DECODE_TEXELS` 4 (12 at 8) | bench on the closure RTL, `FIGURE hit_latency_cycles` (`runs/bench_decode_texels.rst`) |
-| Raw line interval | at most 4.0 cycles | 4.00 | bench on the closure RTL, workload run |
-| Compressed line interval | at most 8.0 cycles | 8.00 at `DECODE_TEXELS` 4 (4.00 at 8) | bench on the closure RTL, workload run |
-| MBIST | all 36 macros, at most 30,000 cycles, pass and failing macro readable | 5,167 cycles, pass; planted faults reported as their macros on RTL and on the netlists of both levels | bench on the closure RTL; gatesim of the second pass |
-| Utilization | 52 % per slice, within 1 point | 51.2 % of the 204.6 x 75.9 um core (routed slice of the closure run, before its ECO); 54.2 % in the second pass | `check_floorplan.py` on the closure run's routed slice |
-| Channels | at most 12 um | 10.0 um between west and east slices | `check_floorplan.py` |
+| Hit latency | at most 13 cycles | 13 at `DECODE_TEXELS` 4 (12 at 8) | bench, `FIGURE hit_latency_cycles` (slice sign-off, closure run) |
+| Raw line interval | at most 4.0 cycles | 4.00 | bench, workload run (slice sign-off, closure run) |
+| Compressed line interval | at most 8.0 cycles | 8.00 at `DECODE_TEXELS` 4 (4.00 at 8) | bench, workload run (slice sign-off, closure run) |
+| MBIST | all 36 macros, at most 30,000 cycles, pass and failing macro readable | 5,167 cycles, pass; planted faults reported as their macros on RTL and on the slice's synthesized and final netlists | bench and gatesim, slice sign-off, closure run |
+| Utilization | 52 % per slice, within 1 point | 51.2 % of the 204.6 x 75.9 um core (routed slice, closure run) | `check_floorplan.py` |
+| Channels | at most 12 um | 10.0 um between west and east slices | `check_floorplan.py`, second pass |
 | Die | 2:1 | 451.8 x 226.0 um, spine 66 um, in the second pass; the closure run's slice is 206.8 x 78.0 um | floorplan |
-| SLVT share | at most 35 % | 13.7 % slice, 5.5 % spine, 12.2 % in all | `check_slvt.py`, routed levels |
-| One gate on macro pins | at most one | 0 of 2,236 macro input pins over one | `check_macro_pins.py`, routed netlists |
-| Scan chains | at most 400 flops, no slice crossing | slice 14 x 294 to 295 (closure run; 299 to 300 in the second pass), spine 21 x 248 to 295 (18 on `clk`, 3 on `hclk`); shift simulation through all 77 chains passes | `check_floorplan.py`, `scan_shift.py` |
-| Routing layers | slice M1-M6, top M1-M7 | slice on M2-M6, top on M2-M7, 0 router violations at both levels | sign-off routing |
-| Clock insertion and skew | 595 ps, 100 ps across both levels | 610.6 ps and 181.3 ps (SS), 449.8 ps and 130.0 ps (FF) | `clock_tree_check.tcl` |
-| Static IR drop | 1 % slice, 2 % top | slice 1.66 % (VDD), 1.60 % (VSS); top 7.18 % and 7.54 % | sign-off, second pass |
-| Flat timing, every mode, both corners | met | setup -10.4 ps (`func`, a scan hop into a slice register), -20.2 ps (`mbist`, the MBIST broadcast into the early-clocked tag macros) at SS, +171.8 ps at FF; hold +18.6 ps (SS), -2.0 ps (FF); `shift` met | `flat_timing.tcl` |
-| Cells | planned about 24,000 a slice and 15,000 in the spine (the specification now gives the measured counts) | slice 29,843 placed, 34,534 after the tree and global route; spine 25,284 placed (trial); taps aside | closure run, `scripts/cell_counts.py` |
+| SLVT share | at most 35 % | 13.7 % slice, 5.5 % spine, 12.2 % in all | `check_slvt.py`, second pass |
+| One gate on macro pins | at most one | 0 of 2,236 macro input pins over one | `check_macro_pins.py`, second pass |
+| Scan chains | at most 400 flops, no slice crossing | slice 14 x 294 to 295 (closure run), spine 21 x 248 to 295 in the second pass; shift simulation through all 77 chains passes (second pass) | `check_floorplan.py`, `scan_shift.py` |
+| Routing layers | slice M1-M6, top M1-M7 | slice on M2-M6, 0 router violations (closure run); top on M2-M7 (second pass) | sign-off routing |
+| Clock insertion and skew | 595 ps, 100 ps across both levels | 610.6 ps and 181.3 ps (SS), 449.8 ps and 130.0 ps (FF); the closure run's slice alone: mean 230.4 ps, skew 49.0 ps (SS) | `clock_tree_check.tcl`, second pass; slice sign-off |
+| Static IR drop | 1 % slice, 2 % top | slice 0.745 % (VDD), 0.623 % (VSS), closure run; top 7.18 % and 7.54 % (second pass) | sign-off |
+| Flat timing, every mode, both corners | met | setup -10.4 ps (`func`), -20.2 ps (`mbist`) at SS, +171.8 ps at FF; hold +18.6 ps (SS), -2.0 ps (FF); `shift` met | `flat_timing.tcl`, second pass |
+| Cells | planned about 24,000 a slice and 15,000 in the spine (the specification gives the measured counts) | slice 36,798 routed (34,534 without its 2,264 taps); spine 21,443 at synthesis (closure run) | closure run, `scripts/cell_counts.py` |
 
 ## Building and testing
 

@@ -233,3 +233,41 @@ The slice's final database is the routed slice of this run with the ECO stage's 
      - bench 14 of 14, coverage, mutants, gate-level simulation of the synthesized and final netlists from every start, equivalence, rtl, crossings
 
 The hold buffers on ``req_valid`` are the same effect that the third trial showed at the top; the slice's flow does not yet repair pin hold at each register.
+
+Top of the closure run
+----------------------
+
+The top was built with ``make top-final`` at 8 threads on the slice's final views, from the flow of commit 73ebb64 (its RTL text is the loop form of the range flags; see below). Stage times: synthesis 30 s, floorplan 3.2 min, global placement 5.5 min, placement 2.6 min, clock tree 17.2 min, global route 5.6 min, detailed route 85.8 min.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst setup, ``func``
+     - Notes
+   * - Synthesis
+     -
+     - 21,443 cells
+   * - Detailed placement (ideal clocks)
+     - +7.7 ps
+     - both collar paths timed
+   * - Clock tree
+     - +8.5 ps in the stage's session; -0.5 ps (setup) and -5.1 ps (hold, a scan input of ``station_data[193]``) read again in a session of its own
+     - 2,191 buffers at the input registers and 75 at scan enable pins (``repair_input_hold``), 148 from ``repair_timing -hold``; slice registers' target 486.4 ps
+   * - Global route
+     - -34.3 ps, ``tu_req_addr[4]`` into ``g_port[0].u_port.input_limit_low[3]`` (8 levels), not repaired at this stage
+     - no overflow; 249 hold buffers
+   * - Detailed route
+     - -12.8 ps (extracted, the flow's view)
+     - 0 violations after 5 iterations (10,480, 1,508, 972, 42, 0); no Rect Only marker with the trunk at the minimum width
+   * - ECO, hold
+     -
+     - -12.1 ps before, +5.0 ps after, 5 hold buffers; 16 slew pins left as routed
+
+The clock stage's own figures read better than the same database in a session of its own (+8.5 against -0.5 ps), because the stage reports before its last legalization has been estimated again; the stage's figure is not used for decisions any more.
+
+The ECO's legalization moved 452 cells, not 5: the buffers that ``insert_buffer`` added in the clock stage are not in the PLACED state, so the ECO did not lock them, and with the new padding of a site on each side they were moved (up to 15.8 um) and their 900 nets routed again.
+
+The first ECO run stopped in its slew repair (``invalid command name "NULL"``): the repair looks an instance up by its printed name, which fails on the top's escaped hierarchical names. The top's ECO stage now repairs hold only (commit after 3055598), and the 16 routed slew pins stay open; the fix belongs in ``flow/lib/eco.tcl``, which the slice's ECO stage hashes too, so it waits for the slice's next build.
+
+The four-state reset check (Icarus) did not elaborate the loop form of the range flags (``[n][k]`` on a packed array inside a loop), and CI failed on it at commit 7be125c. Commit 3055598 writes the flags as flat vectors with the same bits; the 400,000-vector comparison passes on it, and its synthesis gives 21,479 cells against the loop form's 21,443 (synthesis of one text repeats exactly). The top's databases of this run come from the loop form, and sign-off's equivalence check compares them with the flat form.

@@ -12,7 +12,7 @@ The routed top level (slices blue, cells yellow, the clock trunk, root, branch a
 
 The design is **not signed off**.
 
-The closure run rebuilt both levels on the closure RTL from an empty build folder (run record "Closure run"). Its slice is final: built with the flow of commit f749aed and signed off on that database, where `signoff run` ends **SIGNOFF OPEN** (26 passed; open: slack, electrical): setup misses by 4.3 ps on two pin paths (`req_valid` into the control's walk registers) and 52 to 70 loads of one net stay over the slew limit. Port skew, clock slew, IR drop, routing, DRC, LVS and every function check pass there. The top of the closure run is being built from the flow of commit 73ebb64 (detailed routing at this commit) on those slice views; its figures below are still the second pass's, as each row says. Commit 3055598 then rewrote the port's range flags as flat vectors so that the four-state check (Icarus) elaborates them; the function is the same, and the top's databases of the closure run, synthesized from the earlier text, are to be checked against it by sign-off's equivalence. The RTL was frozen at commit 05b1818, and the changes since then, each with the report that called for it, are listed in the specification's RTL freeze section.
+The closure run rebuilt both levels on the closure RTL from an empty build folder (run record "Closure run"). Its slice is final: built with the flow of commit f749aed and signed off on that database, where `signoff run` ends **SIGNOFF OPEN** (26 passed; open: slack, electrical): setup misses by 4.3 ps on two pin paths (`req_valid` into the control's walk registers) and 52 to 70 loads of one net stay over the slew limit. Port skew, clock slew, IR drop, routing, DRC, LVS and every function check pass there. The top of the closure run is being built from the flow of commit 73ebb64 on those slice views: it routed with 0 violations, and its ECO stage (hold only, from the following commit) was routing at this commit; its figures below are still the second pass's, as each row says. Commit 3055598 then rewrote the port's range flags as flat vectors so that the four-state check (Icarus) elaborates them; the function is the same, and the top's databases of the closure run, synthesized from the earlier text, are to be checked against it by sign-off's equivalence. The RTL was frozen at commit 05b1818, and the changes since then, each with the report that called for it, are listed in the specification's RTL freeze section.
 
 Closed:
 - Specification, interface and register map, integration notes, review table (doc/).

@@ -3,7 +3,7 @@ Integration
 
 Vinson-TC is delivered as one hardened top level, ``vinson_tc``, that holds four instances of the hardened slice ``vinson_tc_slice``. Chip integration places the top once in each shader core. The ports, registers and protocols are specified in the Interface chapter, and this chapter lists what integration receives and the figures it must honour at the boundary.
 
-The figures come from the second full pass through the flow and sign-off: the slice built at commit 56db980 and the top at commit c38a8e7, their sign-off runs (recorded with ``--record``), the project's own checks on those databases, and ``make handoff`` and ``make port-budgets`` run on them. A figure from that pass is marked *pass 2* and is replaced when the final databases are built. The closure run has since changed the RTL (``DECODE_TEXELS`` 4, the sparse-range check split across the port's pin register, the MBIST broadcast registered in each slice) and both power grids, and its final databases do not exist yet, so every *pass 2* figure describes the earlier design. Figures that rest on the kit's fakeram SRAM views are marked as estimates, because those views are typical-only for timing and carry placeholder power.
+The figures come from the second full pass through the flow and sign-off: the slice built at commit 56db980 and the top at commit c38a8e7, their sign-off runs (recorded with ``--record``), the project's own checks on those databases, and ``make handoff`` and ``make port-budgets`` run on them. A figure from that pass is marked *pass 2* and is replaced when the final databases are built. The closure run has since changed the RTL (``DECODE_TEXELS`` 4, the sparse-range check split across the port's pin register, the MBIST broadcast registered in each slice) and both power grids, and its final databases do not exist yet, so every *pass 2* figure describes the earlier design. The closure run has since built both levels on the closure RTL and signed them off (run record "Closure run"); its figures replace these where the two differ, and the hand-off views and port budgets have not yet been written from its databases. At the boundary they are: clock insertion across both levels 555.6 ps and skew 85.2 ps at SS (409.6 and 82.6 ps at FF), the slice's mean latency from its clock pin 230.4 ps at SS; static IR drop 0.745 % (VDD) and 0.623 % (VSS) inside a slice and 1.35 % and 1.61 % at the top, against the 1 % and 2 % shares; slice power 53.6 mW on the workload at TT (an estimate, on the fakeram views); die 452.9 x 226.5 um. Figures that rest on the kit's fakeram SRAM views are marked as estimates, because those views are typical-only for timing and carry placeholder power.
 
 Hand-off views
 --------------

@@ -330,7 +330,7 @@ The first synthesis corrected these sizes. The slice's core area is the macros p
 Measured size
 """""""""""""
 
-The plan's 24,000 cells a slice and 15,000 in the spine were estimates before the RTL existed. The measured counts below replace them; they count standard cells without the macros, and taps separately. The slice's routed and final database of the closure run has the same 34,534 cells as after its global route (its ECO stage added none) and 2,264 taps. Synthesis is at ``DECODE_TEXELS`` 4 with the RTL of the closure run (see the run record "Closure run"). The spine's placed figures come from trial tops of that run, built from the slice's global-route views, and stand until the top is built again.
+The plan's 24,000 cells a slice and 15,000 in the spine were estimates before the RTL existed. The measured counts below replace them; they count standard cells without the macros, and taps separately. The slice's routed and final database of the closure run has the same 34,534 cells as after its global route (its ECO stage added none) and 2,264 taps. The closure run's routed spine has 30,722 cells and 4,798 taps: 20,080 synthesized, 4,629 hold buffers (2,266 of them at the input registers, which the pins' budgets need at the fast corner), 3,863 placement and repair buffers, 1,714 port buffers and 436 clock buffers; it was synthesized at 21,443 cells. Synthesis is at ``DECODE_TEXELS`` 4 with the RTL of the closure run (see the run record "Closure run"). The spine's placed figures come from trial tops of that run, built from the slice's global-route views, and stand until the top is built again.
 
 .. list-table::
    :header-rows: 1
@@ -582,10 +582,10 @@ The budget splits the 595 ps of insertion and the 100 ps of skew between the top
      - trial top's clock stage
    * - Sum
      - 595 ps insertion, 100 ps skew
-     - 610.6 ps and 181.3 ps
-     - flat clock check, second pass
+     - 555.6 ps and 85.2 ps (SS), 409.6 ps and 82.6 ps (FF); second pass 610.6 ps and 181.3 ps
+     - flat clock check on the closure run's signed-off netlists and parasitics
 
-The sum of the parts shows where the time goes. In the second pass the slices' latest leaf ended 571 ps from the corner, inside the 595 ps, and only the spine's reset synchronizers on one wide leaf went past it, to 610.6 ps. The tag macros, at about 430 ps, are what makes the spread, and they are early on purpose: their read data runs through the compare into the data and side addresses in one cycle, and with the tag macros clocked with the rest, every worst path of the slice started at their output (-42 ps at placement, second pass). The 100 ps can therefore be met only if the slice's registers and its other macros stand within about 40 ps of each other, or if the tag compare is taken off that single-cycle path in the RTL. Neither is done, so clock skew across both levels is open.
+In the closure run the spine's registers arrive from 483.9 to 555.6 ps and each slice's from about 470.5 ps (its tag macros) to 555.1 ps at SS, so both limits are met with 39.4 ps and 14.8 ps to spare; the rows above are the second pass's and the trials' parts. The sum of the parts shows where the time went. In the second pass the slices' latest leaf ended 571 ps from the corner, inside the 595 ps, and only the spine's reset synchronizers on one wide leaf went past it, to 610.6 ps. The tag macros, at about 430 ps, are what makes the spread, and they are early on purpose: their read data runs through the compare into the data and side addresses in one cycle, and with the tag macros clocked with the rest, every worst path of the slice started at their output (-42 ps at placement, second pass). The 100 ps can therefore be met only if the slice's registers and its other macros stand within about 40 ps of each other, or if the tag compare is taken off that single-cycle path in the RTL. Neither was done; the closure run met the 100 ps with the slice's tree balanced over its port registers and the spine's taps balanced to the slices' registers, with the tag macros still early.
 
 RTL freeze
 ----------

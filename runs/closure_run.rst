@@ -271,3 +271,47 @@ The ECO's legalization moved 452 cells, not 5: the buffers that ``insert_buffer`
 The first ECO run stopped in its slew repair (``invalid command name "NULL"``): the repair looks an instance up by its printed name, which fails on the top's escaped hierarchical names. The top's ECO stage now repairs hold only (commit after 3055598), and the 16 routed slew pins stay open; the fix belongs in ``flow/lib/eco.tcl``, which the slice's ECO stage hashes too, so it waits for the slice's next build.
 
 The four-state reset check (Icarus) did not elaborate the loop form of the range flags (``[n][k]`` on a packed array inside a loop), and CI failed on it at commit 7be125c. Commit 3055598 writes the flags as flat vectors with the same bits; the 400,000-vector comparison passes on it, and its synthesis gives 21,479 cells against the loop form's 21,443 (synthesis of one text repeats exactly). The top's databases of this run come from the loop form, and sign-off's equivalence check compares them with the flat form.
+
+Top sign-off and the checks across both levels
+----------------------------------------------
+
+The top's ECO routed its 900 nets again in five iterations (939, then down to 0 violations) and its threshold swaps took the flow's worst path from -12.9 to +0.7 ps with 67 cells. ``signoff run signoff/vinson_tc.toml -j 8 --record`` on the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Second pass
+     - Closure run
+   * - Setup, SS / TT / FF (``func``, ``mbist``)
+     - +1.1 / +125 / +190 ps after 16 rounds of swaps
+     - +1.8 / +115.6 / +187.1 ps
+   * - Hold
+     - -1.5 ps (FF, 1 endpoint)
+     - -3.9 ps (FF, 2 endpoints: ``tu_req_addr[29]`` into ``g_port[0].u_port.input_addr[29]``), +3.2 ps (SS)
+   * - Slew
+     - 28 pins up to 0.404 ns
+     - 16 pins up to 0.401 ns (SS), 1 at TT and FF
+   * - Clock slew, TT
+     - 63 pins up to 149 ps
+     - 39 of 6,297 pins up to 114.9 ps (``u_mbist.fail_in[17]``)
+   * - IR drop, VDD / VSS
+     - 7.18 / 7.54 %
+     - 1.35 / 1.61 % (limit 2 %; the specification's derivation gave 1.38 / 1.62 %)
+   * - Routing, LVS, equivalence, rtl, crossings, gate-level simulation
+     - pass
+     - pass; ``equiv`` and ``rtl`` against the flat text of commit 3055598
+
+The project's own checks (``make checks CHECKS_STAGE=signoff`` on copies of the final databases, with sign-off's netlists and parasitics):
+
+::
+
+   clock tree SS: insertion 555.6 ps (limit 595), skew 85.2 ps (limit 100) over 22095 sinks  PASS
+   clock tree FF: insertion 409.6 ps (limit 595), skew 82.6 ps (limit 100) over 22095 sinks  PASS
+   setup func SS: worst -62.1 ps, total -186.5 ps, 10 endpoints failing  FAIL
+   hold func FF: worst 4.0 ps, total 0.0 ps, 0 endpoints failing  PASS
+   setup shift SS: worst 485.3 ps, total 0.0 ps, 0 endpoints failing  PASS
+   hold shift FF: worst 5.3 ps, total 0.0 ps, 0 endpoints failing  PASS
+   both levels, top and 4 slices: 13223 SLVT of 168858 cells, 7.8 %  PASS
+
+Floorplan (utilization 51.2 %, channels 10.00 um, keep-outs, pin sides, macro orientation, 14 slice chains of 294 to 295 flops and 21 spine chains of 291 to 373, routing layers), the one-gate rule at 2,236 macro pins and the shift simulation through all 77 chains pass. The flat setup misses are the slices' first scan flops behind the top's scan ports, timed with the core clock in ``func`` and ``mbist``, and two of the top's pin paths (-10.1 and -9.0 ps) that the top's own sign-off meets: the flat reference register for the pins' budgets is the mean over both levels. The spine's 35,520 cells split into 20,080 logic, 4,629 hold buffers (2,266 of them from ``repair_input_hold``), 3,863 placement and repair buffers, 1,714 port buffers, 436 clock buffers and 4,798 taps (``scripts/cell_counts.py``, which now counts ``input_hold_`` buffers as hold buffers).

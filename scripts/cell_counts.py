@@ -7,7 +7,7 @@ import sys
 import openroad
 
 CLASSES = (
-    ("hold buffers", r"^hold\d"),
+    ("hold buffers", r"^(hold\d|input_hold_)"),
     ("clock tree", r"^(clk|hclk|clkbuf|clkload|delaybuf)"),
     ("port buffers", r"^(input|output)\d"),
     ("placement and timing repair", r"^(place|rebuffer|split|clone|load_slew|wire|slew_buffer)\d*"),

@@ -10,52 +10,63 @@ The routed top level (slices blue, cells yellow, the clock trunk, root, branch a
 
 ## Status
 
-The design is **not signed off**.
+The design is **not signed off**, and this is release-candidate state, not release 1.0.
 
-The closure run rebuilt both levels on the closure RTL from an empty build folder (run record "Closure run"). Its slice is final: built with the flow of commit f749aed and signed off on that database, where `signoff run` ends **SIGNOFF OPEN** (26 passed; open: slack, electrical): setup misses by 4.3 ps on two pin paths (`req_valid` into the control's walk registers) and 52 to 70 loads of one net stay over the slew limit. Port skew, clock slew, IR drop, routing, DRC, LVS and every function check pass there. The top of the closure run is being built from the flow of commit 73ebb64 on those slice views: it routed with 0 violations, and its ECO stage (hold only, from the following commit) was routing at this commit; its figures below are still the second pass's, as each row says. Commit 3055598 then rewrote the port's range flags as flat vectors so that the four-state check (Icarus) elaborates them; the function is the same, and the top's databases of the closure run, synthesized from the earlier text, are to be checked against it by sign-off's equivalence. The RTL was frozen at commit 05b1818, and the changes since then, each with the report that called for it, are listed in the specification's RTL freeze section.
+The closure run rebuilt both levels on the closure RTL from an empty build folder (run record "Closure run"); its databases are the final ones of this stop. The slice was built with the flow of commit f749aed and the top with the flow of commit 73ebb64, its ECO stage from commit cec8ab7 (hold only). Their `signoff run` verdicts:
+
+- `vinson_tc_slice`: **SIGNOFF OPEN** (26 passed; open: slack, electrical): setup -4.3 ps on two pin paths (`req_valid` into the control's walk registers, through two hold buffers at the pin's own buffer), and 52 to 70 loads of one net over the slew limit.
+- `vinson_tc`: setup met at every corner and mode, IR drop, routing, LVS, equivalence, rtl, crossings, gate-level simulation, bench and coverage pass; hold misses by 3.9 ps at FF on two pin registers, 16 pins over the slew limit and 39 clock pins over the clock slew limit stay open (pending rows); the run's DRC deck and mutants were still running at this commit, so its final verdict is not recorded here.
+
+The project's own checks on the signed-off netlists and parasitics (`make checks CHECKS_STAGE=signoff`, run on copies of the final databases): clock insertion 555.6 ps and skew 85.2 ps across both levels at SS (limits 595 and 100, PASS; 409.6 ps and 82.6 ps at FF, PASS); flat timing: setup -62.1 ps at SS in `func` and `mbist` (10 endpoints: scan inputs of the slices and two pin registers of the top), met at FF, hold met in every mode at both corners, `shift` met; utilization 51.2 %, channels 10.0 um, SLVT 7.8 % in all, the one-gate rule at all 2,236 macro pins, and scan shift through all 77 chains pass.
+
+Commit 3055598 rewrote the port's range flags as flat vectors so that the four-state check (Icarus) elaborates them. The top's databases were synthesized from the earlier loop text (commit 73ebb64); sign-off's `equiv` and `rtl` checks pass between the final netlist and the flat text. A `make` at a later commit therefore synthesizes the top again. The RTL was frozen at commit 05b1818, and the changes since then, each with the report that called for it, are listed in the specification's RTL freeze section.
 
 Closed:
 - Specification, interface and register map, integration notes, review table (doc/).
 - Murphi models of the L2 link and the slice pipeline (`make model`).
 - RTL of both levels at full size. The four-state reset check (`make x-check`) passes.
-- Testbench: bench, coverage and mutants pass at both levels on the closure RTL (top 15 of 15, coverage, mutants at commit 7be125c; slice in the slice's sign-off), and CI runs all of them. Four slice survivors of earlier passes are listed with the reason no port can show them.
-- The slice through sign-off on the closure run: routing (0 violations), DRC (the deck's 258 rules), LVS, equivalence, rtl, crossings, gate-level simulation of the synthesized and final netlists from every start with MBIST and its planted faults, power 53.6 mW, IR drop 0.745 % and 0.623 % against 1 % (the grid derived in the specification predicted 0.75 and 0.62 %), port skew 23.7 ps against 44.4 ps, clock slew 45.2 ps against 60 ps.
-- `DECODE_TEXELS` 4, the specification's sizing setting nearest the planned size: hit latency 13 cycles and compressed line interval 8.0, both at their bounds; the bench also passes at 8 (`runs/bench_decode_texels.rst`).
-- The routed slice stands at 51.2 % utilization, within the 52 % +- 1 point that the floorplan check demands of a routed slice.
-- The top's sparse-range check in four segments ahead of the pin register, joined behind it (commit 7be125c), and the return stations' west-edge registers without a reset of their own; on a trial top the compares met setup after the tree (+10.4 ps) until hold repair put its buffers at the pins' own buffers, which the flow now avoids (below).
-- The top's flow repairs hold on the input pins at each register (`repair_input_hold`, commit f749aed onward): on the closure run's top, the clock stage then read -0.5 ps of setup and -5.1 ps of hold in a session of its own, against -48.0 ps of setup on the trial before it.
-- The top's clock trunk carries twice the spacing at the minimum width, legal on every layer (the second pass's double width broke M6.W.3; three times the width left Rect Only violations on the slice).
+- Testbench: bench, coverage and mutants pass at both levels on the closure RTL, and CI runs all of them; gate-level simulation of the synthesized and final netlists of both levels from every start, with MBIST and its planted faults reported as their macros.
+- Both levels: routing 0 violations, LVS, equivalence, rtl and crossings; DRC of the slice (the deck's 258 rules).
+- Setup of the top at every corner and mode (sign-off): the sparse-range check in four segments ahead of the pin register (commit 7be125c), and hold on the input pins repaired at each register rather than at the pin's buffer (`repair_input_hold`, commit f749aed on).
+- Clock: insertion and skew across both levels within 595 and 100 ps at SS; the slice's port skew (23.7 ps against 44.4) and clock slew (45.2 ps against 60).
+- IR drop: slice 0.745 % and 0.623 % (limit 1 %, derived 0.75 and 0.62 %), top 1.35 % and 1.61 % (limit 2 %, derived 1.38 and 1.62 %).
+- `DECODE_TEXELS` 4: hit latency 13 cycles and compressed line interval 8.0, both at their bounds; the bench also passes at 8.
+- The routed slice at 51.2 % utilization, within 52 % +- 1 point.
+- The top's clock trunk at twice the spacing and the minimum width, legal on every layer; it routed without a Rect Only marker.
 
-Open (the signoff keys are in `signoff/pending`):
-- Slice setup: -4.3 ps on `req_valid` (2 endpoints in `func`, 3 in `mbist`), through two hold buffers at the pin's own buffer; the slice's flow does not yet repair pin hold at each register, as the top's now does.
-- Slice slew: 52 to 70 loads of one placement buffer's net (147 loads) up to 0.388 ns. The ECO's repair on the routed slice (three buffers and a resized inverter) was followed by detailed routing that stopped on DRT-1231 at two scan enable pins and, with their nets' wires destroyed, ended 64 iterations at 114 violations; the slice's ECO now leaves slew as routed, and the ECO stage stops on any violation left.
-- Top: the closure run's layout, sign-off and the project's own checks across both levels (flat timing, clock insertion and skew) are in progress; until they land, the top's figures and pending rows are the second pass's: hold -1.5 ps, slew 28 pins, clock slew 63 pins, IR drop 7.5 %, 6 M6.W.3 markers, insertion 610.6 ps and skew 181.3 ps across both levels, flat setup -10.4 ps (`func`) and -20.2 ps (`mbist`).
-- The flow times the slice's `bist_select` port as data, which sign-off holds constant in each mode; those paths were the flow's worst after routing (-37.3 ps) and take the repair's effort. A false path needs a bench assertion first.
-- Hand-off views, the port budget table and release 1.0 wait for the closure's final top.
+Open (the signoff keys are in `signoff/pending`, the own checks' rows included):
+- Slice setup -4.3 ps (above); the slice's flow does not yet repair pin hold at each register, as the top's now does.
+- Hold at the top: -3.9 ps on two pin registers of the port column at FF (its tap is balanced at SS and comes 45 ps after the reference register at FF).
+- Slew: slice 52 to 70 pins on one net; the ECO's repair there was followed by routing that ended at 114 violations, so the slice's ECO leaves slew as routed. Top 16 pins at SS; the ECO's slew repair stops on the top's escaped hierarchical names, so the top's ECO repairs hold only.
+- Clock slew at the top: 39 of 6,297 clock pins up to 114.9 ps at TT (limit 60 ps).
+- DRC of the top: the closure run's deck was still running at this commit; the second pass's 6 M6.W.3 markers came from the double-width trunk, which is now at the minimum width, and the pending row stays until the deck has run.
+- Flat setup at SS: -62.1 ps on the slices' scan inputs from the top's scan ports and -10.1 ps on two top pin paths, which the top's own sign-off meets; the flat reference register is the mean over both levels.
+- The flow times the slice's `bist_select` port as data, which sign-off holds constant in each mode (a false path needs a bench assertion first).
+- Hand-off views, the port budget table and release 1.0 (issue 10): `make handoff` and `make port-budgets` have not been run on the closure databases.
 
 ## Targets and results
 
-Slice figures are from the closure run's slice sign-off (flow of commit f749aed; the slice RTL is unchanged since commit 62b2aff); top and flat figures are the second pass's (slice at commit 56db980, top at commit c38a8e7, the RTL before the closure changes) until the closure run's top is signed off.
+Figures are from the closure run: the slice's sign-off (flow of commit f749aed; the slice RTL is unchanged since commit 62b2aff), the top's sign-off (flow of commit 73ebb64, ECO from commit cec8ab7), and the project's own checks on their netlists and parasitics.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| Core clock, slice | 0.888 ns, every mode, SS and FF | setup -4.3 ps `func` and `mbist` (SS, 2 and 3 endpoints); +107.1 ps (TT), +152.4 ps (FF); `shift` +6,463 ps; hold +10.5 ps (FF) | slice sign-off, closure run |
-| Core clock, top | 0.888 ns | setup +1.1 ps (SS), +125 ps (TT), +190 ps (FF); `shift` +509 ps; hold -1.5 ps (FF, 1 endpoint), +18.8 ps (SS) | top sign-off, second pass |
-| Hit latency | at most 13 cycles | 13 at `DECODE_TEXELS` 4 (12 at 8) | bench, `FIGURE hit_latency_cycles` (slice sign-off, closure run) |
-| Raw line interval | at most 4.0 cycles | 4.00 | bench, workload run (slice sign-off, closure run) |
-| Compressed line interval | at most 8.0 cycles | 8.00 at `DECODE_TEXELS` 4 (4.00 at 8) | bench, workload run (slice sign-off, closure run) |
-| MBIST | all 36 macros, at most 30,000 cycles, pass and failing macro readable | 5,167 cycles, pass; planted faults reported as their macros on RTL and on the slice's synthesized and final netlists | bench and gatesim, slice sign-off, closure run |
-| Utilization | 52 % per slice, within 1 point | 51.2 % of the 204.6 x 75.9 um core (routed slice, closure run) | `check_floorplan.py` |
-| Channels | at most 12 um | 10.0 um between west and east slices | `check_floorplan.py`, second pass |
-| Die | 2:1 | 451.8 x 226.0 um, spine 66 um, in the second pass; the closure run's slice is 206.8 x 78.0 um | floorplan |
-| SLVT share | at most 35 % | 13.7 % slice, 5.5 % spine, 12.2 % in all | `check_slvt.py`, second pass |
-| One gate on macro pins | at most one | 0 of 2,236 macro input pins over one | `check_macro_pins.py`, second pass |
-| Scan chains | at most 400 flops, no slice crossing | slice 14 x 294 to 295 (closure run), spine 21 x 248 to 295 in the second pass; shift simulation through all 77 chains passes (second pass) | `check_floorplan.py`, `scan_shift.py` |
-| Routing layers | slice M1-M6, top M1-M7 | slice on M2-M6, 0 router violations (closure run); top on M2-M7 (second pass) | sign-off routing |
-| Clock insertion and skew | 595 ps, 100 ps across both levels | 610.6 ps and 181.3 ps (SS), 449.8 ps and 130.0 ps (FF); the closure run's slice alone: mean 230.4 ps, skew 49.0 ps (SS) | `clock_tree_check.tcl`, second pass; slice sign-off |
-| Static IR drop | 1 % slice, 2 % top | slice 0.745 % (VDD), 0.623 % (VSS), closure run; top 7.18 % and 7.54 % (second pass) | sign-off |
-| Flat timing, every mode, both corners | met | setup -10.4 ps (`func`), -20.2 ps (`mbist`) at SS, +171.8 ps at FF; hold +18.6 ps (SS), -2.0 ps (FF); `shift` met | `flat_timing.tcl`, second pass |
-| Cells | planned about 24,000 a slice and 15,000 in the spine (the specification gives the measured counts) | slice 36,798 routed (34,534 without its 2,264 taps); spine 21,443 at synthesis (closure run) | closure run, `scripts/cell_counts.py` |
+| Core clock, slice | 0.888 ns, every mode, SS and FF | setup -4.3 ps `func` and `mbist` (SS, 2 and 3 endpoints); +107.1 ps (TT), +152.4 ps (FF); `shift` +6,463 ps; hold +10.5 ps (FF) | slice sign-off |
+| Core clock, top | 0.888 ns | setup +1.8 ps (SS), +115.6 ps (TT), +187.1 ps (FF), the same in `mbist`; `shift` +485 ps; hold -3.9 ps (FF, 2 endpoints), +3.2 ps (SS), +1.7 ps (TT) | top sign-off |
+| Hit latency | at most 13 cycles | 13 at `DECODE_TEXELS` 4 (12 at 8) | bench, `FIGURE hit_latency_cycles` |
+| Raw line interval | at most 4.0 cycles | 4.00 | bench, workload run |
+| Compressed line interval | at most 8.0 cycles | 8.00 at `DECODE_TEXELS` 4 (4.00 at 8) | bench, workload run |
+| MBIST | all 36 macros, at most 30,000 cycles, pass and failing macro readable | 5,167 cycles, pass; planted faults reported as their macros on RTL and on the netlists of both levels | bench and gatesim |
+| Utilization | 52 % per slice, within 1 point | 51.2 % of the 204.6 x 75.9 um core (routed) | `check_floorplan.py` |
+| Channels | at most 12 um | 10.0 um between west and east slices | `check_floorplan.py` |
+| Die | 2:1, at most 106,000 um2 | 452.9 x 226.5 um (102,595 um2, 2.00:1), spine 66 um; slice 206.8 x 78.0 um | top floorplan |
+| SLVT share | at most 35 % | 8.5 % slice, 4.9 % spine, 7.8 % in all | `check_slvt.py` |
+| One gate on macro pins | at most one | 0 of 2,236 macro input pins over one | `check_macro_pins.py` |
+| Scan chains | at most 400 flops, no slice crossing | slice 14 x 294 to 295, spine 21 x 291 to 373 (19 on `clk`, 2 on `hclk`); shift simulation through all 77 chains passes | `check_floorplan.py`, `scan_shift_sim.py` |
+| Routing layers | slice M1-M6, top M1-M7 | slice on M2-M6, top on M2-M7, 0 router violations at both levels | sign-off routing |
+| Clock insertion and skew | 595 ps, 100 ps across both levels | 555.6 ps and 85.2 ps (SS), 409.6 ps and 82.6 ps (FF) | `clock_tree_check.tcl` |
+| Static IR drop | 1 % slice, 2 % top | slice 0.745 % (VDD), 0.623 % (VSS); top 1.35 % (VDD), 1.61 % (VSS) | sign-off |
+| Flat timing, every mode, both corners | met | setup -62.1 ps at SS in `func` and `mbist` (10 endpoints), +152.6 ps at FF; hold +13.4 ps (SS), +4.0 ps (FF); `shift` +485.3 ps setup, +5.3 ps hold | `flat_timing.tcl` |
+| Cells | the specification gives the measured counts | slice 34,534 routed and 2,264 taps; spine 30,722 routed (20,080 logic, 4,629 hold buffers, 3,863 repair buffers, 1,714 port buffers, 436 clock buffers) and 4,798 taps | `scripts/cell_counts.py` |
 
 ## Building and testing
 

@@ -315,3 +315,14 @@ The project's own checks (``make checks CHECKS_STAGE=signoff`` on copies of the 
    both levels, top and 4 slices: 13223 SLVT of 168858 cells, 7.8 %  PASS
 
 Floorplan (utilization 51.2 %, channels 10.00 um, keep-outs, pin sides, macro orientation, 14 slice chains of 294 to 295 flops and 21 spine chains of 291 to 373, routing layers), the one-gate rule at 2,236 macro pins and the shift simulation through all 77 chains pass. The flat setup misses are the slices' first scan flops behind the top's scan ports, timed with the core clock in ``func`` and ``mbist``, and two of the top's pin paths (-10.1 and -9.0 ps) that the top's own sign-off meets: the flat reference register for the pins' budgets is the mean over both levels. The spine's 35,520 cells split into 20,080 logic, 4,629 hold buffers (2,266 of them from ``repair_input_hold``), 3,863 placement and repair buffers, 1,714 port buffers, 436 clock buffers and 4,798 taps (``scripts/cell_counts.py``, which now counts ``input_hold_`` buffers as hold buffers).
+
+The top's run ended, after its DRC deck (58 minutes on 212 of 1,058 windows):
+
+::
+
+   SIGNOFF FAIL vinson_tc (not signed off): 23 passed; failed: ir, levels; open: drc, slack, clocks, electrical
+   fail rule/M4.S.2: 66 of 'Min. horizontal spacing between M4 : 40nm' at (132.89, 20.66) in vinson_tc ...
+   fail rule/M4.W.3: 2221 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (47.78, 6.80) in vinson_tc ...
+   fail vinson_tc_slice: build/signoff/vinson_tc_slice_2/report.json says OPEN, but changed since: rtl/top/vinson_tc_request_port.sv
+
+``ir`` failed only on its stale pending row (removed). ``levels`` failed because the slice's report predates commit 3055598, which changed a file of the slice's design list; the slice's sign-off must be run again. The M4 markers are new in this run and were not traced to their source before the stop.

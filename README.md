@@ -15,7 +15,7 @@ The design is **not signed off**, and this is release-candidate state, not relea
 The closure run rebuilt both levels on the closure RTL from an empty build folder (run record "Closure run"); its databases are the final ones of this stop. The slice was built with the flow of commit f749aed and the top with the flow of commit 73ebb64, its ECO stage from commit cec8ab7 (hold only). Their `signoff run` verdicts:
 
 - `vinson_tc_slice`: **SIGNOFF OPEN** (26 passed; open: slack, electrical): setup -4.3 ps on two pin paths (`req_valid` into the control's walk registers, through two hold buffers at the pin's own buffer), and 52 to 70 loads of one net over the slew limit.
-- `vinson_tc`: setup met at every corner and mode, IR drop, routing, LVS, equivalence, rtl, crossings, gate-level simulation, bench and coverage pass; hold misses by 3.9 ps at FF on two pin registers, 16 pins over the slew limit and 39 clock pins over the clock slew limit stay open (pending rows); the run's DRC deck and mutants were still running at this commit, so its final verdict is not recorded here.
+- `vinson_tc`: **SIGNOFF FAIL** (23 passed; failed: ir, levels; open: drc, slack, clocks, electrical). `ir` failed only on its pending row, which passes now (1.35 and 1.61 %) and is removed; `levels` failed because the slice's report predates commit 3055598, which changed a top RTL file that the slice's design list includes, so the slice's sign-off must be run again. Setup is met at every corner and mode; hold misses by 3.9 ps at FF on two pin registers; 16 pins are over the slew limit and 39 clock pins over the clock slew limit; DRC shows 2,221 M4.W.3 and 66 M4.S.2 markers, which the second pass did not have.
 
 The project's own checks on the signed-off netlists and parasitics (`make checks CHECKS_STAGE=signoff`, run on copies of the final databases): clock insertion 555.6 ps and skew 85.2 ps across both levels at SS (limits 595 and 100, PASS; 409.6 ps and 82.6 ps at FF, PASS); flat timing: setup -62.1 ps at SS in `func` and `mbist` (10 endpoints: scan inputs of the slices and two pin registers of the top), met at FF, hold met in every mode at both corners, `shift` met; utilization 51.2 %, channels 10.0 um, SLVT 7.8 % in all, the one-gate rule at all 2,236 macro pins, and scan shift through all 77 chains pass.
 
@@ -39,7 +39,8 @@ Open (the signoff keys are in `signoff/pending`, the own checks' rows included):
 - Hold at the top: -3.9 ps on two pin registers of the port column at FF (its tap is balanced at SS and comes 45 ps after the reference register at FF).
 - Slew: slice 52 to 70 pins on one net; the ECO's repair there was followed by routing that ended at 114 violations, so the slice's ECO leaves slew as routed. Top 16 pins at SS; the ECO's slew repair stops on the top's escaped hierarchical names, so the top's ECO repairs hold only.
 - Clock slew at the top: 39 of 6,297 clock pins up to 114.9 ps at TT (limit 60 ps).
-- DRC of the top: the closure run's deck was still running at this commit; the second pass's 6 M6.W.3 markers came from the double-width trunk, which is now at the minimum width, and the pending row stays until the deck has run.
+- DRC of the top: 2,221 markers of M4.W.3 (an M4 vertical width an even multiple of the minimum) and 66 of M4.S.2, new in the closure run and not yet traced to their source; the second pass's 6 M6.W.3 markers of the double-width trunk are gone with the trunk at the minimum width.
+- The slice's sign-off must be repeated after commit 3055598 for the top's `levels` check.
 - Flat setup at SS: -62.1 ps on the slices' scan inputs from the top's scan ports and -10.1 ps on two top pin paths, which the top's own sign-off meets; the flat reference register is the mean over both levels.
 - The flow times the slice's `bist_select` port as data, which sign-off holds constant in each mode (a false path needs a bench assertion first).
 - Hand-off views, the port budget table and release 1.0 (issue 10): `make handoff` and `make port-budgets` have not been run on the closure databases.

@@ -31,4 +31,27 @@ foreach master {fakeram_256x64 fakeram7_256x32} {
 }
 
 pdngen
+
+# The macros' M4 supply pins are 96 nm high, an even multiple of M4's minimum width, which the deck's
+# M4.W.3 forbids. The vias onto them get one row of cuts and 72 nm of M4, which lies inside the pin,
+# and 11 nm of M4 beyond the cuts along the pin, so that a signal wire ending at a macro's edge keeps
+# its 40 nm (M4.S.2). The pins themselves are the kit's and have no layout here.
+set nm [expr {[[ord::get_db_block] getDbUnitsPerMicron] / 1000}]
+foreach via [[ord::get_db_block] getVias] {
+    if {![$via hasParams]} {
+        continue
+    }
+    set params [$via getViaParams]
+    set rows [$params getNumCutRows]
+    set height [expr {$rows * [$params getYCutSize] + ($rows - 1) * [$params getYCutSpacing] \
+        + 2 * [$params getYBottomEnclosure]}]
+    if {[[$params getBottomLayer] getName] ne "M4" || $height % (48 * $nm) != 0} {
+        continue
+    }
+    $params setNumCutRows 1
+    $params setYBottomEnclosure [expr {(72 * $nm - [$params getYCutSize]) / 2}]
+    $params setXBottomEnclosure [expr {min([$params getXBottomEnclosure], 11 * $nm)}]
+    $via setViaParams $params
+    puts "power grid: via [$via getName] onto the macro pins now has one row of cuts and 72 nm of M4"
+}
 check_supply

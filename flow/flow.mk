@@ -61,12 +61,12 @@ $(SLICE)/reports/place_%_paths.txt: $(SLICE)/timing.stamp | $(SLICE)/place.odb
 	$(call run,env FLOW_MODE=$* $(OPENROAD) flow/vinson_tc_slice/timing.tcl,$(SLICE)/logs/timing_$*.log)
 
 $(SLICE)/clock.stamp: $(SLICE)/place.stamp FORCE
-	$(call stamp,$<,$(SLICE_SETUP) flow/lib/clock.tcl flow/vinson_tc_slice/clock.tcl constraints/vinson_tc_slice/func.sdc)
+	$(call stamp,$<,$(SLICE_SETUP) flow/lib/clock.tcl flow/lib/hold.tcl flow/vinson_tc_slice/clock.tcl constraints/vinson_tc_slice/func.sdc)
 $(SLICE)/clock.odb: $(SLICE)/clock.stamp | $(SLICE)/place.odb
 	$(call run,$(OPENROAD) flow/vinson_tc_slice/clock.tcl,$(SLICE)/logs/clock.log)
 
 $(SLICE)/global_route.stamp: $(SLICE)/clock.stamp FORCE
-	$(call stamp,$<,$(SLICE_SETUP) flow/vinson_tc_slice/global_route.tcl constraints/vinson_tc_slice/func.sdc)
+	$(call stamp,$<,$(SLICE_SETUP) flow/lib/hold.tcl flow/vinson_tc_slice/global_route.tcl constraints/vinson_tc_slice/func.sdc)
 $(SLICE)/global_route.odb: $(SLICE)/global_route.stamp | $(SLICE)/clock.odb
 	$(call run,$(OPENROAD) flow/vinson_tc_slice/global_route.tcl,$(SLICE)/logs/global_route.log)
 

@@ -4,11 +4,13 @@ source flow/lib/checks.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/clock.tcl
 source flow/lib/report.tcl
+source flow/lib/hold.tcl
 
 read_platform {} {slow fast}
 read_db $build_dir/place.odb
 read_constraints $constraints_dir/func.sdc
 unset_case_analysis [get_ports bist_select]
+set_false_path -from [get_ports bist_select]
 
 set_platform_rc
 set_wire_rc -clock -layer $clock_wire_layer
@@ -33,12 +35,15 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints $constraints_dir/func.sdc
 unset_case_analysis [get_ports bist_select]
+set_false_path -from [get_ports bist_select]
 estimate_parasitics -placement
 report_clock_skew -digits 1 > [report_file clock_skew.txt]
 report_clock_latency -digits 1 > [report_file clock_latency.txt]
 
 # repair
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# pin paths first, with their hold buffers in front of each register rather than at the pin's buffer
+repair_input_hold $hold_margin BUFx2_ASAP7_75t_R 45 {estimate_parasitics -placement}
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]

@@ -10,6 +10,7 @@ read_db $build_dir/eco_repair.odb
 set ::clock_tree_built 1
 read_constraints $constraints_dir/func.sdc
 unset_case_analysis [get_ports bist_select]
+set_false_path -from [get_ports bist_select]
 set_platform_rc
 read_route_parasitics $build_dir/eco_repair.spef
 report_stage eco_repair func

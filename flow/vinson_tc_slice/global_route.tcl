@@ -3,12 +3,14 @@ source flow/lib/platform.tcl
 source flow/lib/checks.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/report.tcl
+source flow/lib/hold.tcl
 
 read_platform {} {slow fast}
 read_db $build_dir/clock.odb
 set ::clock_tree_built 1
 read_constraints $constraints_dir/func.sdc
 unset_case_analysis [get_ports bist_select]
+set_false_path -from [get_ports bist_select]
 
 set_platform_rc
 set_wire_rc -clock -layer $clock_wire_layer
@@ -23,9 +25,15 @@ report_stage global_route func
 # repair against the routed wires
 global_route -start_incremental
 
-# Routed nets came out up to 11 ps over the fast corner's 320 ps slew limit, so repair aims 10 % inside it.
-repair_design -slew_margin 10
+# Routed nets came out up to 35 % over their global route estimate (a placement buffer with 147 loads
+# went from 288 to 388 ps at the fast corner), so repair aims 30 % inside the 320 ps limit. scan_en is
+# held low in the functional SDC, and its tree is repaired free, as at placement.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 30
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# pin paths first, with their hold buffers in front of each register rather than at the pin's buffer
+repair_input_hold $hold_margin BUFx2_ASAP7_75t_R 45 {estimate_parasitics -global_routing}
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]

@@ -85,7 +85,7 @@ proc repair_routed_slew {{rounds 1}} {
                 puts "repair_routed_slew: $name is a port, left to its port buffer"
                 continue
             }
-            set inst [$block findInst [get_full_name [$pin instance]]]
+            set inst [sta::sta_to_db_inst [$pin instance]]
             set iterm [$inst findITerm [get_property $pin lib_pin_name]]
             if {[$iterm isOutputSignal]} {
                 set master [[$inst getMaster] getName]
@@ -154,15 +154,18 @@ proc repair_routed {hold_margin fillers drc_report {repair_slew 1}} {
     set_case_analysis 0 [get_ports scan_en]
 
     # New and resized cells keep a site free on each side: abutting a routed neighbour, the slice's first
-    # ECO took the access points of two scan enable pins beside them (DRT-1231).
+    # ECO took the access points of two scan enable pins beside them (DRT-1231). Every other placed cell
+    # is locked whatever its state, since the top's first ECO moved 452 cells it had not changed and
+    # routed their 900 nets again.
     set locked {}
     set moved {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [dict get $before $name] eq [placement_signature $inst]} {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
+            set status [$inst getPlacementStatus]
+            if {$status ni {LOCKED FIRM COVER NONE UNPLACED}} {
                 $inst setPlacementStatus LOCKED
-                lappend locked $inst
+                lappend locked $inst $status
             }
         } else {
             lappend moved $name
@@ -175,18 +178,22 @@ proc repair_routed {hold_margin fillers drc_report {repair_slew 1}} {
     if {[llength $moved]} {
         set_placement_padding -instances [get_cells $moved] -left 0 -right 0
     }
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
+    foreach {inst status} $locked {
+        $inst setPlacementStatus $status
     }
 
     set nets {}
     set changed 0
+    set shifted {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [dict get $before $name] eq [placement_signature $inst]} {
             continue
         }
         incr changed
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            lappend shifted "$name ([$inst getPlacementStatus])"
+        }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -200,6 +207,9 @@ proc repair_routed {hold_margin fillers drc_report {repair_slew 1}} {
         }
     }
     puts [format "repair_routed: %d cells added or changed, %d nets routed again" $changed [dict size $nets]]
+    if {[llength $shifted]} {
+        puts "repair_routed: [llength $shifted] cells moved by legalization alone, first [lrange $shifted 0 4]"
+    }
     global_route -end_incremental
     filler_placement $fillers
     global_connect

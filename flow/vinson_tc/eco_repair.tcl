@@ -19,9 +19,7 @@ read_route_parasitics $build_dir/route.spef
 report_stage route func
 
 set fillers [fill_masters $fill_cells]
-# Hold is repaired to 5 ps on the extracted wires, since sign-off reads the same wires. Slew is left as
-# routed: the slew repair stops on the top's hierarchical instance names (it looks them up by their
-# printed name), and its fix in flow/lib/eco.tcl would also change the slice's ECO stage.
-repair_routed 5 $fillers [report_file eco_repair_drc.rpt] 0
+# slew and hold on the extracted wires, hold to 5 ps, since sign-off reads the same wires
+repair_routed 5 $fillers [report_file eco_repair_drc.rpt]
 check_placement -verbose
 save_stage eco_repair

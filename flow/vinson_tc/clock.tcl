@@ -154,7 +154,9 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_buffer -buf_list $clo
 
 # The builder's clusters left one leaf with 31 non-scan flops (reset synchronizers and MBIST status
 # among them) 100 um apart, whose far end came 100 ps after the spine's mean. A leaf whose loads span more
-# than max_span um is split along its longer side, and the far half gets a buffer of its own.
+# than max_span um is split along its longer side, and the half farther from its buffer gets a buffer of
+# its own. (The closure run gave the new buffer the upper half by coordinate, which left a leaf with one
+# register 118 um west of its buffer and 115 ps of slew.)
 proc split_wide_leaves {max_span} {
     set block [ord::get_db_block]
     set splits 0
@@ -182,8 +184,14 @@ proc split_wide_leaves {max_span} {
         }
         set axis [expr {$width >= $height ? 0 : 1}]
         set sorted [lsort -integer -index $axis $loads]
-        set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
+        set middle [expr {[llength $sorted] / 2}]
         set leaf [net_driver $net]
+        set leaf_position [lindex [$leaf getLocation] $axis]
+        set low [lrange $sorted 0 [expr {$middle - 1}]]
+        set high [lrange $sorted $middle end]
+        set low_distance [expr {abs([lindex $low 0 $axis] - $leaf_position)}]
+        set high_distance [expr {abs([lindex $high end $axis] - $leaf_position)}]
+        set far [expr {$high_distance >= $low_distance ? $high : $low}]
         set sum_x 0
         set sum_y 0
         foreach load $far {

@@ -40,9 +40,47 @@ suppress_msg 1212
 source scripts/flat_design.tcl
 read_flat_design $corner "flat timing $mode $corner"
 
+# The top's port budgets count from the mean clock arrival at the top's own registers, which is where
+# the top's sign-off takes them from. In the flat design the mean would take in the slices' registers
+# too and came 60 ps later, so the reference is the spine register nearest the spine's mean.
+proc spine_mean_arrival {clock} {
+    if {!$::clock_tree_built} {
+        return [list -clock $clock]
+    }
+    set_propagated_clock [all_clocks]
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[string match u_slice_* [get_full_name $pin]]} {
+            continue
+        }
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {[dict exists $times $clock]} {
+            lappend arrivals [list [lindex [dict values [dict get $times $clock]] 0] $pin]
+        }
+    }
+    if {![llength $arrivals]} {
+        error "spine_mean_arrival: no spine register on $clock"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap arrival $arrivals {lindex $arrival 0}]] / [llength $arrivals]}]
+    set nearest [lindex [lsort -real -index 0 [lmap arrival $arrivals {
+        list [expr {abs([lindex $arrival 0] - $mean)}] [lindex $arrival 1]
+    }]] 0 1]
+    puts [format "flat timing: %s reference %s, mean of %d spine registers %.1f ps" $clock \
+        [get_full_name $nearest] [llength $arrivals] [sta::time_sta_ui $mean]]
+    return [list -clock $clock -reference_pin $nearest]
+}
+
 # constraints
 set clock_tree_built [expr {$env(CLOCKS) eq "propagated"}]
-source constraints/vinson_tc/$mode.sdc
+set channel [open constraints/vinson_tc/$mode.sdc]
+set constraints [read $channel]
+close $channel
+if {![string match {*\[at_mean_arrival *} $constraints]} {
+    puts "flat timing $mode $corner: the SDC takes no reference from at_mean_arrival  FAIL"
+    exit 1
+}
+eval [string map {{[at_mean_arrival } {[spine_mean_arrival }} $constraints]
 
 # slack
 set failed 0

@@ -223,8 +223,12 @@ foreach corner $corners {
     set channel [open $dir/${level}_$corner.lib]
     set text [read $channel]
     close $channel
-    if {[regexp {pin\("clk"\) \{.*?max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $text -> latest]} {
+    if {[regexp {pin\("clk"\) \{.*?min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $text -> earliest]
+        && [regexp {pin\("clk"\) \{.*?max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $text -> latest]} {
         lappend insertion $latest
+        if {$earliest > $latest} {
+            lappend problems [format "clk insertion in the %s view earliest %.1f ps after latest %.1f ps" $corner $earliest $latest]
+        }
     } else {
         lappend problems "no clock insertion on clk in the $corner view"
     }

@@ -16,7 +16,8 @@ read_route_parasitics $build_dir/eco_repair.spef
 report_stage eco_repair func
 
 set fillers [fill_masters $fill_cells]
-swap_for_setup 0 $fillers
+# the swaps aim past zero, because sign-off's own extraction put the slice 6 to 8 ps below the flow's
+swap_for_setup $setup_margin $fillers
 
 report_checks -path_delay min -group_path_count 5 -digits 1 > [report_file eco_hold.txt]
 report_stage eco func

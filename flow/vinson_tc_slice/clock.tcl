@@ -10,7 +10,7 @@ read_platform {} {slow fast}
 read_db $build_dir/place.odb
 read_constraints $constraints_dir/func.sdc
 unset_case_analysis [get_ports bist_select]
-set_false_path -from [get_ports bist_select]
+set_false_path -setup -from [get_ports bist_select]
 
 set_platform_rc
 set_wire_rc -clock -layer $clock_wire_layer
@@ -35,7 +35,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints $constraints_dir/func.sdc
 unset_case_analysis [get_ports bist_select]
-set_false_path -from [get_ports bist_select]
+set_false_path -setup -from [get_ports bist_select]
 estimate_parasitics -placement
 report_clock_skew -digits 1 > [report_file clock_skew.txt]
 report_clock_latency -digits 1 > [report_file clock_latency.txt]

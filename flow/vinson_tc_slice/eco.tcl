@@ -10,13 +10,14 @@ read_db $build_dir/eco_repair.odb
 set ::clock_tree_built 1
 read_constraints $constraints_dir/func.sdc
 unset_case_analysis [get_ports bist_select]
-set_false_path -from [get_ports bist_select]
+set_false_path -setup -from [get_ports bist_select]
 set_platform_rc
 read_route_parasitics $build_dir/eco_repair.spef
 report_stage eco_repair func
 
 set fillers [fill_masters $fill_cells]
-swap_for_setup 0 $fillers
+# the swaps aim past zero, because sign-off's own extraction put the slice 6 to 8 ps below the flow's
+swap_for_setup $setup_margin $fillers
 report_checks -path_delay min -group_path_count 5 -digits 1 > [report_file eco_hold.txt]
 report_stage eco func
 save_stage eco

@@ -10,7 +10,7 @@ read_db $build_dir/clock.odb
 set ::clock_tree_built 1
 read_constraints $constraints_dir/func.sdc
 unset_case_analysis [get_ports bist_select]
-set_false_path -from [get_ports bist_select]
+set_false_path -setup -from [get_ports bist_select]
 
 set_platform_rc
 set_wire_rc -clock -layer $clock_wire_layer

@@ -82,6 +82,51 @@ if {![string match {*\[at_mean_arrival *} $constraints]} {
 }
 eval [string map {{[at_mean_arrival } {[spine_mean_arrival }} $constraints]
 
+# No register takes scan data in func or mbist, where the SDC holds scan_en low, so the flat check
+# leaves the scan inputs untimed there once it has traced each of them, through buffers and into the
+# slices, to scan data pins and nothing else. (Timed with the SDC's 30 % budget, the wire from an east
+# scan pin to a west slice's first flop missed by 18 ps. The top's own sign-off times them against the
+# slice's view and meets them.)
+proc scan_input_loads {} {
+    set loads {}
+    foreach port [get_ports scan_in*] {
+        set pins [list [sta::find_pin [get_full_name $port]]]
+        while {[llength $pins]} {
+            set next {}
+            foreach pin $pins {
+                set connected [$pin connected_pin_iterator]
+                while {[$connected has_next]} {
+                    set other [$connected next]
+                    if {[$other is_top_level_port] || ![$other is_load] || [$other is_hierarchical]} {
+                        continue
+                    }
+                    set cell [$other instance]
+                    if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+                        lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+                    } else {
+                        lappend loads $other
+                    }
+                }
+                $connected finish
+            }
+            set pins $next
+        }
+    }
+    return $loads
+}
+if {$mode ne "shift"} {
+    set loads [scan_input_loads]
+    set others [lmap pin $loads {expr {[get_property $pin lib_pin_name] eq "SI" ? [continue] : [get_full_name $pin]}}]
+    set traced [expr {[llength $loads] && ![llength $others]}]
+    puts [format "scan inputs %s %s: %d loads, %d of them not a scan data pin%s  %s" $mode $corner \
+        [llength $loads] [llength $others] [expr {[llength $others] ? ", such as [lindex $others 0]" : ""}] \
+        [expr {$traced ? "PASS" : "FAIL"}]]
+    if {!$traced} {
+        exit 1
+    }
+    set_false_path -from [get_ports scan_in*]
+}
+
 # slack
 set failed 0
 foreach {check side} {setup max hold min} {

@@ -70,10 +70,7 @@ set_input_delay {*}$fabric -min 0 $inputs
 set_output_delay {*}$fabric -max 1000 $outputs
 set_output_delay {*}$fabric -min 0 $outputs
 
-# Scan ports, 30 % of the clock of the chain behind each port, and 20 % for the scan inputs of the core
-# chains. No register takes scan data in this mode, since scan_en is held low, and the inputs keep a
-# budget only so that every endpoint is timed. A scan input on the east edge feeds a chain that starts
-# in a west slice, and at 30 % the flat run missed by 18 ps on that wire.
+# scan ports, 30 % of the clock of the chain behind each port
 source constraints/vinson_tc/chain_clock.tcl
 set fabric_registers [fabric_registers]
 set_input_delay {*}$core -max 266 [get_ports scan_en]
@@ -82,9 +79,6 @@ foreach port [get_ports {scan_in* scan_out*}] {
     if {[chain_clock $port $fabric_registers] eq "hclk"} {
         set reference $fabric
         set budget 600
-    } elseif {[get_property $port direction] eq "input"} {
-        set reference $core
-        set budget 178
     } else {
         set reference $core
         set budget 266

@@ -23,7 +23,7 @@ add_pdn_connect -grid tags -layers {M4 M5}
 foreach master {fakeram_256x64 fakeram7_256x32} {
     set width [master_width_um [[ord::get_db] findMaster $master]]
     set offset [expr {fmod($width / 2 - ($macro_m5_width + $macro_m5_spacing) / 2, $macro_m5_pitch)}]
-    define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master -halo [lrepeat 4 $macro_halo]
+    define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master -halo [lrepeat 4 $macro_grid_halo]
     add_pdn_stripe -grid $master -layer M5 -width $macro_m5_width -spacing $macro_m5_spacing \
         -pitch $macro_m5_pitch -offset $offset
     add_pdn_connect -grid $master -layers {M4 M5}

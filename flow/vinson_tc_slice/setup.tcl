@@ -38,6 +38,10 @@ set m6_offset 0.513
 set macro_m5_width 0.216
 set macro_m5_spacing 0.072
 set macro_m5_pitch 2.7
+# The core's straps stop this far from a data or side macro. At the placement halo's 2 um they stopped
+# below the last two rows under each macro, whose rails were then fed sideways along the rows: a clock
+# buffer there drew the first rebuilt slice's VSS drop to 1.56 %.
+set macro_grid_halo 0.5
 
 # routing
 set min_routing_layer M2

@@ -55,9 +55,14 @@ proc repair_input_hold {margin buffer_cell setup_reserve estimate {rounds 10} {p
         if {![llength $pins]} {
             break
         }
+        # Each buffer stands at its pin. At the instance's origin, one in front of the side macro's write
+        # data pin stood 18 um below it, and its wire took 111 ps.
         foreach pin $pins {
-            set inst [sta::sta_to_db_inst [$pin instance]]
-            lassign [$inst getLocation] x y
+            set iterm [sta::sta_to_db_pin $pin]
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
             insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -location \
                 [list [expr {$x / double([dbu])}] [expr {$y / double([dbu])}]] \
                 -buffer_name input_hold_$total -net_name input_hold_net_$total

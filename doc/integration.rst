@@ -3,7 +3,7 @@ Integration
 
 Vinson-TC is delivered as one hardened top level, ``vinson_tc``, that holds four instances of the hardened slice ``vinson_tc_slice``. Chip integration places the top once in each shader core. The ports, registers and protocols are specified in the Interface chapter, and this chapter lists what integration receives and the figures it must honour at the boundary.
 
-The figures come from the second full pass through the flow and sign-off: the slice built at commit 56db980 and the top at commit c38a8e7, their sign-off runs (recorded with ``--record``), the project's own checks on those databases, and ``make handoff`` and ``make port-budgets`` run on them. A figure from that pass is marked *pass 2* and is replaced when the final databases are built. The closure run has since changed the RTL (``DECODE_TEXELS`` 4, the sparse-range check split across the port's pin register, the MBIST broadcast registered in each slice) and both power grids, and its final databases do not exist yet, so every *pass 2* figure describes the earlier design. The closure run has since built both levels on the closure RTL and signed them off (run record "Closure run"); its figures replace these where the two differ, and the hand-off views and port budgets have not yet been written from its databases. At the boundary they are: clock insertion across both levels 555.6 ps and skew 85.2 ps at SS (409.6 and 82.6 ps at FF), the slice's mean latency from its clock pin 230.4 ps at SS; static IR drop 0.745 % (VDD) and 0.623 % (VSS) inside a slice and 1.35 % and 1.61 % at the top, against the 1 % and 2 % shares; slice power 53.6 mW on the workload at TT (an estimate, on the fakeram views); die 452.9 x 226.5 um. Figures that rest on the kit's fakeram SRAM views are marked as estimates, because those views are typical-only for timing and carry placeholder power.
+The figures come from the closure run: the slice built with the flow of commit f749aed and the top with the flow of commit 73ebb64 and its ECO stage from commit cec8ab7, their sign-off runs, the project's own checks on those databases, and ``make handoff``, ``make port-budgets`` and the slice pin order written from saved copies of the final databases with the scripts of the commit that carries this text. The block is not signed off (README, section Status). The slice has since been rebuilt with a corrected power grid and the top has not, so the figures below describe the closure run's databases and change when the next top build replaces them. Figures that rest on the kit's fakeram SRAM views are marked as estimates, because those views are typical-only for timing and carry placeholder power.
 
 Hand-off views
 --------------
@@ -65,18 +65,20 @@ The kit's extraction rules hold a single corner, so one SPEF a level serves the 
 
 The constraints are read from the project's root. They take the reference pin at the mean clock arrival from the sign-off tool's SDC helper, and the top's constraints read ``constraints/vinson_tc/chain_clock.tcl``.
 
-``make handoff`` ends with ``scripts/handoff_readback.tcl``, which fails the target when a listed view is missing or empty, when the pins of an abstract or a timing view differ from the ports of the netlist (and, for the top, of the RTL's top module), when the clock insertion of the three timing views is not ordered slow, typical, fast, or when a level's SPEF leaves a driven net of its netlist without parasitics. On the pass-2 databases it passes:
+``make handoff`` ends with ``scripts/handoff_readback.tcl``, which fails the target when a listed view is missing or empty, when the pins of an abstract or a timing view differ from the ports of the netlist (and, for the top, of the RTL's top module), when the clock insertion of the three timing views is not ordered slow, typical, fast, when a view's earliest clock insertion comes after its latest, or when a level's SPEF leaves a driven net of its netlist without parasitics. On the closure databases it fails on the top's fast view:
 
 ::
 
    readback files: 21 views listed  PASS
    readback vinson_tc abstract: 1812 signal pins and VDD, VSS as in the netlist  PASS
-   readback vinson_tc timing: clock pins clk and hclk, ports as in the netlist and the RTL, clk insertion 566.6, 472.0, 421.5 ps (slow, typical, fast)  PASS
+   readback vinson_tc timing: 1 problems, such as {clk insertion in the fast view earliest 299.6 ps after latest 219.7 ps}  FAIL
    readback vinson_tc parasitics: every driven net annotated  PASS
    readback vinson_tc_slice abstract: 688 signal pins and VDD, VSS as in the netlist  PASS
-   readback vinson_tc_slice timing: clock pins clk, ports as in the netlist, clk insertion 242.0, 202.3, 182.8 ps (slow, typical, fast)  PASS
+   readback vinson_tc_slice timing: clock pins clk, ports as in the netlist, clk insertion 220.8, 179.1, 158.9 ps (slow, typical, fast)  PASS
    readback vinson_tc_slice parasitics: every driven net annotated  PASS
-   readback: PASS
+   readback: FAIL
+
+In the top's fast view ``write_timing_model`` gave the ``clk`` pin a latest clock insertion (``max_clock_tree_path``) of 219.7 ps and an earliest (``min_clock_tree_path``) of 299.6 ps, while ``report_clock_latency`` on the same database at the fast corner puts the top's registers between 284.6 and 393.4 ps. The slow and typical views of the top (275.8 to 514.2 ps and 234.0 to 423.3 ps) and all three of the slice are in order. The cause is not yet known, so the fast view's clock insertion must not be used for hold at the chip level until it is written again. The latencies in ``reports/clock_fast.txt`` come from the registers' own arrivals in the same session, not from the model.
 
 The fakeram views of the kit have no layout, so their cells are empty in both GDS files and must be replaced by the real macros' layout at chip assembly. Their Liberty is a typical view only, which is why every constraint set derates them by 10 %.
 
@@ -96,18 +98,18 @@ Clocks
      - south edge at the west corner, M5, 3.18 um from the corner
      - 0.888 ns
      - 10 ns
-     - 457.7 / 368.2 / 319.9 ps
-     - 417.8 to 559.4 ps
+     - 463.8 / 373.4 / 324.6 ps
+     - 440.5 to 507.3 ps
    * - ``hclk``
-     - east edge, M4, 98.08 um from the south edge
+     - east edge, M4, 98.46 um from the south edge
      - 2.0 ns, asynchronous to ``clk``
      - 10 ns
-     - 249.0 / 197.1 / 169.4 ps
-     - 239.2 to 274.7 ps
+     - 263.9 / 211.7 / 183.7 ps
+     - 255.8 to 313.7 ps
 
-The insertion is the mean latency from the pin to the top's registers, each taken midway between its early and late arrival, with no driver on the pin (hand-off views, pass 2). The spine's tree is balanced to the mean of the slices' registers. Every port budget counts from this mean, so the chip's clock tree must treat the ``clk`` pin as a sink with 457.7 ps of its own insertion at SS and balance it with the registers of the texture unit and of L2 that exchange data with the block. The block's port registers stand within 36.9 ps of the mean (top sign-off, pass 2), inside the specification's 44 ps. Every arc of the timing views counts from the clock pin and includes the block's latency, so that chip timing with the views sees it. The same holds for ``hclk`` against the AHB-Lite master.
+The insertion is the mean latency from the pin to the top's registers, each taken midway between its early and late arrival, with no driver on the pin (hand-off views of the closure databases). The spine's tree is balanced to the mean of the slices' registers. Every port budget counts from this mean, so the chip's clock tree must treat the ``clk`` pin as a sink with 463.8 ps of its own insertion at SS and balance it with the registers of the texture unit and of L2 that exchange data with the block. The block's port registers stand within 29.8 ps of the mean at SS (top sign-off, closure run), inside the specification's 44 ps. Every arc of the timing views counts from the clock pin and includes the block's latency, so that chip timing with the views sees it. The same holds for ``hclk`` against the AHB-Lite master.
 
-Across both levels the insertion reaches 610.6 ps and the skew 181.3 ps at SS (flat clock check, pass 2), against the specification's 595 ps and 100 ps. Both are open in sign-off.
+Across both levels the insertion reaches 555.6 ps and the skew 85.2 ps at SS, and 409.6 ps and 82.6 ps at FF (flat clock check on the closure run's sign-off netlists and parasitics), within the specification's 595 ps and 100 ps.
 
 ``hclk`` has no phase relation to ``clk``, and the chip need not balance the two. Every crossing between them is synchronized inside the block and bounded to one core period.
 
@@ -144,7 +146,7 @@ Every slice port meets a spine register on the other side of the slice boundary.
 
 ``make port-budgets`` (``scripts/port_budgets.tcl``) loads the flat design of both levels as the flat timing check does, at SS with propagated clocks, and measures the spine's side of every slice port against the mean clock arrival at that slice instance's registers. For an input it takes the latest arrival at the first cells inside the slice, and for an output the cycle less the required time at the slice's driver, so the wire across the boundary counts to the spine. Each row gives the port with the least budget left in its group. A negative figure means that the spine takes more than its share, and the path then closes only on margin that the slice leaves inside. The slice's own sign-off against its SDC does not see that.
 
-Pass 2, ``func`` and ``mbist``:
+Closure run, ``func`` and ``mbist``:
 
 .. list-table::
    :header-rows: 1
@@ -162,256 +164,256 @@ Pass 2, ``func`` and ``mbist``:
      - request
      - 533
      - 355
-     - 194.9
-     - +160.1
-     - 194.9
-     - +160.1
-     - ``req_line[5]``
+     - 154.5
+     - +200.5
+     - 154.5
+     - +200.5
+     - ``req_line[1]``
    * - ``u_slice_nw``
      - return
      - 533
      - 355
-     - 136.4
-     - +218.6
-     - 136.4
-     - +218.6
-     - ``rsp_data[182]``
+     - 165.4
+     - +189.6
+     - 165.4
+     - +189.6
+     - ``rsp_port[1]``
    * - ``u_slice_nw``
      - miss
      - 533
      - 355
-     - 447.9
-     - -92.9
-     - 447.9
-     - -92.9
+     - 475.3
+     - -120.3
+     - 475.3
+     - -120.3
      - ``miss_valid``
    * - ``u_slice_nw``
      - fill
      - 533
      - 355
-     - 493.6
-     - -138.6
-     - 493.6
-     - -138.6
-     - ``fill_data[1]``
+     - 450.5
+     - -95.5
+     - 450.5
+     - -95.5
+     - ``fill_data[142]``
    * - ``u_slice_nw``
      - control
      - 533
      - 355
-     - 291.4
-     - +63.6
-     - 291.4
-     - +63.6
-     - ``rst_n``
+     - 222.4
+     - +132.6
+     - 222.4
+     - +132.6
+     - ``inval_start``
    * - ``u_slice_nw``
      - MBIST
      - 533
      - 355
-     - 208.1
-     - +146.9
-     - 208.1
-     - +146.9
-     - ``bist_drain``
+     - 181.7
+     - +173.3
+     - 181.7
+     - +173.3
+     - ``bist_we``
    * - ``u_slice_nw``
      - scan
      - 622
      - 266
-     - 612.0
-     - -346.0
-     - 612.0
-     - -346.0
-     - ``scan_in[7]``
+     - 587.2
+     - -321.2
+     - 587.2
+     - -321.2
+     - ``scan_out[13]``
    * - ``u_slice_ne``
      - request
      - 533
      - 355
-     - 338.1
-     - +16.9
-     - 338.1
-     - +16.9
-     - ``req_line[24]``
+     - 351.6
+     - +3.4
+     - 351.6
+     - +3.4
+     - ``req_line[6]``
    * - ``u_slice_ne``
      - return
      - 533
      - 355
-     - 321.6
-     - +33.4
-     - 321.6
-     - +33.4
+     - 466.8
+     - -111.8
+     - 466.8
+     - -111.8
      - ``rsp_valid``
    * - ``u_slice_ne``
      - miss
      - 533
      - 355
-     - 360.6
-     - -5.6
-     - 360.6
-     - -5.6
+     - 363.5
+     - -8.5
+     - 363.5
+     - -8.5
      - ``miss_valid``
    * - ``u_slice_ne``
      - fill
      - 533
      - 355
-     - 328.9
-     - +26.1
-     - 328.9
-     - +26.1
-     - ``fill_data[1]``
+     - 254.2
+     - +100.8
+     - 254.2
+     - +100.8
+     - ``fill_data[4]``
    * - ``u_slice_ne``
      - control
      - 533
      - 355
-     - 430.4
-     - -75.4
-     - 430.4
-     - -75.4
+     - 331.7
+     - +23.3
+     - 331.7
+     - +23.3
      - ``inval_start``
    * - ``u_slice_ne``
      - MBIST
      - 533
      - 355
-     - 394.1
-     - -39.1
-     - 420.6
-     - -65.6
-     - ``bist_addr[0]``
+     - 409.0
+     - -54.0
+     - 409.0
+     - -54.0
+     - ``bist_addr[7]``
    * - ``u_slice_ne``
      - scan
      - 622
      - 266
-     - 430.6
-     - -164.6
-     - 430.6
-     - -164.6
-     - ``scan_in[2]``
+     - 429.7
+     - -163.7
+     - 429.7
+     - -163.7
+     - ``scan_out[7]``
    * - ``u_slice_sw``
      - request
      - 533
      - 355
-     - 179.9
-     - +175.1
-     - 179.9
-     - +175.1
-     - ``req_line[7]``
+     - 155.1
+     - +199.9
+     - 155.1
+     - +199.9
+     - ``req_valid``
    * - ``u_slice_sw``
      - return
      - 533
      - 355
-     - 104.3
-     - +250.7
-     - 104.3
-     - +250.7
-     - ``rsp_data[181]``
+     - 223.6
+     - +131.4
+     - 223.6
+     - +131.4
+     - ``rsp_port[1]``
    * - ``u_slice_sw``
      - miss
      - 533
      - 355
-     - 436.2
-     - -81.2
-     - 436.2
-     - -81.2
+     - 479.9
+     - -124.9
+     - 479.9
+     - -124.9
      - ``miss_valid``
    * - ``u_slice_sw``
      - fill
      - 533
      - 355
-     - 492.5
-     - -137.5
-     - 492.5
-     - -137.5
-     - ``fill_data[1]``
+     - 448.2
+     - -93.2
+     - 448.2
+     - -93.2
+     - ``fill_data[142]``
    * - ``u_slice_sw``
      - control
      - 533
      - 355
-     - 296.7
-     - +58.3
-     - 296.7
-     - +58.3
-     - ``rst_n``
+     - 186.9
+     - +168.1
+     - 186.9
+     - +168.1
+     - ``inval_start``
    * - ``u_slice_sw``
      - MBIST
      - 533
      - 355
-     - 298.2
-     - +56.8
-     - 298.2
-     - +56.8
+     - 234.6
+     - +120.4
+     - 234.6
+     - +120.4
      - ``bist_drain``
    * - ``u_slice_sw``
      - scan
      - 622
      - 266
-     - 594.3
-     - -328.3
-     - 594.3
-     - -328.3
-     - ``scan_in[10]``
+     - 544.6
+     - -278.6
+     - 544.6
+     - -278.6
+     - ``scan_out[12]``
    * - ``u_slice_se``
      - request
      - 533
      - 355
-     - 337.3
-     - +17.7
-     - 337.3
-     - +17.7
-     - ``req_sparse``
+     - 393.6
+     - -38.6
+     - 393.6
+     - -38.6
+     - ``req_line[30]``
    * - ``u_slice_se``
      - return
      - 533
      - 355
-     - 163.3
-     - +191.7
-     - 163.3
-     - +191.7
-     - ``rsp_data[143]``
+     - 62.6
+     - +292.4
+     - 62.6
+     - +292.4
+     - ``rsp_data[6]``
    * - ``u_slice_se``
      - miss
      - 533
      - 355
-     - 362.9
-     - -7.9
-     - 362.9
-     - -7.9
+     - 348.1
+     - +6.9
+     - 348.1
+     - +6.9
      - ``miss_valid``
    * - ``u_slice_se``
      - fill
      - 533
      - 355
-     - 406.0
-     - -51.0
-     - 406.0
-     - -51.0
-     - ``fill_data[1]``
+     - 331.9
+     - +23.1
+     - 331.9
+     - +23.1
+     - ``fill_data[3]``
    * - ``u_slice_se``
      - control
      - 533
      - 355
-     - 429.6
-     - -74.6
-     - 429.6
-     - -74.6
-     - ``inval_start``
+     - 328.5
+     - +26.5
+     - 328.5
+     - +26.5
+     - ``rst_n``
    * - ``u_slice_se``
      - MBIST
      - 533
      - 355
-     - 392.7
-     - -37.7
-     - 416.9
-     - -61.9
-     - ``bist_addr[0]``
+     - 407.7
+     - -52.7
+     - 407.7
+     - -52.7
+     - ``bist_addr[7]``
    * - ``u_slice_se``
      - scan
      - 622
      - 266
-     - 409.2
-     - -143.2
-     - 409.2
-     - -143.2
-     - ``scan_in[12]``
+     - 337.1
+     - -71.1
+     - 337.1
+     - -71.1
+     - ``scan_out[1]``
 
-The far slices are the ones to watch. The fill bus enters at the east pins and reaches the west slices in up to 494 ps. Into the east slices, ``inval_start`` takes 430 ps and the MBIST broadcast up to 421 ps in ``mbist``, and the request leaves only 17 ps. The miss valid of every slice takes more than 355 ps into the miss queues, up to 448 ps from the NW slice. In flat timing (pass 2) all of these close on the slices' margin except two: the MBIST broadcast into the east slices' tag macros fails setup by up to 20.2 ps in ``mbist`` (an estimate, since it ends in the fakeram's typical view), and ``scan_in[59]`` into the SW slice by 10.4 ps in ``func``. The scan ports carry the top's own input delay of 266 ps across the spine, so their figures include the chip's share. Scan shifts at 10 ns, where every flat path has at least 509 ps of slack.
+The far slices are the ones to watch. The miss valid of every slice takes more than its 355 ps into the miss arbiter, up to 479.9 ps from the SW slice, and the fill bus reaches the west slices in up to 450.5 ps from the east pins. Into the east slices the request leaves 3.4 ps (NE) and misses by 38.6 ps (SE), and the MBIST broadcast takes up to 409.0 ps. From the NE slice the return valid takes 466.8 ps to the return station. Every one of these closes on the margin that the slice leaves inside: flat timing of the closure run, with the port budgets counted from the spine's registers as the top's sign-off counts them, meets setup in ``func`` at SS by 1.8 ps. The scan rows carry the top's own output delay of 266 ps across the spine, so they include the chip's share, and scan shifts at 10 ns.
 
 Resets
 ------
@@ -433,9 +435,9 @@ After a core reset the L2 link restarts by handshake, as the Interface chapter s
 Power
 -----
 
-The block has one supply, VDD, nominally 0.70 V, and ground VSS. Its supply pins are the top's M9 straps, 21 for each net, 1.6 um wide and 21.6 um apart, VSS at 3.36 um from the west edge and then every 21.6 um, and VDD 2 um east of each VSS strap, each running from 2.15 um to 223.84 um (abstract, pass 2). The top drops from its M8 and M9 mesh through M7 straps onto the slices' M6 supply pins, and has its own M1 to M6 grid in the spine.
+The block has one supply, VDD, nominally 0.70 V, and ground VSS. Its supply pins are the top's M9 straps, 82 for each net, 1.6 um wide and 5.4 um apart, VSS from 9.65 um to 447.05 um from the west edge and VDD 2.6 um east of each VSS strap, each running from 2.15 um to 224.38 um (abstract of the closure databases). The top drops from its M8 and M9 mesh through M7 straps onto the slices' M6 supply pins, and has its own M1 to M6 grid in the spine.
 
-The static drop is judged with current entering at flip-chip micro-bump sites over the M9 straps, as the Specification chapter describes in section Power feed points: 16 um pads 50 um apart along the straps, 50 VDD and 40 VSS bumps. The chip's bump map over the block must be at least as dense.
+The static drop is judged with current entering at flip-chip micro-bump sites over the M9 straps, as the Specification chapter describes in section Power feed points: 16 um pads 50 um apart along the straps in columns 21.6 um apart, 50 VDD and 44 VSS bumps. The chip's bump map over the block must be at least as dense.
 
 .. list-table::
    :header-rows: 1
@@ -444,23 +446,23 @@ The static drop is judged with current entering at flip-chip micro-bump sites ov
      - Power
      - Current per rail at 0.70 V
    * - Whole block
-     - 243.4 mW
-     - 348 mA
+     - 236.2 mW
+     - 337 mA
    * - One slice
-     - 55.2 mW, of which 40.2 mW in its nine macros
-     - 79 mA
+     - 53.6 mW, of which 40.2 mW in its nine macros
+     - 77 mA
    * - Spine
-     - 22.5 mW
-     - 32 mA
+     - 21.7 mW
+     - 31 mA
 
-The power comes from the sign-off power runs of both levels (pass 2) at the typical corner, with the activity of the bench's workload. All of it is an estimate, because the kit's fakeram views carry about 3 mW of placeholder internal power each, to which sign-off adds the specification's macro power. A tag macro then draws 3.67 mW against the 0.5 mW specified.
+The power comes from the sign-off power runs of both levels (closure run) at the typical corner, with the activity of the bench's workload. All of it is an estimate, because the kit's fakeram views carry about 3 mW of placeholder internal power each, to which sign-off adds the specification's macro power. A tag macro then draws 3.67 mW against the 0.5 mW specified.
 
-The block takes 3 % of the supply per rail, 21 mV at 0.70 V, from its bump sites to its cells, of which 1 % is inside a slice and 2 % in the top, because the two add. The chip's own static drop budget must leave that share. At pass 2 the drop is 1.66 % on VDD and 1.60 % on VSS inside the slice, and 7.18 % and 7.54 % in the top at the north-east slice, both open in sign-off and both estimates.
+The block takes 3 % of the supply per rail, 21 mV at 0.70 V, from its bump sites to its cells, of which 1 % is inside a slice and 2 % in the top, because the two add. The chip's own static drop budget must leave that share. In the closure run the drop is 0.745 % on VDD and 0.623 % on VSS inside the slice, and 1.35 % and 1.61 % in the top, each within its share and each an estimate.
 
 Routing
 -------
 
-The slices route signals on M1 to M6 and the top on M1 to M7 (M2 to M7 in use). M8 and M9 carry only power. The top's abstract obstructs every layer from M1 to M9 over the whole block, so no chip wire may cross it and the chip connects only at the pins. The block is 451.818 x 225.99 um and keeps its cells 2.16 um inside its edge.
+The slices route signals on M1 to M6 and the top on M1 to M7 (M2 to M7 in use). M8 and M9 carry only power. The top's abstract obstructs every layer from M1 to M9 from its south edge to 224.43 um, the top of its shapes, so the chip connects only at the pins and should keep its wires off the remaining 2.1 um strip along the north edge as well. The block is 452.898 x 226.53 um and keeps its cells 2.16 um inside its edge.
 
 .. list-table::
    :header-rows: 1
@@ -471,12 +473,12 @@ The slices route signals on M1 to M6 and the top on M1 to M7 (M2 to M7 in use). 
      - Span
    * - West
      - M4
-     - 1,204 texture unit pins: north slices' returns, requests (75.4 to 150.2 um), south slices' returns
-     - 2.2 to 223.7 um from the south edge
+     - 1,204 texture unit pins: south slices' returns, requests (75.5 to 150.5 um), north slices' returns
+     - 2.2 to 224.3 um from the south edge
    * - East
-     - M4 and M6 (387 and 219 pins)
-     - 606 pins: scan (82.1 to 97.5 um), ``test_mode``, ``scan_en``, ``hresetn``, ``hclk``, AHB-Lite (98.3 to 109.8 um), L2 fill, L2 request and link (109.8 to 143.9 um)
-     - 82.1 to 143.9 um, the spine's mouth
+     - M4 and M6 (427 and 179 pins)
+     - 606 pins: scan (82.3 to 97.8 um), ``test_mode``, ``scan_en``, ``hresetn``, ``hclk``, AHB-Lite (98.6 to 110.0 um), L2 fill, L2 request and link (110.1 to 144.2 um)
+     - 82.3 to 144.2 um, the spine's mouth
    * - South
      - M5
      - ``clk`` and ``rst_n``
@@ -485,21 +487,21 @@ The slices route signals on M1 to M6 and the top on M1 to M7 (M2 to M7 in use). 
 Slice pin order
 ^^^^^^^^^^^^^^^
 
-The slice is 206.226 x 77.76 um, and its abstract allows mirroring in X and Y. All 688 slice signal pins lie on its spine (south) edge on M5. West to east they are the request (from 1.1 um), the return (14.7 to 101.8 um), then clock, reset, control, MBIST and scan near the middle (103.1 to 119.0 um), then the miss request and the fill (to 204.9 um). Its supply pins are 14 M6 straps for each net, 5.4 um apart.
+The slice is 206.766 x 78.03 um, and its abstract allows mirroring in X and Y. All 688 slice signal pins lie on its spine (south) edge on M5. West to east they are the request (from 1.1 um), the return (14.5 to 102.1 um), then clock, reset, control, MBIST and scan near the middle (103.4 to 119.3 um), then the miss request (119.5 to 129.5 um) and the fill (to 205.5 um). Its supply pins are 14 M6 straps for each net, 5.4 um apart.
 
 ``doc/slice_pin_order.txt``, generated by ``make doc/slice_pin_order.txt`` (``scripts/slice_pin_order.py``) from the routed slice and top, gives every pin with its order, position and layer, and the edge it faces in each orientation in which the top places the slice. The top places the northern slices R0 and the southern ones MX, so the four slices share one pin order and every pin faces the spine:
 
 ::
 
-   #   u_slice_nw  R0   at (27.168, 145.920) um, pins on the south edge
-   #   u_slice_ne  R0   at (243.408, 145.920) um, pins on the south edge
+   #   u_slice_nw  R0   at (27.168, 146.208) um, pins on the south edge
+   #   u_slice_ne  R0   at (243.936, 146.208) um, pins on the south edge
    #   u_slice_sw  MX   at (27.168, 2.160) um, pins on the north edge
-   #   u_slice_se  MX   at (243.408, 2.160) um, pins on the north edge
+   #   u_slice_se  MX   at (243.936, 2.160) um, pins on the north edge
 
 Test
 ----
 
-Scan needs ``test_mode`` and ``scan_en`` high and shifts at 10 ns. Both are 0 in functional operation and MBIST. ``test_mode`` bypasses the reset synchronizers, and ``scan_en`` holds every scan flop on its scan input and every clock gate open. ``scan_en`` must settle 3.9 ns before the ``clk`` edge at SS (slow timing view, pass 2), because it fans out to every scan flop of both levels.
+Scan needs ``test_mode`` and ``scan_en`` high and shifts at 10 ns. Both are 0 in functional operation and MBIST. ``test_mode`` bypasses the reset synchronizers, and ``scan_en`` holds every scan flop on its scan input and every clock gate open. ``scan_en`` must settle 3.7 ns before the ``clk`` edge at SS (slow timing view of the closure databases), because it fans out to every scan flop of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -508,19 +510,19 @@ Scan needs ``test_mode`` and ``scan_en`` high and shifts at 10 ns. Both are 0 in
      - Chains
      - Clock
      - Flops a chain
-   * - ``scan_in[2:0]``, ``scan_out[2:0]``
-     - 3 in the spine
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - 2 in the spine
      - ``hclk``
-     - 248 to 249
-   * - ``scan_in[20:3]``, ``scan_out[20:3]``
-     - 18 in the spine
+     - 373
+   * - ``scan_in[20:2]``, ``scan_out[20:2]``
+     - 19 in the spine
      - ``clk``
-     - 294 to 295
+     - 291 to 292
    * - ``[34:21]``, ``[48:35]``, ``[62:49]``, ``[76:63]``
      - 14 in each slice, NW, NE, SW, SE
      - ``clk``
-     - 299 to 300
+     - 294 to 295
 
-The 77 chains hold 22,851 flops, so a load takes 300 shift cycles. ASAP7's scan flop has only an inverted output, so a chain inverts at every stage, and a chain of an odd number of flops returns its input inverted. The scan shift simulation of the routed databases (pass 2) gives every chain's length, clock and polarity. Reset synchronizers and first synchronizer stages are not on any chain.
+The 77 chains hold 22,763 flops, so a load takes 373 shift cycles. ASAP7's scan flop has only an inverted output, so a chain inverts at every stage, and a chain of an odd number of flops returns its input inverted. The scan shift simulation of the closure run's final databases gives every chain's length, clock and polarity. Reset synchronizers and first synchronizer stages are not on any chain.
 
-MBIST runs at the core clock and is started and read over AHB-Lite. Software writes 0x0000_0002 to ``COMMAND``, polls ``MBIST_STATUS`` until done, and then reads pass, or fail with the code of the first failing macro and the failing-macro map in ``MBIST_FAIL_LO`` and ``MBIST_FAIL_HI``. The registers, the code of each of the 36 macros and the run procedure are in the Interface chapter, section MBIST. A run took 5,167 ``clk`` cycles from the start write to done at the last bench run (pass 2), against the specification's 30,000.
+MBIST runs at the core clock and is started and read over AHB-Lite. Software writes 0x0000_0002 to ``COMMAND``, polls ``MBIST_STATUS`` until done, and then reads pass, or fail with the code of the first failing macro and the failing-macro map in ``MBIST_FAIL_LO`` and ``MBIST_FAIL_HI``. The registers, the code of each of the 36 macros and the run procedure are in the Interface chapter, section MBIST. A run took 5,167 ``clk`` cycles from the start write to done in the bench and gate-level runs of both closure sign-off runs, against the specification's 30,000.

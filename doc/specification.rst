@@ -439,6 +439,10 @@ Slice grid
 
 The tag macros stand at the west end, and each draws 5.2 mA through 15 M4 stripes. A 0.12 um M5 strap has 3.9 ohm a um, so the tag column needs a strap pair on its centre line and feed points above it. The M5 pitch of 2.7 um gives the first and the M7 pair that the top puts over the tag column (below) gives the second. The 2.7 um pitch also halves the rail length from a cell to its nearest strap (M1 and M2 in parallel have 28 ohm a um). Cells in the top rows of the channels between macros are up to 4.4 um above the last M6 strap and had been fed along 2.7 um of rail. The stacked tag macros take the core's straps, because a macro grid of their own loses its straps inside each neighbour's halo. The data and side macros get 0.216 um straps of their own, at 19 % of the M5 tracks over the macros. The M5 pins on the spine edge stand between the M5 straps, so they follow the pitch, with about 45 of the 56 tracks a pitch still free.
 
+The macros' M4 supply stripes are 96 nm high, an even multiple of M4's 24 nm minimum width, which the deck's rule M4.W.3 forbids. The grid generator's vias onto them fill the stripe's height, so every via drew a 96 nm M4 shape, and where a via's M4 ran 18 nm past its cuts it came 36 nm from a signal wire ending at the macro's edge (M4.S.2, 40 nm). The slice's sample of DRC windows missed both, and the top's found 2,221 and 66 markers in the slices. Each such via now has one row of cuts and 72 nm of M4 inside the stripe, with 11 nm of M4 beyond its cuts along the stripe, the deck's minimum enclosure. The data and side macros lose one of two cut rows a via, and the worst drop at a macro stayed at 4.36 mV in the first rebuilt slice's sign-off, as in the closure run.
+
+The data and side macros' grids keep the core's M5 straps 0.5 um away from the macros, not the placement halo's 2 um. At 2 um the core's straps ended below the last two rows under each macro, whose rails then had no strap above them, and a clock buffer in such a row drew the first rebuilt slice's VSS drop to 1.56 %.
+
 Top grid
 """"""""
 

@@ -350,6 +350,33 @@ Slack is in ps at the slow corner (SS Liberty, the SRAMs' typical view derated b
      - not routed
      - not routed
      - 25,283, 4,085.8 um2
+   * - Slice rebuild, first (commit 6baa759 and the grid vias, pin hold at registers, fanout limit 32)
+     - slice
+     - sign-off (SIGNOFF FAIL: ir, slack)
+     - -6.1 / -6.1 sign-off SS (+1.7 on the flow's extraction after 95 swaps; -12.7 at global route)
+     - -8.5 sign-off
+     - -6 (``shift``, FF, ``bist_select``); +7.6 extracted in the flow
+     - 0
+     - 0 router violations after 7 iterations; sign-off DRC passes
+     - 35,503, 4,507.6 um2
+   * - Slice rebuild, second, first attempt (no fanout limit, ``scan_en`` repaired at global route, core straps to 0.5 um of the macros)
+     - slice
+     - global route, repaired; stopped
+     - -49.3 / not run (the side macro's write data behind a pin hold buffer 18 um from its pin)
+     - -172.4
+     - not analysed
+     - 0
+     - not routed
+     - not counted
+   * - Top trial on the closure run's slice views (leaf split, slew repair by database object, unchanged cells locked)
+     - top
+     - ECO
+     - -27.4 at global route, -10.2 routed and extracted / not run
+     - -247.0 at global route
+     - -7.3 extracted before the ECO, +5.0 after
+     - 0
+     - 0 router violations after 7 iterations; the ECO routed 572 nets again
+     - not counted
 
 Records of the runs that decided something:
 
@@ -370,3 +397,4 @@ Records of the runs that decided something:
 - Bench at ``DECODE_TEXELS`` 4 and 8, and the reset count (``bench_decode_texels.rst``)
 - Power grids and static drop (``power_grid.rst``)
 - Closure run: both levels rebuilt from synthesis on a new machine, and signed off (``closure_run.rst``)
+- Slice rebuild after the closure run: the top's DRC markers, the slice's grid and pin hold, trials of the top's fixes (``slice_rebuild.rst``)

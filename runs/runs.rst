@@ -377,6 +377,15 @@ Slack is in ps at the slow corner (SS Liberty, the SRAMs' typical view derated b
      - 0
      - 0 router violations after 7 iterations; the ECO routed 572 nets again
      - not counted
+   * - Slice rebuild, second (commit d386025: pin hold buffers at their pins)
+     - slice
+     - ECO and views; not signed off
+     - -3.3 at global route, -13.0 routed and extracted, +2.7 after 68 swaps / not run
+     - 0.0 after the swaps
+     - +7.8 extracted (FF)
+     - 0
+     - 0 router violations after 7 iterations
+     - 35,389, not measured
 
 Records of the runs that decided something:
 

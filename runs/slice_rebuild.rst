@@ -183,3 +183,39 @@ The second rebuild carries the three fixes above and, instead of the fanout limi
                              -49.3   slack (VIOLATED)
 
 ``repair_input_hold`` had put the hold buffer of the fill data path into ``wd_in[1]`` at the macro's origin, 18 um below the pin, and its wire took 111 ps. For a register the origin is next to the pin, which is why the top did not show it. The buffer now stands at the pin (``flow/lib/hold.tcl``), and the rebuild was started again from the clock stage; detailed routing had run for a minute.
+
+Started again from the clock stage with the buffers at their pins, the second rebuild gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - First rebuild
+     - Second rebuild
+   * - Clock tree, worst setup (placement estimate)
+     - +10.2 ps; 847 pin hold buffers
+     - +10.4 ps; 1,132 pin hold buffers
+   * - Global route, worst setup
+     - -12.7 ps after repair
+     - -35.4 ps before repair, -3.3 ps after; 510 more pin hold buffers; no overflow
+   * - Detailed route
+     - 0 violations after 7 iterations, 86 minutes
+     - 14,131, 2,575, 2,206, 66, 17, 17, then 0; 104 minutes
+   * - ECO, extracted wires
+     - hold +7.6 ps; 61 slew pins
+     - hold +7.8 ps; no slew pin over the limit; no cell added
+   * - ECO threshold swaps
+     - -13.3 ps to +1.7 ps, 95 cells
+     - -13.0 ps to +2.7 ps, 68 cells; the second round found no cell left to swap on the failing paths, short of the 10 ps aim
+   * - Cells (``scripts/cell_counts.py``)
+     - 35,503 and 2,264 taps
+     - 35,389 and 2,264 taps (4,742 hold buffers, 3,521 repair buffers, 774 clock cells)
+
+The scan enable tree no longer breaks the slew limit on the flow's extraction. The second rebuild has not been through sign-off, and the top has not been built on it. Its databases stay in the build folder, so that the next ``make`` reuses them.
+
+What was not run
+----------------
+
+- ``signoff run`` on the second rebuilt slice, and the top built on it with its ECO and sign-off (about four hours at 8 threads). The top's figures in the README are still the closure run's.
+- The top trial's ECO routing, which stopped first on DRT-1231 at one net (``net11619``) and was still in its retry, so the trial's slew and hold after routing are not known.
+- The own checks on the rebuilt slice (floorplan and utilization, SLVT, one-gate rule, scan shift), which run on the routed levels of both.

@@ -12,42 +12,45 @@ The routed top level (slices blue, cells yellow, the clock trunk, root, branch a
 
 The design is **not signed off**, and this is release-candidate state, not release 1.0.
 
-The closure run rebuilt both levels on the closure RTL from an empty build folder (run record "Closure run"); its databases are the final ones of this stop. The slice was built with the flow of commit f749aed and the top with the flow of commit 73ebb64, its ECO stage from commit cec8ab7 (hold only). Their `signoff run` verdicts:
+The latest databases of both levels that went through `signoff run` are the closure run's (run record "Closure run"): the slice built with the flow of commit f749aed and the top with the flow of commit 73ebb64, its ECO stage from commit cec8ab7. Their verdicts were SIGNOFF OPEN for `vinson_tc_slice` (setup -4.3 ps, slew) and SIGNOFF FAIL for `vinson_tc` (`levels`, and the removed `ir` row; open: hold -3.9 ps at FF, slew, clock slew, DRC). The targets table gives their figures.
 
-- `vinson_tc_slice`: **SIGNOFF OPEN** (26 passed; open: slack, electrical): setup -4.3 ps on two pin paths (`req_valid` into the control's walk registers, through two hold buffers at the pin's own buffer), and 52 to 70 loads of one net over the slew limit.
-- `vinson_tc`: **SIGNOFF FAIL** (23 passed; failed: ir, levels; open: drc, slack, clocks, electrical). `ir` failed only on its pending row, which passes now (1.35 and 1.61 %) and is removed; `levels` failed because the slice's report predates commit 3055598, which changed a top RTL file that the slice's design list includes, so the slice's sign-off must be run again. Setup is met at every corner and mode; hold misses by 3.9 ps at FF on two pin registers; 16 pins are over the slew limit and 39 clock pins over the clock slew limit; DRC shows 2,221 M4.W.3 and 66 M4.S.2 markers, which the second pass did not have.
+Since then (run record "Slice rebuild after the closure run"), with the top's figures still the closure run's:
 
-The project's own checks on the signed-off netlists and parasitics (`make checks CHECKS_STAGE=signoff`, run on copies of the final databases): clock insertion 555.6 ps and skew 85.2 ps across both levels at SS (limits 595 and 100, PASS; 409.6 ps and 82.6 ps at FF, PASS); flat timing: setup -62.1 ps at SS in `func` and `mbist` (10 endpoints: scan inputs of the slices and two pin registers of the top), met at FF, hold met in every mode at both corners, `shift` met; utilization 51.2 %, channels 10.0 um, SLVT 7.8 % in all, the one-gate rule at all 2,236 macro pins, and scan shift through all 77 chains pass.
+- The top's 2,221 M4.W.3 and 66 M4.S.2 markers were traced to the slice: the grid generator's vias onto the kit macros' 96 nm M4 supply stripes. The slice's grid now draws them with 72 nm of M4 and 11 nm of enclosure, which clears both rules on clips of the slice (commit 1b26bda).
+- The slice was rebuilt from synthesis with that grid, pin hold buffers at each register, the collar select out of the flow's setup timing, `scan_en` repaired at global route, the core's straps reaching the last rows under the macros, and ECO swaps that aim at the 10 ps setup margin. The second rebuild routed clean in 7 iterations, and its ECO ended at setup +2.7 ps, hold +7.8 ps and no slew pin over the limit on the flow's extraction (35,389 cells and 2,264 taps). It has not been through sign-off yet; its databases are in the build folder, where the next `make` reuses them.
+- The top's fixes were tried on the closure run's slice views and have not yet been through a full top build and sign-off: the clock leaf split keeps the nearer half (no clock pin over 60 ps at the trial's clock stage, against 23), the ECO repairs slew by database object (52 pins repaired in the trial) and locks every unchanged cell (no cell moved by legalization alone, against 452). The trial routed clean after 7 iterations and its ECO took hold from -7.3 to +5.0 ps on the extracted wires; the ECO's routing of its 572 nets stopped first on DRT-1231 at one net, and its retry was still running when this stop landed.
+- Flat timing takes the port budgets from the spine's registers, as the top's sign-off does, and leaves scan data untimed in `func` and `mbist` once every scan input is traced to scan data pins alone. On the closure run's netlists and parasitics it meets setup in every mode at both corners (+1.8 ps at SS) and shows the top's hold miss (-3.9 ps at FF).
+- `make handoff` and `make port-budgets` were run on saved copies of the closure run's final databases. The read-back fails on the top's fast timing view, whose latest clock insertion (219.7 ps) lies below its earliest (299.6 ps); the integration notes give the port budgets and the other figures from those databases.
 
-Commit 3055598 rewrote the port's range flags as flat vectors so that the four-state check (Icarus) elaborates them. The top's databases were synthesized from the earlier loop text (commit 73ebb64); sign-off's `equiv` and `rtl` checks pass between the final netlist and the flat text. A `make` at a later commit therefore synthesizes the top again. The RTL was frozen at commit 05b1818, and the changes since then, each with the report that called for it, are listed in the specification's RTL freeze section.
+The RTL was frozen at commit 05b1818, and the changes since then, each with the report that called for it, are listed in the specification's RTL freeze section. Commit 3055598 rewrote the port's range flags as flat vectors, so the next top build synthesizes the top again (21,479 cells).
 
 Closed:
 - Specification, interface and register map, integration notes, review table (doc/).
 - Murphi models of the L2 link and the slice pipeline (`make model`).
 - RTL of both levels at full size. The four-state reset check (`make x-check`) passes.
-- Testbench: bench, coverage and mutants pass at both levels on the closure RTL, and CI runs all of them; gate-level simulation of the synthesized and final netlists of both levels from every start, with MBIST and its planted faults reported as their macros.
-- Both levels: routing 0 violations, LVS, equivalence, rtl and crossings; DRC of the slice (the deck's 258 rules).
-- Setup of the top at every corner and mode (sign-off): the sparse-range check in four segments ahead of the pin register (commit 7be125c), and hold on the input pins repaired at each register rather than at the pin's buffer (`repair_input_hold`, commit f749aed on).
-- Clock: insertion and skew across both levels within 595 and 100 ps at SS; the slice's port skew (23.7 ps against 44.4) and clock slew (45.2 ps against 60).
-- IR drop: slice 0.745 % and 0.623 % (limit 1 %, derived 0.75 and 0.62 %), top 1.35 % and 1.61 % (limit 2 %, derived 1.38 and 1.62 %).
+- Testbench: bench, coverage and mutants pass at both levels, and CI runs all of them; gate-level simulation of the synthesized and final netlists of both levels from every start, with MBIST and its planted faults reported as their macros.
+- Both levels: routing 0 violations, LVS, equivalence, rtl and crossings; DRC of the slice.
+- Setup of the top at every corner and mode (closure run's sign-off).
+- Clock: insertion and skew across both levels within 595 and 100 ps at SS and FF; the slice's port skew and clock slew.
+- IR drop of the top: 1.35 % and 1.61 % (limit 2 %).
 - `DECODE_TEXELS` 4: hit latency 13 cycles and compressed line interval 8.0, both at their bounds; the bench also passes at 8.
-- The routed slice at 51.2 % utilization, within 52 % +- 1 point.
-- The top's clock trunk at twice the spacing and the minimum width, legal on every layer; it routed without a Rect Only marker.
+- The slice pin order (`doc/slice_pin_order.txt`, generated from the closure run's databases) and the per-slice port budgets (integration notes).
 
 Open (the signoff keys are in `signoff/pending`, the own checks' rows included):
-- Slice setup -4.3 ps (above); the slice's flow does not yet repair pin hold at each register, as the top's now does.
-- Hold at the top: -3.9 ps on two pin registers of the port column at FF (its tap is balanced at SS and comes 45 ps after the reference register at FF).
-- Slew: slice 52 to 70 pins on one net; the ECO's repair there was followed by routing that ended at 114 violations, so the slice's ECO leaves slew as routed. Top 16 pins at SS; the ECO's slew repair stops on the top's escaped hierarchical names, so the top's ECO repairs hold only.
-- Clock slew at the top: 39 of 6,297 clock pins up to 114.9 ps at TT (limit 60 ps).
-- DRC of the top: 2,221 markers of M4.W.3 (an M4 vertical width an even multiple of the minimum) and 66 of M4.S.2, new in the closure run and not yet traced to their source; the second pass's 6 M6.W.3 markers of the double-width trunk are gone with the trunk at the minimum width.
-- The slice's sign-off must be repeated after commit 3055598 for the top's `levels` check.
-- Flat setup at SS: -62.1 ps on the slices' scan inputs from the top's scan ports and -10.1 ps on two top pin paths, which the top's own sign-off meets; the flat reference register is the mean over both levels.
-- The flow times the slice's `bist_select` port as data, which sign-off holds constant in each mode (a false path needs a bench assertion first).
-- Hand-off views, the port budget table and release 1.0 (issue 10): `make handoff` and `make port-budgets` have not been run on the closure databases.
+- Slice setup: -4.3 ps in the closure run's sign-off and -6.1 ps in the first rebuild's (pin paths, where the flow's extraction read 6 to 8 ps better); the second rebuild's ECO aims at +10 ps and has not been signed off.
+- Slice slew: the closure run's 52 to 70 loads of one net and the first rebuild's 61 scan enable pins; global route now repairs the `scan_en` tree with a 30 % margin, not yet signed off.
+- Slice IR drop: 1.56 % on VSS in the first rebuild, at a clock buffer in a row that no strap fed; the core's straps now reach those rows (0.745 % and 0.623 % in the closure run).
+- Hold at the top: -3.9 ps on two pin registers at FF, after the closure run's ECO moved 452 unchanged cells and rerouted their nets; the ECO now locks them.
+- Slew at the top: 16 pins, left as routed in the closure run; the ECO's slew repair works on the top again.
+- Clock slew at the top: 39 clock pins up to 114.9 ps at TT, the wrong half of a split leaf; fixed in the clock stage, not yet built.
+- DRC of the top: the 2,221 M4.W.3 and 66 M4.S.2 markers come from the slice's macro vias, fixed in the slice's grid; the top has not been built on the rebuilt slice.
+- `levels` of the top: the slice's sign-off and the top must both be run again on the rebuilt slice.
+- Flat timing: hold -3.9 ps at FF, the top's own miss above; setup is met in every mode at both corners.
+- Release 1.0 (issue 10): the hand-off views, the read-back and the release run wait for a top built on the rebuilt slice; the top's fast timing view is wrong as written by `write_timing_model`.
 
 ## Targets and results
 
-Figures are from the closure run: the slice's sign-off (flow of commit f749aed; the slice RTL is unchanged since commit 62b2aff), the top's sign-off (flow of commit 73ebb64, ECO from commit cec8ab7), and the project's own checks on their netlists and parasitics.
+Figures are from the closure run: the slice's sign-off (flow of commit f749aed; the slice RTL is unchanged since commit 62b2aff), the top's sign-off (flow of commit 73ebb64, ECO from commit cec8ab7), and the project's own checks on their netlists and parasitics. The rebuilt slice has not been signed off yet, and the run record "Slice rebuild after the closure run" gives its flow figures.
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -66,7 +69,7 @@ Figures are from the closure run: the slice's sign-off (flow of commit f749aed; 
 | Routing layers | slice M1-M6, top M1-M7 | slice on M2-M6, top on M2-M7, 0 router violations at both levels | sign-off routing |
 | Clock insertion and skew | 595 ps, 100 ps across both levels | 555.6 ps and 85.2 ps (SS), 409.6 ps and 82.6 ps (FF) | `clock_tree_check.tcl` |
 | Static IR drop | 1 % slice, 2 % top | slice 0.745 % (VDD), 0.623 % (VSS); top 1.35 % (VDD), 1.61 % (VSS) | sign-off |
-| Flat timing, every mode, both corners | met | setup -62.1 ps at SS in `func` and `mbist` (10 endpoints), +152.6 ps at FF; hold +13.4 ps (SS), +4.0 ps (FF); `shift` +485.3 ps setup, +5.3 ps hold | `flat_timing.tcl` |
+| Flat timing, every mode, both corners | met | setup +1.8 ps at SS in `func` and `mbist`, +187.1 ps at FF; hold +3.2 ps (SS), -3.9 ps (FF, 2 endpoints, the top's own miss); `shift` +485.3 ps setup, hold +5.1 ps (SS), -2.9 ps (FF, the same registers) | `flat_timing.tcl` of commit 2beb1b4 on the closure run's sign-off netlists |
 | Cells | the specification gives the measured counts | slice 34,534 routed and 2,264 taps; spine 30,722 routed (20,080 logic, 4,629 hold buffers, 3,863 repair buffers, 1,714 port buffers, 436 clock buffers) and 4,798 taps | `scripts/cell_counts.py` |
 
 ## Building and testing

@@ -1,14 +1,17 @@
-# Hold at the registers behind the input pins, repaired at the register.
+# Hold behind the input pins, repaired on the path rather than at the pin's buffer.
 #
 # An input's minimum delay counts from the clock at a register near the mean arrival, early, and the
 # register that takes the pin is clocked late, so every pin path needs some 55 ps of delay at the slow
 # corner. repair_timing -hold puts that delay at the first driver on the path, the pin's own buffer,
 # whose loads are the plain pin register and the sparse-range compare alike, and so added 60 ps to the
-# compare's setup path (a trial top went from +10.4 ps to -48.0 ps so). Here each endpoint that misses
-# hold from an input gets its delay in front of its own pin instead, a buffer a round, as long as its
-# setup slack has room for the buffer at the slow corner. repair_timing -hold then sees to the rest.
-# With ports given, only paths from them are repaired: repair_timing leaves a few scan enable pins of
-# late-clocked registers (-57 ps on fill_valid[3], a trial top's late leaf), which get theirs here.
+# compare's setup path (a trial top went from +10.4 ps to -48.0 ps so). Here each path that misses hold
+# from an input gets its delay in front of the input pin on that path with the most setup slack, a
+# buffer a round, as long as that slack has room for the buffer at the slow corner. In front of the
+# register's own data pin, the delay also fell on the enable path of the register's mux, which then
+# missed setup (valid pins of the slice with four buffers in front of the register). repair_timing
+# -hold then sees to the rest. With ports given, only paths from them are repaired: repair_timing
+# leaves a few scan enable pins of late-clocked registers (-57 ps on fill_valid[3], a trial top's
+# late leaf), which get theirs here.
 proc repair_input_hold {margin buffer_cell setup_reserve estimate {rounds 10} {ports {}}} {
     set clocks {}
     foreach clock [all_clocks] {
@@ -30,34 +33,41 @@ proc repair_input_hold {margin buffer_cell setup_reserve estimate {rounds 10} {p
     set block [ord::get_db_block]
     set total 0
     for {set round 0} {$round < $rounds} {incr round} {
-        # the endpoints first, since a slack query updates timing and frees the path ends
-        set ends {}
+        # the paths first, since a slack query updates timing and frees the path ends
+        set paths {}
         foreach path_end [find_timing_paths -from $inputs -path_delay min -group_path_count 100000 \
             -endpoint_path_count 1 -slack_max $margin] {
-            lappend ends [$path_end pin]
+            lappend paths [[$path_end path] pins]
         }
         set pins {}
         set skipped 0
-        foreach pin $ends {
-            # an output port has no register to put the delay in front of
-            if {[$pin instance] eq "NULL"} {
+        foreach path $paths {
+            set best ""
+            set best_slack $setup_reserve
+            foreach pin $path {
+                if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} {
+                    continue
+                }
+                set slack [get_property $pin slack_max]
+                if {$slack >= $best_slack} {
+                    set best $pin
+                    set best_slack $slack
+                }
+            }
+            if {$best eq ""} {
                 incr skipped
                 continue
             }
-            if {[get_property $pin slack_max] < $setup_reserve} {
-                incr skipped
-                continue
-            }
-            lappend pins $pin
+            dict set pins [get_full_name $best] $best
         }
-        puts [format "repair_input_hold: round %d, %d endpoints under %.1f ps from an input, %d without setup room or register" \
-            $round [expr {[llength $pins] + $skipped}] $margin $skipped]
-        if {![llength $pins]} {
+        puts [format "repair_input_hold: round %d, %d pins to buffer for paths under %.1f ps from an input, %d paths without setup room" \
+            $round [dict size $pins] $margin $skipped]
+        if {![dict size $pins]} {
             break
         }
         # Each buffer stands at its pin. At the instance's origin, one in front of the side macro's write
         # data pin stood 18 um below it, and its wire took 111 ps.
-        foreach pin $pins {
+        dict for {name pin} $pins {
             set iterm [sta::sta_to_db_pin $pin]
             lassign [$iterm getAvgXY] found x y
             if {!$found} {
@@ -70,5 +80,5 @@ proc repair_input_hold {margin buffer_cell setup_reserve estimate {rounds 10} {p
         }
         {*}$estimate
     }
-    puts "repair_input_hold: $total buffers in front of the input registers"
+    puts "repair_input_hold: $total buffers in front of input pins on pin paths"
 }

@@ -47,8 +47,73 @@ foreach clock {clk hclk} {
 }
 close $channel
 
+# Total clock latency by clock edge, sink edge and min or max, the slices' own trees included
+proc clock_tree_latencies {clock} {
+    sta::redirect_string_begin
+    report_clock_latency -clocks $clock -include_internal_latency -digits 5
+    set report [sta::redirect_string_end]
+    set latencies [dict create]
+    foreach line [split $report "\n"] {
+        if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> clock_edge sink_edge]} {
+            set edges "$clock_edge $sink_edge"
+        } elseif {[regexp {^\s*(\S+)\s+(\S+) source latency$} $line -> source_min source_max]} {
+        } elseif {[regexp {^\s*(\S+)\s+(\S+) latency$} $line -> min max]} {
+            dict set latencies "$edges min" [expr {$min - $source_min}]
+            dict set latencies "$edges max" [expr {$max - $source_max}]
+        }
+    }
+    if {![dict size $latencies]} {
+        error "clock_tree_latencies: no latency of $clock in the report"
+    }
+    return $latencies
+}
+
 set view $view_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $view.tmp
+
+# write_timing_model picks the earliest and latest sink by total latency but writes only the network
+# delay to it, so the latest, a slice's clock pin, lost the slice's own tree and fell below the earliest
+# (219.7 against 299.6 ps at the fast corner). The clock tree path groups get the total latency instead.
+set channel [open $view.tmp]
+set lines [split [read $channel] "\n"]
+close $channel
+if {![regexp {time_unit\s*:\s*"1ps"} [join [lrange $lines 0 40] "\n"]]} {
+    error "$view: time unit is not 1ps"
+}
+set latencies [dict create]
+foreach clock {clk hclk} {
+    dict set latencies $clock [clock_tree_latencies $clock]
+}
+set rewritten 0
+set pin ""
+set sense ""
+set type ""
+set table ""
+set edited {}
+foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set type ""
+    } elseif {[regexp {timing_sense : (positive|negative)_unate;} $line -> sense]} {
+    } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+    } elseif {[regexp {^\s*(cell_rise|cell_fall)\(scalar\)} $line -> table]} {
+    } elseif {[regexp {^(\s*values\(")[^"]*("\);)$} $line -> head tail] && [dict exists $latencies $pin]
+        && [regexp {^(min|max)_clock_tree_path$} $type -> min_max]} {
+        set sink_edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+        set clock_edge $sink_edge
+        if {$sense eq "negative"} {
+            set clock_edge [expr {$sink_edge eq "rise" ? "fall" : "rise"}]
+        }
+        set line [format {%s%.5f%s} $head [dict get $latencies $pin "$clock_edge $sink_edge $min_max"] $tail]
+        incr rewritten
+    }
+    lappend edited $line
+}
+if {$rewritten < 4} {
+    error "$view: $rewritten clock tree path values rewritten, expected at least 4"
+}
+set channel [open $view.tmp w]
+puts -nonewline $channel [join $edited "\n"]
+close $channel
 
 # write_timing_model gives the supplies as signal inputs, which a chip netlist would have to connect like
 # any port, so they become power pins of the library's own voltage

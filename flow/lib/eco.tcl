@@ -22,21 +22,25 @@ proc read_route_parasitics {spef} {
 # match its new implant.
 proc swap_for_setup {margin fillers {rounds 8} {paths 500}} {
     for {set round 0} {$round < $rounds} {incr round} {
-        set swapped 0
+        # the cells first, since a swap frees the path ends that timing holds
+        set cells [dict create]
         foreach path_end [find_timing_paths -path_delay max -group_path_count $paths -endpoint_path_count 1 \
-            -slack_max [expr {$margin * 1e-12}]] {
+            -slack_max $margin] {
             foreach pin [[$path_end path] pins] {
                 set inst [$pin instance]
-                if {$inst eq "NULL"} {
-                    continue
+                if {$inst ne "NULL"} {
+                    dict set cells [get_full_name $inst] $inst
                 }
-                set cell [get_property $inst ref_name]
-                if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $cell -> base flavour] || [regexp {^(DFF|SDF|ICG|ASYNC)} $base]} {
-                    continue
-                }
-                replace_cell $inst ${base}_ASAP7_75t_SL
-                incr swapped
             }
+        }
+        set swapped 0
+        dict for {name inst} $cells {
+            set cell [get_property $inst ref_name]
+            if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $cell -> base flavour] || [regexp {^(DFF|SDF|ICG|ASYNC)} $base]} {
+                continue
+            }
+            replace_cell $inst ${base}_ASAP7_75t_SL
+            incr swapped
         }
         puts [format "eco round %d: %d cells to SLVT, worst setup slack %.1f ps" $round $swapped \
             [sta::time_sta_ui [sta::worst_slack_cmd max]]]
@@ -78,6 +82,8 @@ proc repair_routed_slew {{rounds 1}} {
         if {![llength $pins]} {
             return
         }
+        # a net whose driver is resized keeps its loads, since the stronger driver serves them all
+        set resized {}
         set loads {}
         foreach name $pins {
             set pin [sta::find_pin $name]
@@ -91,14 +97,19 @@ proc repair_routed_slew {{rounds 1}} {
                 set master [[$inst getMaster] getName]
                 if {[regexp {^BUFx(\d+)f?_(.*)$} $master -> size flavour] && $size < 12} {
                     replace_cell [$pin instance] BUFx12f_$flavour
+                    lappend resized [[$iterm getNet] getName]
                 } elseif {[regexp {^INVx(\d+)_(.*)$} $master -> size flavour] && $size < 8} {
                     replace_cell [$pin instance] INVx8_$flavour
+                    lappend resized [[$iterm getNet] getName]
                 }
                 continue
             }
             if {[[$iterm getNet] getSigType] ne "CLOCK"} {
                 dict lappend loads [[$iterm getNet] getName] $iterm
             }
+        }
+        foreach net_name $resized {
+            dict unset loads $net_name
         }
         dict for {net_name iterms} $loads {
             set net [$block findNet $net_name]

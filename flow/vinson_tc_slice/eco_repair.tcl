@@ -19,11 +19,9 @@ read_route_parasitics $build_dir/route.spef
 report_stage route func
 
 set fillers [fill_masters $fill_cells]
-# Hold is repaired to 5 ps on the extracted wires, since sign-off reads the same wires. Slew is not
-# repaired here: the 72 pins over the limit are loads of one placement buffer's net (147 loads), and the
-# detailed routing that follows its repair stopped on DRT-1231 at two scan enable pins and, with their
-# nets' wires destroyed, ended 64 iterations at 114 violations (shorts of the routed-again nets in the
-# slice's dense core, and the clock nets' double spacing at clock buffer pins).
-repair_routed 5 $fillers [report_file eco_repair_drc.rpt] 0
+# Hold is repaired to 5 ps on the extracted wires, since sign-off reads the same wires. Slew is repaired
+# by sizing up the driver of a net over the limit, or by a buffer for its far loads, and the changed nets
+# are routed again.
+repair_routed 5 $fillers [report_file eco_repair_drc.rpt]
 check_placement -verbose
 save_stage eco_repair

@@ -11,6 +11,7 @@ read_db $build_dir/place.odb
 read_constraints $constraints_dir/func.sdc
 set bist_select [get_pins -of_objects [get_cells {*bist_select$*}] -filter "direction == output"]
 unset_case_analysis $bist_select
+set_false_path -setup -from $bist_select
 
 set_platform_rc
 set_wire_rc -clock -layer $clock_wire_layer
@@ -350,6 +351,7 @@ report_clock_latency -digits 1 > [report_file clock_latency.txt]
 # port budgets against the built tree
 read_constraints $constraints_dir/func.sdc
 unset_case_analysis $bist_select
+set_false_path -setup -from $bist_select
 estimate_parasitics -placement
 
 # repair

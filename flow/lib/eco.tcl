@@ -18,9 +18,10 @@ proc read_route_parasitics {spef} {
 # Setup repair by threshold swaps, which move no pin or wire, since the kit's flavours of a cell share one
 # outline and pin shapes. repair_timing's own swap stops with a segmentation fault on a routed database,
 # so the cells of the failing paths are swapped to SLVT directly, a round at a time, the registers and
-# clock cells aside. The fill is placed again afterwards, since the filler beside a swapped cell must
-# match its new implant.
-proc swap_for_setup {margin fillers {rounds 8} {paths 500}} {
+# clock cells aside. A cell with less than hold_guard of hold slack through it keeps its flavour, since
+# the ECO's hold repair came before the swaps. The fill is placed again afterwards, since the filler
+# beside a swapped cell must match its new implant.
+proc swap_for_setup {margin fillers {hold_guard 10} {rounds 8} {paths 500}} {
     for {set round 0} {$round < $rounds} {incr round} {
         # the cells first, since a swap frees the path ends that timing holds
         set cells [dict create]
@@ -33,17 +34,31 @@ proc swap_for_setup {margin fillers {rounds 8} {paths 500}} {
                 }
             }
         }
-        set swapped 0
+        # hold is read for every cell before any swap, since a timing query between swaps left the
+        # worst slack at -895 ps with no path under -100 ps
+        set swaps {}
+        set kept 0
         dict for {name inst} $cells {
             set cell [get_property $inst ref_name]
             if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $cell -> base flavour] || [regexp {^(DFF|SDF|ICG|ASYNC)} $base]} {
                 continue
             }
-            replace_cell $inst ${base}_ASAP7_75t_SL
-            incr swapped
+            set hold [expr {1e30}]
+            foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+                set hold [expr {min($hold, [get_property $pin slack_min])}]
+            }
+            if {$hold < $hold_guard} {
+                incr kept
+                continue
+            }
+            lappend swaps $inst ${base}_ASAP7_75t_SL
         }
-        puts [format "eco round %d: %d cells to SLVT, worst setup slack %.1f ps" $round $swapped \
-            [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+        foreach {inst master} $swaps {
+            replace_cell $inst $master
+        }
+        set swapped [expr {[llength $swaps] / 2}]
+        puts [format "eco round %d: %d cells to SLVT, %d kept for hold, worst setup slack %.1f ps, worst hold slack %.1f ps" \
+            $round $swapped $kept [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
         if {$swapped == 0} {
             break
         }

@@ -110,7 +110,11 @@ proc repair_routed_slew {{rounds 1}} {
             set iterm [$inst findITerm [get_property $pin lib_pin_name]]
             if {[$iterm isOutputSignal]} {
                 set master [[$inst getMaster] getName]
-                if {[regexp {^BUFx(\d+)f?_(.*)$} $master -> size flavour] && $size < 12} {
+                if {[regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour] && ![regexp {^(DFF|SDF|ICG)} $base]} {
+                    # the SLVT flavour first, which drives harder in the same outline and leaves the wires
+                    replace_cell [$pin instance] ${base}_ASAP7_75t_SL
+                    lappend resized [[$iterm getNet] getName]
+                } elseif {[regexp {^BUFx(\d+)f?_(.*)$} $master -> size flavour] && $size < 12} {
                     replace_cell [$pin instance] BUFx12f_$flavour
                     lappend resized [[$iterm getNet] getName]
                 } elseif {[regexp {^INVx(\d+)_(.*)$} $master -> size flavour] && $size < 8} {
@@ -151,8 +155,10 @@ proc repair_routed_slew {{rounds 1}} {
     }
 }
 
+# a change of threshold flavour keeps outline and pins, so it is no change here
 proc placement_signature {inst} {
-    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set master [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
+    return [list $master {*}[$inst getLocation] [$inst getOrient]]
 }
 
 # Slew, capacitance and hold repair on the routed level, read with its extracted parasitics. Buffers go in

@@ -19,9 +19,10 @@ read_route_parasitics $build_dir/route.spef
 report_stage route func
 
 set fillers [fill_masters $fill_cells]
-# Hold is repaired to 5 ps on the extracted wires, since sign-off reads the same wires. Slew is repaired
-# by sizing up the driver of a net over the limit, or by a buffer for its far loads, and the changed nets
-# are routed again.
+# Hold is repaired to 5 ps on the extracted wires, since sign-off reads the same wires. A driver over the
+# slew limit takes its SLVT flavour, which leaves every wire in place; the two slew pins of the first
+# rebuild went from 340 to 239 ps so. A buffer for far loads, or a larger driver, means routing again:
+# the 2 nets of an INVx8 in place of an INVx1 left 89, then 79 spacing markers on M1 and M2.
 repair_routed 5 $fillers [report_file eco_repair_drc.rpt]
 check_placement -verbose
 save_stage eco_repair

@@ -110,11 +110,7 @@ proc repair_routed_slew {{rounds 1}} {
             set iterm [$inst findITerm [get_property $pin lib_pin_name]]
             if {[$iterm isOutputSignal]} {
                 set master [[$inst getMaster] getName]
-                if {[regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour] && ![regexp {^(DFF|SDF|ICG)} $base]} {
-                    # the SLVT flavour first, which drives harder in the same outline and leaves the wires
-                    replace_cell [$pin instance] ${base}_ASAP7_75t_SL
-                    lappend resized [[$iterm getNet] getName]
-                } elseif {[regexp {^BUFx(\d+)f?_(.*)$} $master -> size flavour] && $size < 12} {
+                if {[regexp {^BUFx(\d+)f?_(.*)$} $master -> size flavour] && $size < 12} {
                     replace_cell [$pin instance] BUFx12f_$flavour
                     lappend resized [[$iterm getNet] getName]
                 } elseif {[regexp {^INVx(\d+)_(.*)$} $master -> size flavour] && $size < 8} {
@@ -156,6 +152,24 @@ proc repair_routed_slew {{rounds 1}} {
 }
 
 # a change of threshold flavour keeps outline and pins, so it is no change here
+# A driver over the slew limit takes its SLVT flavour, which drives harder in the same outline. This runs
+# before global route's incremental mode, which would take the wires off every net of a swapped cell.
+proc swap_slew_drivers {} {
+    set count 0
+    foreach name [slew_violators] {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set cell [get_property [$pin instance] ref_name]
+        if {[regexp {^(.*)_ASAP7_75t_(R|L)$} $cell -> base flavour] && ![regexp {^(DFF|SDF|ICG)} $base]} {
+            replace_cell [$pin instance] ${base}_ASAP7_75t_SL
+            incr count
+        }
+    }
+    puts "swap_slew_drivers: $count drivers to SLVT"
+}
+
 proc placement_signature {inst} {
     set master [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
     return [list $master {*}[$inst getLocation] [$inst getOrient]]
@@ -173,6 +187,9 @@ proc repair_routed {hold_margin fillers drc_report {repair_slew 1}} {
     }
 
     remove_fillers
+    if {$repair_slew} {
+        swap_slew_drivers
+    }
     global_route -start_incremental
     if {$repair_slew} {
         repair_routed_slew
@@ -246,7 +263,15 @@ proc repair_routed {hold_margin fillers drc_report {repair_slew 1}} {
     filler_placement $fillers
     global_connect
     # the detailed router passes over the whole level however few nets changed, so it runs only for a change
-    if {$changed == 0} {
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getITermCount] + [$net getBTermCount] > 1
+            && [$net getWire] eq "NULL"} {
+            incr unrouted
+        }
+    }
+    puts "repair_routed: $unrouted nets without wires"
+    if {$changed == 0 && $unrouted == 0} {
         return
     }
     route_routed_level $block $drc_report

@@ -20,8 +20,8 @@ report_stage route func
 
 set fillers [fill_masters $fill_cells]
 # Hold is repaired to 5 ps on the extracted wires, since sign-off reads the same wires. A driver over the
-# slew limit takes its SLVT flavour, which leaves every wire in place; the two slew pins of the first
-# rebuild went from 340 to 239 ps so. A buffer for far loads, or a larger driver, means routing again:
+# slew limit takes its SLVT flavour, which leaves every wire in place; the two slew pins of the rebuilt
+# slice went from 340 to 239 ps so. A buffer for far loads, or a larger driver, means routing again:
 # the 2 nets of an INVx8 in place of an INVx1 left 89, then 79 spacing markers on M1 and M2.
 repair_routed 5 $fillers [report_file eco_repair_drc.rpt]
 check_placement -verbose

@@ -78,7 +78,7 @@ The constraints are read from the project's root. They take the reference pin at
    readback vinson_tc_slice parasitics: every driven net annotated  PASS
    readback: FAIL
 
-In the top's fast view ``write_timing_model`` gave the ``clk`` pin a latest clock insertion (``max_clock_tree_path``) of 219.7 ps and an earliest (``min_clock_tree_path``) of 299.6 ps, while ``report_clock_latency`` on the same database at the fast corner puts the top's registers between 284.6 and 393.4 ps. The slow and typical views of the top (275.8 to 514.2 ps and 234.0 to 423.3 ps) and all three of the slice are in order. The cause is not yet known, so the fast view's clock insertion must not be used for hold at the chip level until it is written again. The latencies in ``reports/clock_fast.txt`` come from the registers' own arrivals in the same session, not from the model.
+In the top's fast view ``write_timing_model`` gave the ``clk`` pin a latest clock insertion (``max_clock_tree_path``) of 219.7 ps and an earliest (``min_clock_tree_path``) of 299.6 ps, while ``report_clock_latency`` on the same database at the fast corner puts the top's registers between 284.6 and 393.4 ps. ``write_timing_model`` chooses the earliest and the latest sink by their total latency, a slice's own tree included, but writes only the network delay to the chosen sink. The latest sink is a slice register, so its value lost the slice's tree. A two-level probe showed the same (a block behind one buffer: 14.3 ps written for a total of 110.8 ps). The top's view stage now rewrites both groups with the total latencies that ``report_clock_latency -include_internal_latency`` gives in the same session, and stops when it rewrites fewer than four values. The views have not yet been written again from a top built on the rebuilt slice.
 
 The fakeram views of the kit have no layout, so their cells are empty in both GDS files and must be replaced by the real macros' layout at chip assembly. Their Liberty is a typical view only, which is why every constraint set derates them by 10 %.
 

@@ -386,6 +386,24 @@ Slack is in ps at the slow corner (SS Liberty, the SRAMs' typical view derated b
      - 0
      - 0 router violations after 7 iterations
      - 35,389, not measured
+   * - Slice sign-off run (flow of commit 710b81c: pin hold buffers on the path, ECO swap margin in ps, routed slew repair)
+     - slice
+     - sign-off, SIGNOFF PASS
+     - -10.7 at global route, +10.2 signed off / met
+     - 0.0
+     - +7.9 (FF)
+     - 0
+     - 0 router violations after 6 iterations; DRC passed
+     - not counted, 4,487 um2
+   * - Top on the signed-off slice (make signoff, flow of commit 710b81c)
+     - top
+     - global route, stopped by GRT-0232 in repair
+     - not reported
+     - not reported
+     - not analysed
+     - 31 before repair
+     - not routed
+     - not counted
 
 Records of the runs that decided something:
 
@@ -407,3 +425,4 @@ Records of the runs that decided something:
 - Power grids and static drop (``power_grid.rst``)
 - Closure run: both levels rebuilt from synthesis on a new machine, and signed off (``closure_run.rst``)
 - Slice rebuild after the closure run: the top's DRC markers, the slice's grid and pin hold, trials of the top's fixes (``slice_rebuild.rst``)
+- Slice sign-off and the top on the rebuilt slice (``slice_signoff.rst``)

@@ -12,15 +12,15 @@ The routed top level (slices blue, cells yellow, the clock trunk, root, branch a
 
 The design is **not signed off**, and this is release-candidate state, not release 1.0.
 
-The latest databases of both levels that went through `signoff run` are the closure run's (run record "Closure run"): the slice built with the flow of commit f749aed and the top with the flow of commit 73ebb64, its ECO stage from commit cec8ab7. Their verdicts were SIGNOFF OPEN for `vinson_tc_slice` (setup -4.3 ps, slew) and SIGNOFF FAIL for `vinson_tc` (`levels`, and the removed `ir` row; open: hold -3.9 ps at FF, slew, clock slew, DRC). The targets table gives their figures.
+The slice is signed off: `signoff run` gave SIGNOFF PASS for `vinson_tc_slice` (27 groups) on the slice that the flow of commit 710b81c built from a clean checkout (run record "Slice sign-off and the top on the rebuilt slice"). Its ECO took setup to +10.2 ps at SS and left hold at +7.9 ps at FF, with no slew pin over the limit.
 
-Since then (run record "Slice rebuild after the closure run"), with the top's figures still the closure run's:
+The top is not signed off. Its latest sign-off is the closure run's (SIGNOFF FAIL, run record "Closure run"), on an older slice. The top's build on the signed-off slice stopped in global route's repair step (GRT-0232, routing congestion too high, after 31 overflowed edges in its first pass), so the top's sign-off, the flat checks across both levels and the hand-off views have not been run on it. Fixes made since the closure run and waiting for that build:
 
-- The top's 2,221 M4.W.3 and 66 M4.S.2 markers were traced to the slice: the grid generator's vias onto the kit macros' 96 nm M4 supply stripes. The slice's grid now draws them with 72 nm of M4 and 11 nm of enclosure, which clears both rules on clips of the slice (commit 1b26bda).
-- The slice was rebuilt from synthesis with that grid, pin hold buffers at each register, the collar select out of the flow's setup timing, `scan_en` repaired at global route, the core's straps reaching the last rows under the macros, and ECO swaps that aim at the 10 ps setup margin. The second rebuild routed clean in 7 iterations, and its ECO ended at setup +2.7 ps, hold +7.8 ps and no slew pin over the limit on the flow's extraction (35,389 cells and 2,264 taps). It has not been through sign-off yet; its databases are in the build folder, where the next `make` reuses them.
-- The top's fixes were tried on the closure run's slice views and have not yet been through a full top build and sign-off: the clock leaf split keeps the nearer half (no clock pin over 60 ps at the trial's clock stage, against 23), the ECO repairs slew by database object (52 pins repaired in the trial) and locks every unchanged cell (no cell moved by legalization alone, against 452). The trial routed clean after 7 iterations and its ECO took hold from -7.3 to +5.0 ps on the extracted wires; the ECO's routing of its 572 nets stopped first on DRT-1231 at one net, and its retry was still running when this stop landed.
-- Flat timing takes the port budgets from the spine's registers, as the top's sign-off does, and leaves scan data untimed in `func` and `mbist` once every scan input is traced to scan data pins alone. On the closure run's netlists and parasitics it meets setup in every mode at both corners (+1.8 ps at SS) and shows the top's hold miss (-3.9 ps at FF).
-- `make handoff` and `make port-budgets` were run on saved copies of the closure run's final databases. The read-back fails on the top's fast timing view, whose latest clock insertion (219.7 ps) lies below its earliest (299.6 ps); the integration notes give the port budgets and the other figures from those databases.
+- The slice's grid draws its macro vias with 72 nm of M4, which clears the top's 2,221 M4.W.3 and 66 M4.S.2 markers on clips of the slice.
+- The clock leaf split keeps the nearer half (no clock pin over 60 ps at a trial's clock stage, against 23).
+- The ECO repairs slew by database object and locks every unchanged cell.
+- The top's timing views carry each clock pin's total insertion in their clock tree path groups, which `write_timing_model` leaves at the network delay alone. This was the cause of the hand-off read-back failure (earliest insertion after the latest).
+- The top's flow leaves the collar select's setup paths out of repair, as the slice's does.
 
 The RTL was frozen at commit 05b1818, and the changes since then, each with the report that called for it, are listed in the specification's RTL freeze section. Commit 3055598 rewrote the port's range flags as flat vectors, so the next top build synthesizes the top again (21,479 cells).
 
@@ -29,6 +29,7 @@ Closed:
 - Murphi models of the L2 link and the slice pipeline (`make model`).
 - RTL of both levels at full size. The four-state reset check (`make x-check`) passes.
 - Testbench: bench, coverage and mutants pass at both levels, and CI runs all of them; gate-level simulation of the synthesized and final netlists of both levels from every start, with MBIST and its planted faults reported as their macros.
+- The slice: SIGNOFF PASS (flow of commit 710b81c).
 - Both levels: routing 0 violations, LVS, equivalence, rtl and crossings; DRC of the slice.
 - Setup of the top at every corner and mode (closure run's sign-off).
 - Clock: insertion and skew across both levels within 595 and 100 ps at SS and FF; the slice's port skew and clock slew.
@@ -37,24 +38,21 @@ Closed:
 - The slice pin order (`doc/slice_pin_order.txt`, generated from the closure run's databases) and the per-slice port budgets (integration notes).
 
 Open (the signoff keys are in `signoff/pending`, the own checks' rows included):
-- Slice setup: -4.3 ps in the closure run's sign-off and -6.1 ps in the first rebuild's (pin paths, where the flow's extraction read 6 to 8 ps better); the second rebuild's ECO aims at +10 ps and has not been signed off.
-- Slice slew: the closure run's 52 to 70 loads of one net and the first rebuild's 61 scan enable pins; global route now repairs the `scan_en` tree with a 30 % margin, not yet signed off.
-- Slice IR drop: 1.56 % on VSS in the first rebuild, at a clock buffer in a row that no strap fed; the core's straps now reach those rows (0.745 % and 0.623 % in the closure run).
-- Hold at the top: -3.9 ps on two pin registers at FF, after the closure run's ECO moved 452 unchanged cells and rerouted their nets; the ECO now locks them.
-- Slew at the top: 16 pins, left as routed in the closure run; the ECO's slew repair works on the top again.
-- Clock slew at the top: 39 clock pins up to 114.9 ps at TT, the wrong half of a split leaf; fixed in the clock stage, not yet built.
-- DRC of the top: the 2,221 M4.W.3 and 66 M4.S.2 markers come from the slice's macro vias, fixed in the slice's grid; the top has not been built on the rebuilt slice.
-- `levels` of the top: the slice's sign-off and the top must both be run again on the rebuilt slice.
-- Flat timing: hold -3.9 ps at FF, the top's own miss above; setup is met in every mode at both corners.
-- Release 1.0 (issue 10): the hand-off views, the read-back and the release run wait for a top built on the rebuilt slice; the top's fast timing view is wrong as written by `write_timing_model`.
+- The top's build on the signed-off slice: global route's congestion in its repair step (GRT-0232).
+- Hold at the top: -3.9 ps on two pin registers at FF in the closure run, after its ECO moved 452 unchanged cells; the ECO now locks them.
+- Slew at the top: 16 pins in the closure run; the ECO's slew repair works on the top again.
+- Clock slew at the top: 39 clock pins up to 114.9 ps at TT in the closure run, fixed in the clock stage.
+- DRC of the top: the slice's macro via markers, fixed in the slice's grid.
+- `levels` of the top and flat timing across both levels, which need the top built on the signed-off slice.
+- Release 1.0: the hand-off views, the read-back and the release run.
 
 ## Targets and results
 
-Figures are from the closure run: the slice's sign-off (flow of commit f749aed; the slice RTL is unchanged since commit 62b2aff), the top's sign-off (flow of commit 73ebb64, ECO from commit cec8ab7), and the project's own checks on their netlists and parasitics. The rebuilt slice has not been signed off yet, and the run record "Slice rebuild after the closure run" gives its flow figures.
+The slice's timing row is from its SIGNOFF PASS run (flow of commit 710b81c). Every other figure is from the closure run: the slice's sign-off (flow of commit f749aed; the slice RTL is unchanged since commit 62b2aff), the top's sign-off (flow of commit 73ebb64, ECO from commit cec8ab7), and the project's own checks on their netlists and parasitics.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| Core clock, slice | 0.888 ns, every mode, SS and FF | setup -4.3 ps `func` and `mbist` (SS, 2 and 3 endpoints); +107.1 ps (TT), +152.4 ps (FF); `shift` +6,463 ps; hold +10.5 ps (FF) | slice sign-off |
+| Core clock, slice | 0.888 ns, every mode, SS and FF | setup +10.2 ps (worst of every mode and corner, `func` at SS); hold +7.9 ps (FF); met in every mode and corner | slice sign-off, SIGNOFF PASS |
 | Core clock, top | 0.888 ns | setup +1.8 ps (SS), +115.6 ps (TT), +187.1 ps (FF), the same in `mbist`; `shift` +485 ps; hold -3.9 ps (FF, 2 endpoints), +3.2 ps (SS), +1.7 ps (TT) | top sign-off |
 | Hit latency | at most 13 cycles | 13 at `DECODE_TEXELS` 4 (12 at 8) | bench, `FIGURE hit_latency_cycles` |
 | Raw line interval | at most 4.0 cycles | 4.00 | bench, workload run |

@@ -11,7 +11,7 @@ read_db $build_dir/place.odb
 read_constraints $constraints_dir/func.sdc
 set bist_select [get_pins -of_objects [get_cells {*bist_select$*}] -filter "direction == output"]
 unset_case_analysis $bist_select
-set_false_path -setup -from $bist_select
+set_false_path -setup -from [get_cells {*bist_select$*}]
 
 set_platform_rc
 set_wire_rc -clock -layer $clock_wire_layer
@@ -351,7 +351,7 @@ report_clock_latency -digits 1 > [report_file clock_latency.txt]
 # port budgets against the built tree
 read_constraints $constraints_dir/func.sdc
 unset_case_analysis $bist_select
-set_false_path -setup -from $bist_select
+set_false_path -setup -from [get_cells {*bist_select$*}]
 estimate_parasitics -placement
 
 # repair
@@ -359,11 +359,18 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # Each hold buffer on a pin path costs about 35 ps of setup at the slow corner, and the fill data pins
 # had room for no more than their hold needs: hold is repaired to 8 ps here, the pins' paths first, so
 # that repair_timing finds them met, and every path to 5 ps on the extracted wires in the ECO stage.
+# A round's buffers stand stacked at their pins until legalized, and then each gives 17 to 21 ps at the
+# fast corner instead of 11: measured stacked, the fill data pins took seven buffers where three met
+# the margin, and their setup missed by 73 ps. Each round is legalized before it is measured.
+proc legalized_placement_estimate {} {
+    detailed_placement -max_displacement {150 100}
+    estimate_parasitics -placement
+}
 set input_hold_margin 8
-repair_input_hold $input_hold_margin BUFx2_ASAP7_75t_R 45 {estimate_parasitics -placement}
+repair_input_hold $input_hold_margin BUFx2_ASAP7_75t_R 45 legalized_placement_estimate
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $input_hold_margin
-repair_input_hold $input_hold_margin BUFx2_ASAP7_75t_R 40 {estimate_parasitics -placement} 10 [get_ports scan_en]
+repair_input_hold $input_hold_margin BUFx2_ASAP7_75t_R 40 legalized_placement_estimate 10 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement {150 100}
 check_placement -verbose

@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 read_constraints $constraints_dir/func.sdc
 set bist_select [get_pins -of_objects [get_cells {*bist_select$*}] -filter "direction == output"]
 unset_case_analysis $bist_select
-set_false_path -setup -from $bist_select
+set_false_path -setup -from [get_cells {*bist_select$*}]
 
 set_platform_rc
 set_wire_rc -clock -layer $clock_wire_layer
@@ -25,8 +25,9 @@ global_route -congestion_iterations 10 -allow_congestion -congestion_report_file
 estimate_parasitics -global_routing
 report_stage global_route func
 
-# repair against the routed wires
-global_route -start_incremental
+# Repair against the routed wires. Without -allow_congestion here, the router's incremental updates
+# stop the stage with GRT-0232 wherever the first pass left overflow.
+global_route -start_incremental -allow_congestion
 
 # Routed nets from the crossbar to the east slices came out up to 124 ps over the 320 ps slew limit,
 # so repair aims 10 % inside it.
@@ -37,11 +38,16 @@ repair_design -slew_margin 10
 # Each hold buffer on a pin path costs about 35 ps of setup at the slow corner, and the fill data pins
 # had room for no more than their hold needs: hold is repaired to 8 ps here, the pins' paths first, so
 # that repair_timing finds them met, and every path to 5 ps on the extracted wires in the ECO stage.
+# each round is legalized before it is measured, as in the clock stage
+proc legalized_route_estimate {} {
+    detailed_placement -max_displacement {150 100}
+    estimate_parasitics -global_routing
+}
 set input_hold_margin 8
-repair_input_hold $input_hold_margin BUFx2_ASAP7_75t_R 45 {estimate_parasitics -global_routing}
+repair_input_hold $input_hold_margin BUFx2_ASAP7_75t_R 45 legalized_route_estimate
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $input_hold_margin
-repair_input_hold $input_hold_margin BUFx2_ASAP7_75t_R 40 {estimate_parasitics -global_routing} 10 [get_ports scan_en]
+repair_input_hold $input_hold_margin BUFx2_ASAP7_75t_R 40 legalized_route_estimate 10 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement {150 100}
 global_route -end_incremental -congestion_report_file [report_file congestion_repaired.rpt] -allow_congestion

@@ -8,15 +8,18 @@ source flow/lib/eco.tcl
 read_platform [list $slice_view] {slow fast}
 read_db $build_dir/route.odb
 set ::clock_tree_built 1
+# The parasitics come before the constraints, because the ports' reference register is chosen when
+# they are read. Read before them, it was picked on unloaded clock wires and stood 16 ps late at FF,
+# so the ECO repaired hold to +4.5 ps where sign-off found -10.5 ps on 73 port paths.
+set_platform_rc
+read_route_parasitics $build_dir/route.spef
 read_constraints $constraints_dir/func.sdc
 set bist_select [get_pins -of_objects [get_cells {*bist_select$*}] -filter "direction == output"]
 unset_case_analysis $bist_select
 set_false_path -setup -from [get_cells {*bist_select$*}]
-set_platform_rc
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing $min_routing_layer $max_routing_layer
 set_dont_use $dont_use
-read_route_parasitics $build_dir/route.spef
 report_stage route func
 
 set fillers [fill_masters $fill_cells]

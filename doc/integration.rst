@@ -3,7 +3,7 @@ Integration
 
 Vinson-TC is delivered as one hardened top level, ``vinson_tc``, that holds four instances of the hardened slice ``vinson_tc_slice``. Chip integration places the top once in each shader core. The ports, registers and protocols are specified in the Interface chapter, and this chapter lists what integration receives and the figures it must honour at the boundary.
 
-The figures come from the closure run: the slice built with the flow of commit f749aed and the top with the flow of commit 73ebb64 and its ECO stage from commit cec8ab7, their sign-off runs, the project's own checks on those databases, and ``make handoff``, ``make port-budgets`` and the slice pin order written from saved copies of the final databases with the scripts of the commit that carries this text. The block is not signed off (README, section Status). The slice has since been rebuilt with a corrected power grid and the top has not, so the figures below describe the closure run's databases and change when the next top build replaces them. Figures that rest on the kit's fakeram SRAM views are marked as estimates, because those views are typical-only for timing and carry placeholder power.
+The figures come from the slice built with the flow of commit f11bbe9 and the top built on it with the flow of commit 33339c0, their sign-off runs, the project's own checks on their netlists and parasitics, and ``make handoff``, ``make port-budgets`` and the slice pin order written from their final databases. The slice is signed off and the top is not (README, section Status). Figures that rest on the kit's fakeram SRAM views are marked as estimates, because those views are typical-only for timing and carry placeholder power.
 
 Hand-off views
 --------------
@@ -65,20 +65,20 @@ The kit's extraction rules hold a single corner, so one SPEF a level serves the 
 
 The constraints are read from the project's root. They take the reference pin at the mean clock arrival from the sign-off tool's SDC helper, and the top's constraints read ``constraints/vinson_tc/chain_clock.tcl``.
 
-``make handoff`` ends with ``scripts/handoff_readback.tcl``, which fails the target when a listed view is missing or empty, when the pins of an abstract or a timing view differ from the ports of the netlist (and, for the top, of the RTL's top module), when the clock insertion of the three timing views is not ordered slow, typical, fast, when a view's earliest clock insertion comes after its latest, or when a level's SPEF leaves a driven net of its netlist without parasitics. On the closure databases it fails on the top's fast view:
+``make handoff`` ends with ``scripts/handoff_readback.tcl``, which fails the target when a listed view is missing or empty, when the pins of an abstract or a timing view differ from the ports of the netlist (and, for the top, of the RTL's top module), when the clock insertion of the three timing views is not ordered slow, typical, fast, when a view's earliest clock insertion comes after its latest, or when a level's SPEF leaves a driven net of its netlist without parasitics. On this build's databases every view passes:
 
 ::
 
    readback files: 21 views listed  PASS
    readback vinson_tc abstract: 1812 signal pins and VDD, VSS as in the netlist  PASS
-   readback vinson_tc timing: 1 problems, such as {clk insertion in the fast view earliest 299.6 ps after latest 219.7 ps}  FAIL
+   readback vinson_tc timing: clock pins clk and hclk, ports as in the netlist and the RTL, clk insertion 541.6, 447.0, 396.2 ps (slow, typical, fast)  PASS
    readback vinson_tc parasitics: every driven net annotated  PASS
    readback vinson_tc_slice abstract: 688 signal pins and VDD, VSS as in the netlist  PASS
-   readback vinson_tc_slice timing: clock pins clk, ports as in the netlist, clk insertion 220.8, 179.1, 158.9 ps (slow, typical, fast)  PASS
+   readback vinson_tc_slice timing: clock pins clk, ports as in the netlist, clk insertion 230.3, 188.7, 168.6 ps (slow, typical, fast)  PASS
    readback vinson_tc_slice parasitics: every driven net annotated  PASS
-   readback: FAIL
+   readback: PASS
 
-In the top's fast view ``write_timing_model`` gave the ``clk`` pin a latest clock insertion (``max_clock_tree_path``) of 219.7 ps and an earliest (``min_clock_tree_path``) of 299.6 ps, while ``report_clock_latency`` on the same database at the fast corner puts the top's registers between 284.6 and 393.4 ps. ``write_timing_model`` chooses the earliest and the latest sink by their total latency, a slice's own tree included, but writes only the network delay to the chosen sink. The latest sink is a slice register, so its value lost the slice's tree. A two-level probe showed the same (a block behind one buffer: 14.3 ps written for a total of 110.8 ps). The top's view stage now rewrites both groups with the total latencies that ``report_clock_latency -include_internal_latency`` gives in the same session, and stops when it rewrites fewer than four values. The views have not yet been written again from a top built on the rebuilt slice.
+In the closure run's fast view ``write_timing_model`` gave the ``clk`` pin a latest clock insertion (``max_clock_tree_path``) of 219.7 ps and an earliest (``min_clock_tree_path``) of 299.6 ps, while ``report_clock_latency`` on the same database at the fast corner puts the top's registers between 284.6 and 393.4 ps. ``write_timing_model`` chooses the earliest and the latest sink by their total latency, a slice's own tree included, but writes only the network delay to the chosen sink. The latest sink is a slice register, so its value lost the slice's tree. A two-level probe showed the same (a block behind one buffer: 14.3 ps written for a total of 110.8 ps). The top's view stage now rewrites both groups with the total latencies that ``report_clock_latency -include_internal_latency`` gives in the same session, and stops when it rewrites fewer than four values. The views of this build were written that way, and the fast view's 396.2 ps lies between the registers' earliest and latest insertion at FF.
 
 The fakeram views of the kit have no layout, so their cells are empty in both GDS files and must be replaced by the real macros' layout at chip assembly. Their Liberty is a typical view only, which is why every constraint set derates them by 10 %.
 
@@ -98,18 +98,18 @@ Clocks
      - south edge at the west corner, M5, 3.18 um from the corner
      - 0.888 ns
      - 10 ns
-     - 463.8 / 373.4 / 324.6 ps
-     - 440.5 to 507.3 ps
+     - 466.1 / 375.4 / 326.5 ps
+     - 444.6 to 509.1 ps
    * - ``hclk``
      - east edge, M4, 98.46 um from the south edge
      - 2.0 ns, asynchronous to ``clk``
      - 10 ns
-     - 263.9 / 211.7 / 183.7 ps
-     - 255.8 to 313.7 ps
+     - 265.7 / 212.5 / 183.7 ps
+     - 259.9 to 316.4 ps
 
-The insertion is the mean latency from the pin to the top's registers, each taken midway between its early and late arrival, with no driver on the pin (hand-off views of the closure databases). The spine's tree is balanced to the mean of the slices' registers. Every port budget counts from this mean, so the chip's clock tree must treat the ``clk`` pin as a sink with 463.8 ps of its own insertion at SS and balance it with the registers of the texture unit and of L2 that exchange data with the block. The block's port registers stand within 29.8 ps of the mean at SS (top sign-off, closure run), inside the specification's 44 ps. Every arc of the timing views counts from the clock pin and includes the block's latency, so that chip timing with the views sees it. The same holds for ``hclk`` against the AHB-Lite master.
+The insertion is the mean latency from the pin to the top's registers, each taken midway between its early and late arrival, with no driver on the pin (hand-off views). The spine's tree is balanced to the mean of the slices' registers. Every port budget counts from this mean, so the chip's clock tree must treat the ``clk`` pin as a sink with 466.1 ps of its own insertion at SS and balance it with the registers of the texture unit and of L2 that exchange data with the block. The block's port registers on ``clk`` stand within 36.5 ps of the mean at SS (top sign-off), inside the specification's 44 ps, and those on ``hclk`` within 56.3 ps. Every arc of the timing views counts from the clock pin and includes the block's latency, so that chip timing with the views sees it. The same holds for ``hclk`` against the AHB-Lite master.
 
-Across both levels the insertion reaches 555.6 ps and the skew 85.2 ps at SS, and 409.6 ps and 82.6 ps at FF (flat clock check on the closure run's sign-off netlists and parasitics), within the specification's 595 ps and 100 ps.
+Across both levels the insertion reaches 561.0 ps and the skew 100.5 ps at SS, and 416.4 ps and 82.8 ps at FF (flat clock check on the sign-off netlists and parasitics). The skew at SS is 0.5 ps over the specification's 100 ps and is listed as open.
 
 ``hclk`` has no phase relation to ``clk``, and the chip need not balance the two. Every crossing between them is synchronized inside the block and bounded to one core period.
 
@@ -146,7 +146,7 @@ Every slice port meets a spine register on the other side of the slice boundary.
 
 ``make port-budgets`` (``scripts/port_budgets.tcl``) loads the flat design of both levels as the flat timing check does, at SS with propagated clocks, and measures the spine's side of every slice port against the mean clock arrival at that slice instance's registers. For an input it takes the latest arrival at the first cells inside the slice, and for an output the cycle less the required time at the slice's driver, so the wire across the boundary counts to the spine. Each row gives the port with the least budget left in its group. A negative figure means that the spine takes more than its share, and the path then closes only on margin that the slice leaves inside. The slice's own sign-off against its SDC does not see that.
 
-Closure run, ``func`` and ``mbist``:
+Top built with the flow of commit 33339c0 on the signed-off slice, ``func`` and ``mbist`` (``make port-budgets``):
 
 .. list-table::
    :header-rows: 1
@@ -164,256 +164,256 @@ Closure run, ``func`` and ``mbist``:
      - request
      - 533
      - 355
-     - 154.5
-     - +200.5
-     - 154.5
-     - +200.5
-     - ``req_line[1]``
+     - 161.3
+     - +193.7
+     - 161.3
+     - +193.7
+     - ``req_line[11]``
    * - ``u_slice_nw``
      - return
      - 533
      - 355
-     - 165.4
-     - +189.6
-     - 165.4
-     - +189.6
+     - 135.6
+     - +219.4
+     - 135.6
+     - +219.4
      - ``rsp_port[1]``
    * - ``u_slice_nw``
      - miss
      - 533
      - 355
-     - 475.3
-     - -120.3
-     - 475.3
-     - -120.3
+     - 425.4
+     - -70.4
+     - 425.4
+     - -70.4
      - ``miss_valid``
    * - ``u_slice_nw``
      - fill
      - 533
      - 355
-     - 450.5
-     - -95.5
-     - 450.5
-     - -95.5
-     - ``fill_data[142]``
+     - 451.8
+     - -96.8
+     - 451.8
+     - -96.8
+     - ``fill_data[2]``
    * - ``u_slice_nw``
      - control
      - 533
      - 355
-     - 222.4
-     - +132.6
-     - 222.4
-     - +132.6
-     - ``inval_start``
+     - 371.8
+     - -16.8
+     - 371.8
+     - -16.8
+     - ``rst_n``
    * - ``u_slice_nw``
      - MBIST
      - 533
      - 355
-     - 181.7
-     - +173.3
-     - 181.7
-     - +173.3
-     - ``bist_we``
+     - 257.7
+     - +97.3
+     - 257.7
+     - +97.3
+     - ``bist_drain``
    * - ``u_slice_nw``
      - scan
      - 622
      - 266
-     - 587.2
-     - -321.2
-     - 587.2
-     - -321.2
-     - ``scan_out[13]``
+     - 587.0
+     - -321.0
+     - 587.0
+     - -321.0
+     - ``scan_in[2]``
    * - ``u_slice_ne``
      - request
      - 533
      - 355
-     - 351.6
-     - +3.4
-     - 351.6
-     - +3.4
-     - ``req_line[6]``
+     - 335.2
+     - +19.8
+     - 335.2
+     - +19.8
+     - ``req_line[13]``
    * - ``u_slice_ne``
      - return
      - 533
      - 355
-     - 466.8
-     - -111.8
-     - 466.8
-     - -111.8
+     - 460.2
+     - -105.2
+     - 460.2
+     - -105.2
      - ``rsp_valid``
    * - ``u_slice_ne``
      - miss
      - 533
      - 355
-     - 363.5
-     - -8.5
-     - 363.5
-     - -8.5
+     - 367.4
+     - -12.4
+     - 367.4
+     - -12.4
      - ``miss_valid``
    * - ``u_slice_ne``
      - fill
      - 533
      - 355
-     - 254.2
-     - +100.8
-     - 254.2
-     - +100.8
-     - ``fill_data[4]``
+     - 269.7
+     - +85.3
+     - 269.7
+     - +85.3
+     - ``fill_data[0]``
    * - ``u_slice_ne``
      - control
      - 533
      - 355
-     - 331.7
-     - +23.3
-     - 331.7
-     - +23.3
+     - 360.1
+     - -5.1
+     - 360.1
+     - -5.1
      - ``inval_start``
    * - ``u_slice_ne``
      - MBIST
      - 533
      - 355
-     - 409.0
-     - -54.0
-     - 409.0
-     - -54.0
-     - ``bist_addr[7]``
+     - 445.1
+     - -90.1
+     - 445.1
+     - -90.1
+     - ``bist_addr[5]``
    * - ``u_slice_ne``
      - scan
      - 622
      - 266
-     - 429.7
-     - -163.7
-     - 429.7
-     - -163.7
-     - ``scan_out[7]``
+     - 436.4
+     - -170.4
+     - 436.4
+     - -170.4
+     - ``scan_out[8]``
    * - ``u_slice_sw``
      - request
      - 533
      - 355
-     - 155.1
-     - +199.9
-     - 155.1
-     - +199.9
-     - ``req_valid``
+     - 183.1
+     - +171.9
+     - 183.1
+     - +171.9
+     - ``req_line[21]``
    * - ``u_slice_sw``
      - return
      - 533
      - 355
-     - 223.6
-     - +131.4
-     - 223.6
-     - +131.4
-     - ``rsp_port[1]``
+     - 145.7
+     - +209.3
+     - 145.7
+     - +209.3
+     - ``rsp_data[202]``
    * - ``u_slice_sw``
      - miss
      - 533
      - 355
-     - 479.9
-     - -124.9
-     - 479.9
-     - -124.9
+     - 454.6
+     - -99.6
+     - 454.6
+     - -99.6
      - ``miss_valid``
    * - ``u_slice_sw``
      - fill
      - 533
      - 355
-     - 448.2
-     - -93.2
-     - 448.2
-     - -93.2
-     - ``fill_data[142]``
+     - 452.4
+     - -97.4
+     - 452.4
+     - -97.4
+     - ``fill_data[2]``
    * - ``u_slice_sw``
      - control
      - 533
      - 355
-     - 186.9
-     - +168.1
-     - 186.9
-     - +168.1
-     - ``inval_start``
-   * - ``u_slice_sw``
-     - MBIST
-     - 533
-     - 355
-     - 234.6
-     - +120.4
-     - 234.6
-     - +120.4
-     - ``bist_drain``
-   * - ``u_slice_sw``
-     - scan
-     - 622
-     - 266
-     - 544.6
-     - -278.6
-     - 544.6
-     - -278.6
-     - ``scan_out[12]``
-   * - ``u_slice_se``
-     - request
-     - 533
-     - 355
-     - 393.6
-     - -38.6
-     - 393.6
-     - -38.6
-     - ``req_line[30]``
-   * - ``u_slice_se``
-     - return
-     - 533
-     - 355
-     - 62.6
-     - +292.4
-     - 62.6
-     - +292.4
-     - ``rsp_data[6]``
-   * - ``u_slice_se``
-     - miss
-     - 533
-     - 355
-     - 348.1
-     - +6.9
-     - 348.1
-     - +6.9
-     - ``miss_valid``
-   * - ``u_slice_se``
-     - fill
-     - 533
-     - 355
-     - 331.9
-     - +23.1
-     - 331.9
-     - +23.1
-     - ``fill_data[3]``
-   * - ``u_slice_se``
-     - control
-     - 533
-     - 355
-     - 328.5
-     - +26.5
-     - 328.5
-     - +26.5
+     - 373.9
+     - -18.9
+     - 373.9
+     - -18.9
      - ``rst_n``
+   * - ``u_slice_sw``
+     - MBIST
+     - 533
+     - 355
+     - 229.0
+     - +126.0
+     - 229.0
+     - +126.0
+     - ``bist_addr[5]``
+   * - ``u_slice_sw``
+     - scan
+     - 622
+     - 266
+     - 588.5
+     - -322.5
+     - 588.5
+     - -322.5
+     - ``scan_in[10]``
+   * - ``u_slice_se``
+     - request
+     - 533
+     - 355
+     - 320.4
+     - +34.6
+     - 320.4
+     - +34.6
+     - ``req_mask[1]``
+   * - ``u_slice_se``
+     - return
+     - 533
+     - 355
+     - 69.2
+     - +285.8
+     - 69.2
+     - +285.8
+     - ``rsp_port[0]``
+   * - ``u_slice_se``
+     - miss
+     - 533
+     - 355
+     - 293.4
+     - +61.6
+     - 293.4
+     - +61.6
+     - ``miss_valid``
+   * - ``u_slice_se``
+     - fill
+     - 533
+     - 355
+     - 343.8
+     - +11.2
+     - 343.8
+     - +11.2
+     - ``fill_data[0]``
+   * - ``u_slice_se``
+     - control
+     - 533
+     - 355
+     - 358.3
+     - -3.3
+     - 358.3
+     - -3.3
+     - ``inval_start``
    * - ``u_slice_se``
      - MBIST
      - 533
      - 355
-     - 407.7
-     - -52.7
-     - 407.7
-     - -52.7
-     - ``bist_addr[7]``
+     - 442.9
+     - -87.9
+     - 442.9
+     - -87.9
+     - ``bist_addr[5]``
    * - ``u_slice_se``
      - scan
      - 622
      - 266
-     - 337.1
-     - -71.1
-     - 337.1
-     - -71.1
-     - ``scan_out[1]``
+     - 382.9
+     - -116.9
+     - 382.9
+     - -116.9
+     - ``scan_in[4]``
 
-The far slices are the ones to watch. The miss valid of every slice takes more than its 355 ps into the miss arbiter, up to 479.9 ps from the SW slice, and the fill bus reaches the west slices in up to 450.5 ps from the east pins. Into the east slices the request leaves 3.4 ps (NE) and misses by 38.6 ps (SE), and the MBIST broadcast takes up to 409.0 ps. From the NE slice the return valid takes 466.8 ps to the return station. Every one of these closes on the margin that the slice leaves inside: flat timing of the closure run, with the port budgets counted from the spine's registers as the top's sign-off counts them, meets setup in ``func`` at SS by 1.8 ps. The scan rows carry the top's own output delay of 266 ps across the spine, so they include the chip's share, and scan shifts at 10 ns.
+The far slices are the ones to watch. The miss valid takes up to 454.6 ps from the SW slice into the miss arbiter, and the fill bus reaches the west slices in up to 452.4 ps from the east pins. From the NE slice the return valid takes 460.2 ps to its return station, and the MBIST broadcast reaches the east slices in up to 445.1 ps. The core reset into the west slices takes 373.9 ps. Each of these closes on the margin that the slice leaves inside, which the flat timing check measures across both levels with the port budgets counted from the spine's registers, as the top's sign-off counts them. The scan rows carry the top's own output delay of 266 ps across the spine, so they include the chip's share, and scan shifts at 10 ns.
 
 Resets
 ------
@@ -446,18 +446,18 @@ The static drop is judged with current entering at flip-chip micro-bump sites ov
      - Power
      - Current per rail at 0.70 V
    * - Whole block
-     - 236.2 mW
-     - 337 mA
+     - 236.7 mW
+     - 338 mA
    * - One slice
-     - 53.6 mW, of which 40.2 mW in its nine macros
+     - 53.7 mW, of which 40.2 mW in its nine macros
      - 77 mA
    * - Spine
-     - 21.7 mW
+     - 21.9 mW
      - 31 mA
 
-The power comes from the sign-off power runs of both levels (closure run) at the typical corner, with the activity of the bench's workload. All of it is an estimate, because the kit's fakeram views carry about 3 mW of placeholder internal power each, to which sign-off adds the specification's macro power. A tag macro then draws 3.67 mW against the 0.5 mW specified.
+The power comes from the sign-off power runs of both levels at the typical corner, with the activity of the bench's workload. All of it is an estimate, because the kit's fakeram views carry about 3 mW of placeholder internal power each, to which sign-off adds the specification's macro power. A tag macro then draws 3.67 mW against the 0.5 mW specified.
 
-The block takes 3 % of the supply per rail, 21 mV at 0.70 V, from its bump sites to its cells, of which 1 % is inside a slice and 2 % in the top, because the two add. The chip's own static drop budget must leave that share. In the closure run the drop is 0.745 % on VDD and 0.623 % on VSS inside the slice, and 1.35 % and 1.61 % in the top, each within its share and each an estimate.
+The block takes 3 % of the supply per rail, 21 mV at 0.70 V, from its bump sites to its cells, of which 1 % is inside a slice and 2 % in the top, because the two add. The chip's own static drop budget must leave that share. The sign-off runs give 0.745 % inside the slice and 1.61 % in the top, the worse rail of each, both within their shares and both estimates.
 
 Routing
 -------

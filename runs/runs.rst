@@ -404,6 +404,42 @@ Slack is in ps at the slow corner (SS Liberty, the SRAMs' typical view derated b
      - 31 before repair
      - not routed
      - not counted
+   * - Slice rebuilt on a new machine (commit f11bbe9, slice flow of commit 710b81c)
+     - slice
+     - sign-off, SIGNOFF PASS
+     - -10.7 at global route, +10.2 signed off / met
+     - 0.0
+     - +7.9 (FF)
+     - 0
+     - 0 router violations; DRC passed
+     - 34,970, 4,487 um2
+   * - Top trial on views from the slice's global-route database (stacked pin hold rounds, select exception dropped)
+     - top
+     - global route
+     - -433.0 after repair (collar select), -48.0 on fill data after the tree / not run
+     - not reported
+     - not analysed
+     - 107 (east pin mouth)
+     - not routed
+     - 30,447
+   * - Top on the signed-off slice, first ECO (commit bf380af)
+     - top
+     - sign-off, SIGNOFF FAIL
+     - -40.5 at global route, -30.1 routed, -2.3 signed off (one output) / the same
+     - not reported
+     - -10.5 (FF, 73 port endpoints)
+     - 0
+     - 0 router violations after 7 iterations; DRC passed
+     - 29,965, 4,542 um2
+   * - Top, ECO reading parasitics before constraints (commit 33339c0)
+     - top
+     - sign-off, SIGNOFF OPEN (slew, clock slew)
+     - -22.9 routed, +12.3 signed off / +12.3
+     - 0.0
+     - +1.5 (FF)
+     - 0
+     - 0 router violations; DRC passed
+     - 30,107, 4,553 um2
 
 Records of the runs that decided something:
 

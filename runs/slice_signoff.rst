@@ -108,3 +108,168 @@ The same ``make signoff`` went on to the top with 12 threads: floorplan 203 s, g
    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
 Its first pass had ended with 31 overflowed edges (M2 7, M4 13, M6 11), which the stage allows, and the router's own hint was to reduce the layer adjustment from 25 % to 9 %. The repair's ``global_route -end_incremental`` then found the added hold and repair buffers' nets too crowded. The top has not been routed on the signed-off slice, and its sign-off and the project's own checks were not run.
+
+The slice on a new machine
+--------------------------
+
+The build folder was lost with its machine once more, so the slice was built again from a clean checkout of commit f11bbe9, whose slice flow is that of commit 710b81c, at 8 threads: 43 minutes from synthesis to its timing views, detailed routing 25 minutes of it. Every figure repeated: global route -39.8 ps before repair and -10.7 ps after, 0 router violations, ECO +10.2 ps setup and +7.8 ps hold after 93 swaps. ``signoff run signoff/vinson_tc_slice.toml -j 4 --record`` passed again (``SIGNOFF PASS vinson_tc_slice: 27 passed``) and wrote the same figures to ``runs/signoff.csv``. Its report gives the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - Setup, SS / TT / FF (``func`` and ``mbist`` alike)
+     - +10.2 / +158.5 / +227.0 ps
+   * - Setup, ``shift``, SS
+     - +5,831.9 ps
+   * - Hold, SS / TT / FF (every mode)
+     - +16.4 / +11.7 / +7.9 ps
+   * - Clock latency, skew, port skew, clock slew
+     - 233.8 ps, 59.7 ps, 30.2 ps, 41.6 ps
+   * - IR drop
+     - 0.745 % (5.2 mV)
+   * - Utilization, placed cells
+     - 51.4 %, 34,970
+   * - DRC
+     - 0 markers judged (21,095 in 13 rules that stock blocks break too)
+   * - Power
+     - 53.7 mW, 40.2 mW of it in the macros (estimate)
+
+The top's global route
+----------------------
+
+A trial of the top on timing views written from the new slice's global-route database (placement-estimated, not committed) found three faults behind the stop.
+
+GRT-0232 comes from the router's incremental updates during repair, not from its first pass. ``global_route -start_incremental`` takes ``-allow_congestion`` for itself, and the stage gave it only to the first pass. With the flag there, the trial passed the stage.
+
+The trial's first pass left 107 overflowed edges, all on horizontal edges within 12 um of the east edge, between y = 120 and 150 um, where the 256 ``l2_fill_data`` pins enter. Every overflowed gcell listed hold buffers from ``repair_input_hold`` among its nets, 2,280 of them in the clock stage, seven on each fill data pin. On the clock stage's database that fill path had +87.6 ps of hold at FF and -72.8 ps of setup at SS. Printed round by round, the repair saw -50.4, -39.0, -27.7, -16.4, -5.1, +6.2 ps, about 11 ps a buffer, because each round's buffers stood stacked at their pins with no wire between them. Once legalized, each buffer gave 17 to 21 ps. The repair now legalizes every round before it measures it, in the clock stage and in global route. The slice's flow keeps the stacked rounds, since its database is signed off and the change would rebuild it.
+
+The trial also showed the collar select's setup paths at -384.4 ps, although the flow makes them false. OpenSTA drops an exception whose ``-from`` is a register's output pin (``[WARNING STA-1554] ... 'bist_select$_SDFFE_PN0P_/QN' is not a valid start point``), so the exception now names the register. A session with the change showed no select path among the worst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, flow stage
+     - Trial (stacked rounds, select exception dropped)
+     - Build (commit bf380af)
+   * - Clock tree: pin hold buffers, other hold buffers
+     - 2,280, 1,849
+     - 1,937, 1,675
+   * - Clock tree: worst setup (placement estimate)
+     - -384.4 ps (collar select), -48.0 ps on fill data
+     - +10.0 ps
+   * - Global route: overflow of the first pass
+     - 107 (east pin mouth)
+     - 0
+   * - Global route: worst setup after repair
+     - -433.0 ps (collar select)
+     - -40.5 ps (``tu_req_addr`` into the ports' range registers)
+
+After global route the worst paths are the texture unit inputs into the ports' sparse range registers. At SS the stage's report sets the reference pin's late arrival (568.1 ps) against the port register's early arrival (475.9 ps), a loss of 92 ps, although with the slow corner alone the port registers' mean (514.8 ps) equals the mean of all the top's registers (514.6 ps).
+
+The top's first sign-off
+------------------------
+
+The top built with the flow of commit bf380af routed clean after 7 iterations (11,588, 1,628, 1,095, 65, 2, 2, 0; 34 minutes at 8 threads). Its ECO read -30.1 ps of setup and -4.4 ps of hold on the extracted wires, repaired 21 slew pins and hold to +5.0 ps with 47 buffers, routed 128 nets again (29 minutes, most of it the detailed router's passes over the whole level), and swapped 316 cells to SLVT: setup +11.5 ps, hold +4.5 ps. ``signoff run signoff/vinson_tc.toml -j 10 --record``:
+
+::
+
+   FAIL  slack        49 of 54 items passed, 268 s
+           fail output_setup/func/SS: -0.002314 ns (at least 0), tu_rsp_data[402]$_DFF_P_/QN to scan_out[16]; 1 of 1207 endpoints miss
+           fail hold/func/FF: -0.010464 ns (at least 0), tu_req_addr[101] to g_port[3].u_port.input_addr[2]$_DFF_P_/D; 73 of 14006 endpoints miss, by 0.3573 ns in all
+   OPEN  clocks       21 of 24 items passed, 464 s
+           fail slew/func/TT: 66.021 ps (at most 60), g_return[1].u_station.station_data[54]$_DFF_P_/CLK; 10 of 6297 pins over
+   OPEN  electrical   16 of 19 items passed, 266 s
+           fail slew/func/SS: 2 pins over; worst slew_buffer_8/A 0.343 ns (at most 0.32), slew_buffer_13/A 0.3353 ns (at most 0.32)
+   FAIL  drc          3 of 4 items passed, 1398 s
+           fail pending/*: nothing fails under the pending row vinson_tc:drc: remove the row
+   SIGNOFF FAIL vinson_tc (not signed off): 25 passed; failed: drc, slack; open: clocks, electrical
+
+DRC, LVS, IR drop (1.61 %), ``levels``, routing, equivalence and the function checks passed. The slice's macro vias no longer leave any marker in the top, so the DRC row goes. Register-to-register setup at SS was +13.5 ps.
+
+Every hold miss is a texture unit or fill input into its port register, each with 115 to 311 ps of setup slack. The input delays count from a reference register that the SDC's helper picks when the constraints are read, the one nearest the mean clock arrival. The ECO read its constraints before its parasitics, so the register was picked on clock wires without load: ``fill_data[207]``, whose early arrival at FF is 329.0 ps once the wires are read, where sign-off, reading the wires first, picked ``g_miss[0].u_queue.line_store[0][8]`` at 312.7 ps. The flow therefore saw every input path 16 ps better at FF than sign-off did (+5.8 ps against -10.5 ps on the worst). With the parasitics read first, the flow's register (``status_mbist_map[1]``, 480.9 ps at SS and 335.6 ps at FF, midway between early and late) lies within 1 ps of sign-off's at both corners. The single setup miss is an output, whose budget counts from the same register. The clock and global route stages also read their constraints before their own parasitics, which is why global route's report set the ports' reference 92 ps after the port registers; that order is unchanged in this build.
+
+The two slew pins are the inputs of two of the ECO's slew buffers. Each net had a single far load (``place7070``, a ``BUFx3``, driving 186 um of wire to it), and the repair puts its buffer at the centroid of the failing loads, which for one load leaves the whole wire in front of the buffer. The ten clock pins over 60 ps at TT are registers of one return station.
+
+The top's sign-off with the ECO reading its parasitics first
+------------------------------------------------------------
+
+Only the ECO stage ran again (commit 33339c0). The repair now saw hold at -18.8 ps before it (-4.4 ps before) and setup at -22.9 ps on the routed wires, repaired hold to +5.0 ps with 206 cells added or changed, routed 410 nets again (1,330, 121, 86, 10, 4, then 0 violations) and swapped 143 cells to SLVT: setup +12.0 ps, hold +2.4 ps in the flow. ``signoff run signoff/vinson_tc.toml -j 10 --record`` then met setup and hold in every mode and corner, and failed only on the two pending rows that no longer matched a failure:
+
+::
+
+   FAIL  slack        54 of 55 items passed, 139 s
+           fail pending/hold/*/FF: nothing fails under the pending row vinson_tc:slack:hold/*/FF: remove the row
+   OPEN  electrical   16 of 19 items passed, 138 s
+           fail slew/func/SS: 1 pins over; worst slew_buffer_13/A 0.3353 ns (at most 0.32)
+   OPEN  clocks       21 of 24 items passed, 385 s
+           fail slew/func/TT: 66.032 ps (at most 60), g_return[1].u_station.station_data[54]$_DFF_P_/CLK; 10 of 6297 pins over
+   FAIL  drc          3 of 4 items passed, 1236 s
+           fail pending/*: nothing fails under the pending row vinson_tc:drc: remove the row
+   SIGNOFF FAIL vinson_tc (not signed off): 25 passed; failed: drc, slack; open: clocks, electrical
+
+With those two rows removed, ``signoff run signoff/vinson_tc.toml -j 10 --only slack,drc,electrical,clocks`` (its own output folder) gave the verdict below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, sign-off
+     - First (ECO reads constraints first)
+     - Second (ECO reads parasitics first)
+   * - Setup SS / TT / FF (``func`` and ``mbist``)
+     - -2.3 ps (one output) / +103.8 / +178.0 ps
+     - +12.3 / +127.9 / +192.0 ps
+   * - Hold SS / TT / FF
+     - +8.8 / +0.3 / -10.5 ps (73 endpoints)
+     - +10.1 / +6.3 / +1.5 ps
+   * - ``shift`` setup SS, hold FF
+     - +445.2 ps, -10.5 ps
+     - +445.2 ps, +1.5 ps
+   * - Slew pins over 0.32 ns
+     - 2
+     - 1
+   * - Clock pins over 60 ps at TT
+     - 10 (66.0 ps)
+     - 10 (66.0 ps)
+   * - IR drop, DRC, LVS
+     - 1.61 %, 0 judged markers, pass
+     - 1.61 %, 0 judged markers, pass
+   * - Clock latency, skew, port skew (``clk``, SS)
+     - 481.8 ps, 65.2 ps, 34.0 ps
+     - 479.6 ps, 64.5 ps, 36.5 ps
+   * - Power, placed cells
+     - 236.7 mW, 29,965
+     - 236.7 mW, 30,107
+
+The project's own checks
+------------------------
+
+``make -k checks CHECKS_STAGE=signoff`` on the two sign-off runs' netlists and parasitics:
+
+::
+
+   PASS utilization: 51.4 % of 204.6 x 75.9 um (routed), target 52 +- 1
+   PASS channels: channels between west and east slices 10.00 and 10.00 um, limit 12
+   both levels, top and 4 slices: 12554 SLVT of 169987 cells, 7.4 %  PASS
+   macro pins vinson_tc: 36 macros, 2236 input pins, 0 over one test gate  PASS
+   scan shift vinson_tc: 77 chains, 22763 flops, 291 to 373 a chain, 437 shift cycles  PASS
+   setup func SS: worst 10.2 ps, total 0.0 ps, 0 endpoints failing  PASS
+   hold func FF: worst 1.5 ps, total 0.0 ps, 0 endpoints failing  PASS
+   flat timing: 6 mode and corner sessions, propagated clocks  PASS
+   u_slice_ne SS: 4137 sinks, 470.0 to 561.0 ps, latest u_slice_ne/u_data.side_held[7]$_DFFE_PP_/CLK
+   u_slice_nw SS: 4137 sinks, 460.5 to 551.4 ps, latest u_slice_nw/u_data.side_held[7]$_DFFE_PP_/CLK
+   clock tree SS: insertion 561.0 ps (limit 595), skew 100.5 ps (limit 100) over 22095 sinks  FAIL
+   clock tree FF: insertion 416.4 ps (limit 595), skew 82.8 ps (limit 100) over 22095 sinks  PASS
+
+The same checks on the first ECO's databases (``CHECKS_STAGE=final``) showed the same hold miss as sign-off, -10.5 ps on 73 endpoints, and the same output miss. The skew at SS misses by 0.5 ps: the east slices' clock pins see the clock 9.5 ps after the west slices', and inside a slice the early tag macros and the latest registers lie 91 ps apart. Neither the clock stage nor the ECO was run again for it.
+
+Hand-off
+--------
+
+``make handoff`` wrote the 21 listed views from these databases and read them back (``readback: PASS``). The top's timing views give ``clk`` an insertion of 541.6, 447.0 and 396.2 ps at the slow, typical and fast corners, and the slice's 230.3, 188.7 and 168.6 ps. ``make port-budgets`` wrote the table that the integration notes now carry, and the slice pin order written from these databases is unchanged.
+
+Not run
+-------
+
+The clock and global route stages of the top still read their constraints before their own parasitics, so their reports set the port paths against a reference register that is not at the mean. This build's clock tree and routing came from them, and only the ECO reads in the right order. The slice's flow has the same order in every stage. Release 1.0 was not made, since the top is not signed off.

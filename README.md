@@ -12,63 +12,62 @@ The routed top level (slices blue, cells yellow, the clock trunk, root, branch a
 
 The design is **not signed off**, and this is release-candidate state, not release 1.0.
 
-The slice is signed off: `signoff run` gave SIGNOFF PASS for `vinson_tc_slice` (27 groups) on the slice that the flow of commit 710b81c built from a clean checkout (run record "Slice sign-off and the top on the rebuilt slice"). Its ECO took setup to +10.2 ps at SS and left hold at +7.9 ps at FF, with no slew pin over the limit.
+The slice is signed off. `signoff run` gave SIGNOFF PASS for `vinson_tc_slice` (27 groups) on the slice that the flow of commit 710b81c built from a clean checkout, and again on its rebuild from commit f11bbe9 (same slice flow, same figures).
 
-The top is not signed off. Its latest sign-off is the closure run's (SIGNOFF FAIL, run record "Closure run"), on an older slice. The top's build on the signed-off slice stopped in global route's repair step (GRT-0232, routing congestion too high, after 31 overflowed edges in its first pass), so the top's sign-off, the flat checks across both levels and the hand-off views have not been run on it. Fixes made since the closure run and waiting for that build:
+The top was built on that slice with the flow of commit 33339c0 and signed off in full (run record "Slice sign-off and the top on the rebuilt slice"). Setup and hold are met in every mode and corner, and DRC, LVS, IR drop (1.61 %), routing, equivalence, `levels` and the function checks pass. Two classes remain open:
 
-- The slice's grid draws its macro vias with 72 nm of M4, which clears the top's 2,221 M4.W.3 and 66 M4.S.2 markers on clips of the slice.
-- The clock leaf split keeps the nearer half (no clock pin over 60 ps at a trial's clock stage, against 23).
-- The ECO repairs slew by database object and locks every unchanged cell.
-- The top's timing views carry each clock pin's total insertion in their clock tree path groups, which `write_timing_model` leaves at the network delay alone. This was the cause of the hand-off read-back failure (earliest insertion after the latest).
-- The top's flow leaves the collar select's setup paths out of repair, as the slice's does.
+- Slew: one pin at 0.335 ns at SS against 0.320 ns, the input of an ECO slew buffer at the far end of a 128 um wire.
+- Clock slew: 10 of 6,297 clock pins up to 66.0 ps at TT against 60 ps, in one return station.
 
-The RTL was frozen at commit 05b1818, and the changes since then, each with the report that called for it, are listed in the specification's RTL freeze section. Commit 3055598 rewrote the port's range flags as flat vectors, so the next top build synthesizes the top again (21,479 cells).
+The full run's verdict was SIGNOFF FAIL only because two pending rows (top hold and DRC) no longer matched a failure. With them removed, a second run of the slack, DRC, electrical and clock groups gave SIGNOFF OPEN.
+
+The project's own checks on sign-off's netlists and parasitics pass except one. Flat timing across both levels meets setup and hold in every mode at SS and FF. Clock insertion and skew across both levels reach 561.0 ps and 100.5 ps at SS, 0.5 ps over the 100 ps skew limit, between the early tag macros of the west slices and the late registers of the east slices.
+
+`make handoff` wrote every view of both levels from these databases and read them back (LEF and Liberty with the netlists, SPEF with no unannotated net). The top's fast view now carries its total clock insertion (396.2 ps at `clk`). The integration notes give the port budgets of this build.
+
+The RTL was frozen at commit 05b1818, and the changes since then, each with the report that called for it, are listed in the specification's RTL freeze section.
 
 Closed:
 - Specification, interface and register map, integration notes, review table (doc/).
 - Murphi models of the L2 link and the slice pipeline (`make model`).
 - RTL of both levels at full size. The four-state reset check (`make x-check`) passes.
-- Testbench: bench, coverage and mutants pass at both levels, and CI runs all of them; gate-level simulation of the synthesized and final netlists of both levels from every start, with MBIST and its planted faults reported as their macros.
-- The slice: SIGNOFF PASS (flow of commit 710b81c).
-- Both levels: routing 0 violations, LVS, equivalence, rtl and crossings; DRC of the slice.
-- Setup of the top at every corner and mode (closure run's sign-off).
-- Clock: insertion and skew across both levels within 595 and 100 ps at SS and FF; the slice's port skew and clock slew.
-- IR drop of the top: 1.35 % and 1.61 % (limit 2 %).
+- Testbench: bench, coverage and mutants pass at both levels, and CI runs all of them; gate-level simulation of the final netlists of both levels from every start, with MBIST and its planted faults reported as their macros.
+- The slice: SIGNOFF PASS.
+- The top: setup and hold in every mode and corner, DRC, LVS, IR drop, routing, equivalence, crossings and `levels`.
+- Flat timing across both levels in every mode at SS and FF.
+- Utilization, channels, SLVT share, chains, the one-gate rule and the scan shift simulation.
 - `DECODE_TEXELS` 4: hit latency 13 cycles and compressed line interval 8.0, both at their bounds; the bench also passes at 8.
-- The slice pin order (`doc/slice_pin_order.txt`, generated from the closure run's databases) and the per-slice port budgets (integration notes).
+- Hand-off views with their read-back, the slice pin order (`doc/slice_pin_order.txt`) and the per-slice port budgets (integration notes).
 
 Open (the signoff keys are in `signoff/pending`, the own checks' rows included):
-- The top's build on the signed-off slice: global route's congestion in its repair step (GRT-0232).
-- Hold at the top: -3.9 ps on two pin registers at FF in the closure run, after its ECO moved 452 unchanged cells; the ECO now locks them.
-- Slew at the top: 16 pins in the closure run; the ECO's slew repair works on the top again.
-- Clock slew at the top: 39 clock pins up to 114.9 ps at TT in the closure run, fixed in the clock stage.
-- DRC of the top: the slice's macro via markers, fixed in the slice's grid.
-- `levels` of the top and flat timing across both levels, which need the top built on the signed-off slice.
-- Release 1.0: the hand-off views, the read-back and the release run.
+- Slew at the top: 1 pin (0.335 ns). The ECO's slew repair puts its buffer at the failing loads' centroid, which for a single far load leaves the wire in front of it. The procedure is shared with the signed-off slice, so its fix waits for the next build of both levels.
+- Clock slew at the top: 10 pins up to 66.0 ps at TT. Neither the clock stage nor the ECO measures clock pins against the 60 ps limit on routed wires.
+- Clock skew across both levels: 100.5 ps at SS. The east slices' clock pins see the clock 9.5 ps after the west slices'.
+- Release 1.0, which waits for SIGNOFF PASS at the top.
 
 ## Targets and results
 
-The slice's timing row is from its SIGNOFF PASS run (flow of commit 710b81c). Every other figure is from the closure run: the slice's sign-off (flow of commit f749aed; the slice RTL is unchanged since commit 62b2aff), the top's sign-off (flow of commit 73ebb64, ECO from commit cec8ab7), and the project's own checks on their netlists and parasitics.
+Figures are from the sign-off of the slice built with the flow of commit f11bbe9 (slice flow of commit 710b81c), the sign-off of the top built on it with the flow of commit 33339c0, and `make checks CHECKS_STAGE=signoff` on the netlists and parasitics of those two runs (run record "Slice sign-off and the top on the rebuilt slice").
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| Core clock, slice | 0.888 ns, every mode, SS and FF | setup +10.2 ps (worst of every mode and corner, `func` at SS); hold +7.9 ps (FF); met in every mode and corner | slice sign-off, SIGNOFF PASS |
-| Core clock, top | 0.888 ns | setup +1.8 ps (SS), +115.6 ps (TT), +187.1 ps (FF), the same in `mbist`; `shift` +485 ps; hold -3.9 ps (FF, 2 endpoints), +3.2 ps (SS), +1.7 ps (TT) | top sign-off |
+| Core clock, slice | 0.888 ns, every mode, SS and FF | setup +10.2 ps (SS), +158.5 ps (TT), +227.0 ps (FF), the same in `mbist`; `shift` +5,832 ps; hold +16.4 ps (SS), +11.7 ps (TT), +7.9 ps (FF) | slice sign-off, SIGNOFF PASS |
+| Core clock, top | 0.888 ns | setup +12.3 ps (SS), +127.9 ps (TT), +192.0 ps (FF), the same in `mbist`; `shift` +445.2 ps; hold +10.1 ps (SS), +6.3 ps (TT), +1.5 ps (FF) | top sign-off |
 | Hit latency | at most 13 cycles | 13 at `DECODE_TEXELS` 4 (12 at 8) | bench, `FIGURE hit_latency_cycles` |
 | Raw line interval | at most 4.0 cycles | 4.00 | bench, workload run |
 | Compressed line interval | at most 8.0 cycles | 8.00 at `DECODE_TEXELS` 4 (4.00 at 8) | bench, workload run |
 | MBIST | all 36 macros, at most 30,000 cycles, pass and failing macro readable | 5,167 cycles, pass; planted faults reported as their macros on RTL and on the netlists of both levels | bench and gatesim |
-| Utilization | 52 % per slice, within 1 point | 51.2 % of the 204.6 x 75.9 um core (routed) | `check_floorplan.py` |
+| Utilization | 52 % per slice, within 1 point | 51.4 % of the 204.6 x 75.9 um core (routed) | `check_floorplan.py` |
 | Channels | at most 12 um | 10.0 um between west and east slices | `check_floorplan.py` |
 | Die | 2:1, at most 106,000 um2 | 452.9 x 226.5 um (102,595 um2, 2.00:1), spine 66 um; slice 206.8 x 78.0 um | top floorplan |
-| SLVT share | at most 35 % | 8.5 % slice, 4.9 % spine, 7.8 % in all | `check_slvt.py` |
+| SLVT share | at most 35 % | 7.7 % slice, 5.9 % spine, 7.4 % in all | `check_slvt.py` |
 | One gate on macro pins | at most one | 0 of 2,236 macro input pins over one | `check_macro_pins.py` |
-| Scan chains | at most 400 flops, no slice crossing | slice 14 x 294 to 295, spine 21 x 291 to 373 (19 on `clk`, 2 on `hclk`); shift simulation through all 77 chains passes | `check_floorplan.py`, `scan_shift_sim.py` |
+| Scan chains | at most 400 flops, no slice crossing | slice 14 x 294 to 295, spine 21 x 291 to 373; shift simulation through all 77 chains (22,763 flops) passes | `check_floorplan.py`, `scan_shift_sim.py` |
 | Routing layers | slice M1-M6, top M1-M7 | slice on M2-M6, top on M2-M7, 0 router violations at both levels | sign-off routing |
-| Clock insertion and skew | 595 ps, 100 ps across both levels | 555.6 ps and 85.2 ps (SS), 409.6 ps and 82.6 ps (FF) | `clock_tree_check.tcl` |
-| Static IR drop | 1 % slice, 2 % top | slice 0.745 % (VDD), 0.623 % (VSS); top 1.35 % (VDD), 1.61 % (VSS) | sign-off |
-| Flat timing, every mode, both corners | met | setup +1.8 ps at SS in `func` and `mbist`, +187.1 ps at FF; hold +3.2 ps (SS), -3.9 ps (FF, 2 endpoints, the top's own miss); `shift` +485.3 ps setup, hold +5.1 ps (SS), -2.9 ps (FF, the same registers) | `flat_timing.tcl` of commit 2beb1b4 on the closure run's sign-off netlists |
-| Cells | the specification gives the measured counts | slice 34,534 routed and 2,264 taps; spine 30,722 routed (20,080 logic, 4,629 hold buffers, 3,863 repair buffers, 1,714 port buffers, 436 clock buffers) and 4,798 taps | `scripts/cell_counts.py` |
+| Clock insertion and skew | 595 ps, 100 ps across both levels | 561.0 ps and **100.5 ps** (SS), 416.4 ps and 82.8 ps (FF) | `clock_tree_check.tcl` |
+| Static IR drop | 1 % slice, 2 % top | slice 0.745 %, top 1.61 % | sign-off |
+| Flat timing, every mode, both corners | met | setup +10.2 ps (SS), +192.0 ps (FF) in `func` and `mbist`; hold +10.1 ps (SS), +1.5 ps (FF); `shift` +445.2 ps setup, hold +1.7 ps (FF) | `flat_timing.tcl` |
+| Cells | the specification gives the measured counts | slice 34,970 placed and 2,264 taps (25,669 logic, 4,326 hold buffers, 3,518 repair buffers, 683 port buffers, 774 clock buffers); spine 30,107 placed and 4,798 taps (20,078 logic, 4,110 hold buffers, 3,792 repair buffers, 1,715 port buffers, 412 clock buffers) | `scripts/cell_counts.py` on the final databases |
 
 ## Building and testing
 

@@ -330,7 +330,7 @@ The first synthesis corrected these sizes. The slice's core area is the macros p
 Measured size
 """""""""""""
 
-The plan's 24,000 cells a slice and 15,000 in the spine were estimates before the RTL existed. The measured counts below replace them; they count standard cells without the macros, and taps separately. The slice's routed and final database of the closure run has the same 34,534 cells as after its global route (its ECO stage added none) and 2,264 taps. The closure run's routed spine has 30,722 cells and 4,798 taps: 20,080 synthesized, 4,629 hold buffers (2,266 of them at the input registers, which the pins' budgets need at the fast corner), 3,863 placement and repair buffers, 1,714 port buffers and 436 clock buffers; it was synthesized at 21,443 cells. Synthesis is at ``DECODE_TEXELS`` 4 with the RTL of the closure run (see the run record "Closure run"). The spine's placed figures come from trial tops of that run, built from the slice's global-route views, and stand until the top is built again.
+The plan's 24,000 cells a slice and 15,000 in the spine were estimates before the RTL existed. The measured counts below replace them. They count standard cells without the macros, and taps separately, and come from the final databases of the slice built with the flow of commit f11bbe9 and the top built with the flow of commit 33339c0 (run record "Slice sign-off and the top on the rebuilt slice"), synthesized at ``DECODE_TEXELS`` 4.
 
 .. list-table::
    :header-rows: 1
@@ -338,20 +338,20 @@ The plan's 24,000 cells a slice and 15,000 in the spine were estimates before th
    * - Level
      - Synthesis
      - Placed
-     - After the tree and global route, taps aside
+     - Final, taps aside
      - Taps
    * - Slice
      - 28,047 cells, 3,498.5 um2
-     - 29,843: 25,669 synthesized, 3,491 placement and repair buffers, 683 port buffers
-     - 34,534: 25,669 synthesized, 3,910 hold buffers, 3,510 placement and repair buffers, 683 port buffers, 762 clock buffers
+     - 29,843 in the closure run: 25,669 synthesized, 3,491 placement and repair buffers, 683 port buffers
+     - 34,970 routed: 25,669 synthesized, 4,326 hold buffers, 3,518 placement and repair buffers, 683 port buffers, 774 clock buffers
      - 2,264
    * - Spine
-     - 21,383 cells (21,346 before the sparse-range split, 3,115.7 um2)
-     - 25,284 (with the split): 19,743 synthesized, 3,827 placement and repair buffers, 1,714 port buffers
-     - 32,919 (before the split): 19,974 synthesized, 6,574 hold buffers, 4,233 placement and repair buffers, 1,714 port buffers, 424 clock buffers
+     - 21,475 cells
+     - not counted in this build
+     - 30,107 routed: 20,078 synthesized, 4,110 hold buffers, 3,792 placement and repair buffers, 1,715 port buffers, 412 clock buffers
      - 4,798
 
-Every class in the breakdown serves a function. The port buffers isolate the 1,204 texture-unit pins, the 1,204 return pins and the L2 pins from the wires behind them (``buffer_ports``). Placement and repair buffers drive the long request, return and fill wires across the 452 um die. Hold buffers are the largest class after the logic: in the slice they sit mostly at the macros' inputs, which need about 50 ps of hold at every corner, and on scan hops; in the spine, on scan hops and at the fill buffer's gated entries, which the second pass found clocked early. The spine's hold count is the figure to watch when the top is built again.
+Every class in the breakdown serves a function. The port buffers isolate the 1,204 texture-unit pins, the 1,204 return pins and the L2 pins from the wires behind them (``buffer_ports``). Placement and repair buffers drive the long request, return and fill wires across the 452 um die. Hold buffers are the largest class after the logic: in the slice they sit mostly at the macros' inputs, which need about 50 ps of hold at every corner, and on scan hops; in the spine, on scan hops and at the fill buffer's gated entries, which the second pass found clocked early. About half of the spine's hold buffers stand in front of its input registers, whose paths from the pins need up to 60 ps of delay at the fast corner.
 
 All 1,204 texture-unit wires cross the spine's west mouth, and about as many cross its middle, where the west slices' fill and miss pins meet the east slices' request and return pins. That sets the spine height.
 
@@ -566,30 +566,30 @@ The budget splits the 595 ps of insertion and the 100 ps of skew between the top
      - Source
    * - Corner pin to each slice clock pin (trunk, root, branches)
      - 300 ps, the four pins within 10 ps
-     - 296.1 ps, by construction equal at the four pins
-     - trial top's clock stage, placement-estimated wires (closure run)
+     - 297.3 ps, by construction equal at the four pins; the east pins 9.5 ps after the west pins on the routed wires
+     - top's clock stage, placement-estimated wires; flat clock check
    * - Slice pin to its registers, mean
      - 200 ps
-     - 215.6 ps
-     - slice timing view, written off the slice's global-route database (closure run)
+     - 193.4 ps
+     - slice's slow timing view
    * - Slice pin to its registers and macros, spread
      - 60 ps
-     - 140 ps: tag macros at 429 ps across both levels, the free pool bitmap's late leaf at 571 ps
-     - flat clock check, second pass
+     - 91 ps: tag macros at 460.5 ps across both levels, the latest registers at 551.4 ps (NW slice)
+     - flat clock check
    * - Tag macros ahead of the other macros
      - 35 ps, inside the slice's spread
      - about 60 ps ahead of the data and side macros
      - flat clock check, second pass
    * - Spine registers against the slices' registers
      - within half a delay buffer (11 ps) of their mean, each tap
-     - port column, spine and late-leaf taps balanced to 511.7 ps
-     - trial top's clock stage
+     - port column, spine and late-leaf taps balanced to 490.7 ps; the spine's registers at 488.6 to 557.3 ps on the routed wires
+     - top's clock stage; flat clock check
    * - Sum
      - 595 ps insertion, 100 ps skew
-     - 555.6 ps and 85.2 ps (SS), 409.6 ps and 82.6 ps (FF); second pass 610.6 ps and 181.3 ps
-     - flat clock check on the closure run's signed-off netlists and parasitics
+     - 561.0 ps and 100.5 ps (SS), 416.4 ps and 82.8 ps (FF)
+     - flat clock check on the sign-off netlists and parasitics
 
-In the closure run the spine's registers arrive from 483.9 to 555.6 ps and each slice's from about 470.5 ps (its tag macros) to 555.1 ps at SS, so both limits are met with 39.4 ps and 14.8 ps to spare; the rows above are the second pass's and the trials' parts. The sum of the parts shows where the time went. In the second pass the slices' latest leaf ended 571 ps from the corner, inside the 595 ps, and only the spine's reset synchronizers on one wide leaf went past it, to 610.6 ps. The tag macros, at about 430 ps, are what makes the spread, and they are early on purpose: their read data runs through the compare into the data and side addresses in one cycle, and with the tag macros clocked with the rest, every worst path of the slice started at their output (-42 ps at placement, second pass). The 100 ps can therefore be met only if the slice's registers and its other macros stand within about 40 ps of each other, or if the tag compare is taken off that single-cycle path in the RTL. Neither was done; the closure run met the 100 ps with the slice's tree balanced over its port registers and the spine's taps balanced to the slices' registers, with the tag macros still early.
+The insertion is met with 34 ps to spare, and the skew misses by 0.5 ps at SS. Each slice spreads its clock over 91 ps from its tag macros to its latest registers, and the east slices' clock pins see the clock 9.5 ps after the west slices', which together reach 100.5 ps. The tag macros, at about 460 ps, are early on purpose: their read data runs through the compare into the data and side addresses in one cycle, and with the tag macros clocked with the rest, every worst path of the slice started at their output (-42 ps at placement, second pass). The 100 ps therefore leaves about 9 ps for the branches' difference, which the top's tree must bring under that figure, or the slice's registers and other macros must stand closer to the tag macros.
 
 RTL freeze
 ----------

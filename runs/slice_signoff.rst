@@ -209,7 +209,15 @@ Only the ECO stage ran again (commit 33339c0). The repair now saw hold at -18.8 
            fail pending/*: nothing fails under the pending row vinson_tc:drc: remove the row
    SIGNOFF FAIL vinson_tc (not signed off): 25 passed; failed: drc, slack; open: clocks, electrical
 
-With those two rows removed, ``signoff run signoff/vinson_tc.toml -j 10 --only slack,drc,electrical,clocks`` (its own output folder) gave the verdict below.
+With those two rows removed, ``signoff run signoff/vinson_tc.toml -j 10 --only slack,drc,electrical,clocks`` (its own output folder) gave:
+
+::
+
+   OPEN  electrical   16 of 19 items passed, 71 s
+   PASS  slack        54 of 54 items passed, 72 s
+   OPEN  clocks       21 of 24 items passed, 257 s
+   PASS  drc          3 of 3 items passed, 1010 s
+   SIGNOFF PARTIAL vinson_tc (not signed off): 2 passed; open: clocks, electrical; not run: lock, design, ...
 
 .. list-table::
    :header-rows: 1

@@ -19,7 +19,7 @@ The top was built on that slice with the flow of commit 33339c0 and signed off i
 - Slew: one pin at 0.335 ns at SS against 0.320 ns, the input of an ECO slew buffer at the far end of a 128 um wire.
 - Clock slew: 10 of 6,297 clock pins up to 66.0 ps at TT against 60 ps, in one return station.
 
-The full run's verdict was SIGNOFF FAIL only because two pending rows (top hold and DRC) no longer matched a failure. With them removed, a second run of the slack, DRC, electrical and clock groups gave SIGNOFF OPEN.
+The full run's verdict was SIGNOFF FAIL only because two pending rows (top hold and DRC) no longer matched a failure. With them removed, a second run of the slack, DRC, electrical and clock groups passed slack and DRC and left electrical and clocks open (SIGNOFF PARTIAL, since only those groups ran).
 
 The project's own checks on sign-off's netlists and parasitics pass except one. Flat timing across both levels meets setup and hold in every mode at SS and FF. Clock insertion and skew across both levels reach 561.0 ps and 100.5 ps at SS, 0.5 ps over the 100 ps skew limit, between the early tag macros of the west slices and the late registers of the east slices.
 

@@ -163,10 +163,11 @@ $(TOP)/route.odb: $(TOP)/route.stamp | $(TOP)/global_route.odb
 	$(call run,$(OPENROAD) flow/vinson_tc/route.tcl,$(TOP)/logs/route.log)
 
 $(TOP)/eco.stamp: $(TOP)/route.stamp FORCE
-	$(call stamp,$<,$(TOP_SETUP) flow/lib/eco.tcl flow/lib/extract.tcl flow/vinson_tc/eco_repair.tcl flow/vinson_tc/eco.tcl)
+	$(call stamp,$<,$(TOP_SETUP) flow/lib/eco.tcl flow/lib/extract.tcl flow/vinson_tc/eco_repair.tcl flow/vinson_tc/eco_route.tcl flow/vinson_tc/eco_route.sh flow/vinson_tc/eco.tcl)
 $(TOP)/eco.odb: $(TOP)/eco.stamp | $(TOP)/route.odb
 	$(call run,env FLOW_LEVEL=vinson_tc FLOW_STAGE=route $(OPENROAD) flow/lib/extract.tcl,$(TOP)/logs/extract_route.log)
 	$(call run,$(OPENROAD) flow/vinson_tc/eco_repair.tcl,$(TOP)/logs/eco_repair.log)
+	$(call run,bash flow/vinson_tc/eco_route.sh $(OPENROAD),$(TOP)/logs/eco_route.log)
 	$(call run,env FLOW_LEVEL=vinson_tc FLOW_STAGE=eco_repair $(OPENROAD) flow/lib/extract.tcl,$(TOP)/logs/extract_eco_repair.log)
 	$(call run,$(OPENROAD) flow/vinson_tc/eco.tcl,$(TOP)/logs/eco.log)
 

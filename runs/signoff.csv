@@ -3,19 +3,19 @@ vinson_tc,bench_compressed_line_interval_cycles,8
 vinson_tc,bench_hit_latency_cycles,13
 vinson_tc,bench_mbist_cycles,5167
 vinson_tc,bench_raw_line_interval_cycles,4
-vinson_tc,cell_area_um2,4576.56
+vinson_tc,cell_area_um2,4531.01
 vinson_tc,core_area_um2,99678.5
 vinson_tc,die_area_um2,102595
 vinson_tc,excepted_endpoints,2468
 vinson_tc,exceptions,26
-vinson_tc,hold_slack_ns,0.002043
+vinson_tc,hold_slack_ns,0.007198
 vinson_tc,max_delays_ns,0.888
 vinson_tc,period_ns,0.888
-vinson_tc,power_mw,236.435
-vinson_tc,setup_slack_ns,0.009941
+vinson_tc,power_mw,236.307
+vinson_tc,setup_slack_ns,0.012316
 vinson_tc,synth_cells,21475
 vinson_tc,timed_endpoints,45666
-vinson_tc,wire_length_um,693958
+vinson_tc,wire_length_um,690701
 vinson_tc_slice,bench_compressed_line_interval_cycles,8
 vinson_tc_slice,bench_hit_latency_cycles,13
 vinson_tc_slice,bench_mbist_cycles,5167

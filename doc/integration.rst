@@ -3,7 +3,7 @@ Integration
 
 Vinson-TC is delivered as one hardened top level, ``vinson_tc``, that holds four instances of the hardened slice ``vinson_tc_slice``. Chip integration places the top once in each shader core. The ports, registers and protocols are specified in the Interface chapter, and this chapter lists what integration receives and the figures it must honour at the boundary.
 
-The figures come from the slice built with the flow of commit f11bbe9 (unchanged by the later slice builds) and the top built on it with the flow of commit 9511882, their sign-off runs, the project's own checks on their netlists and parasitics, and ``make handoff``, ``make port-budgets`` and the slice pin order written from their final databases. The slice is signed off and the top is not (README, section Status). Figures that rest on the kit's fakeram SRAM views are marked as estimates, because those views are typical-only for timing and carry placeholder power.
+The figures come from the slice built with the flow of commit f11bbe9 (unchanged by the later slice builds) and the top built on it with the flow of commit 6345f1a, their sign-off runs in ``make signoff`` from commit 2894cee, the project's own checks on their netlists and parasitics, and ``make handoff``, ``make port-budgets`` and the slice pin order written from their final databases. Both levels are signed off (README, section Status). Figures that rest on the kit's fakeram SRAM views are marked as estimates, because those views are typical-only for timing and carry placeholder power.
 
 Hand-off views
 --------------
@@ -71,7 +71,7 @@ The constraints are read from the project's root. They take the reference pin at
 
    readback files: 21 views listed  PASS
    readback vinson_tc abstract: 1812 signal pins and VDD, VSS as in the netlist  PASS
-   readback vinson_tc timing: clock pins clk and hclk, ports as in the netlist and the RTL, clk insertion 503.3, 398.3, 346.5 ps (slow, typical, fast)  PASS
+   readback vinson_tc timing: clock pins clk and hclk, ports as in the netlist and the RTL, clk insertion 477.7, 391.2, 349.8 ps (slow, typical, fast)  PASS
    readback vinson_tc parasitics: every driven net annotated  PASS
    readback vinson_tc_slice abstract: 688 signal pins and VDD, VSS as in the netlist  PASS
    readback vinson_tc_slice timing: clock pins clk, ports as in the netlist, clk insertion 230.3, 188.7, 168.6 ps (slow, typical, fast)  PASS
@@ -98,18 +98,18 @@ Clocks
      - south edge at the west corner, M5, 3.18 um from the corner
      - 0.888 ns
      - 10 ns
-     - 429.5 / 340.3 / 292.2 ps
-     - 405.9 to 474.1 ps
+     - 426.7 / 338.4 / 290.6 ps
+     - 409.8 to 450.0 ps
    * - ``hclk``
      - east edge, M4, 98.46 um from the south edge
      - 2.0 ns, asynchronous to ``clk``
      - 10 ns
-     - 235.9 / 182.7 / 153.8 ps
-     - 230.7 to 316.5 ps
+     - 232.9 / 180.4 / 151.8 ps
+     - 227.8 to 317.0 ps
 
-The insertion is the mean latency from the pin to the top's registers, each taken midway between its early and late arrival, with no driver on the pin (hand-off views). The spine's tree is balanced to the mean of the slices' registers. Every port budget counts from this mean, so the chip's clock tree must treat the ``clk`` pin as a sink with 429.5 ps of its own insertion at SS and balance it with the registers of the texture unit and of L2 that exchange data with the block. The block's port registers on ``clk`` stand within 44.56 ps of the mean at SS (top sign-off), one register 0.16 ps outside the specification's 44.4 ps, which is listed as open, and those on ``hclk`` within 85.8 ps. Every arc of the timing views counts from the clock pin and includes the block's latency, so that chip timing with the views sees it. The same holds for ``hclk`` against the AHB-Lite master.
+The insertion is the mean latency from the pin to the top's registers, each taken midway between its early and late arrival, with no driver on the pin (hand-off views). The spine's tree is balanced to the mean of the slices' registers. Every port budget counts from this mean, so the chip's clock tree must treat the ``clk`` pin as a sink with 426.7 ps of its own insertion at SS and balance it with the registers of the texture unit and of L2 that exchange data with the block. The block's port registers on ``clk`` stand within 23.3 ps of the mean at SS (top sign-off, against the specification's 44.4 ps), and those on ``hclk`` within 88.5 ps (bar 100 ps). Every arc of the timing views counts from the clock pin and includes the block's latency, so that chip timing with the views sees it. The same holds for ``hclk`` against the AHB-Lite master.
 
-Across both levels the insertion reaches 519.1 ps and the skew 106.0 ps at SS, and 366.9 ps and 64.7 ps at FF (flat clock check on the sign-off netlists and parasitics). The skew at SS is 6.0 ps over the specification's 100 ps and is listed as open.
+Across both levels the insertion reaches 509.9 ps and the skew 92.7 ps at SS, and 370.1 ps and 66.5 ps at FF (flat clock check on the sign-off netlists and parasitics), against the specification's 595 ps and 100 ps.
 
 ``hclk`` has no phase relation to ``clk``, and the chip need not balance the two. Every crossing between them is synchronized inside the block and bounded to one core period.
 
@@ -146,7 +146,7 @@ Every slice port meets a spine register on the other side of the slice boundary.
 
 ``make port-budgets`` (``scripts/port_budgets.tcl``) loads the flat design of both levels as the flat timing check does, at SS with propagated clocks, and measures the spine's side of every slice port against the mean clock arrival at that slice instance's registers. For an input it takes the latest arrival at the first cells inside the slice, and for an output the cycle less the required time at the slice's driver, so the wire across the boundary counts to the spine. Each row gives the port with the least budget left in its group. A negative figure means that the spine takes more than its share, and the path then closes only on margin that the slice leaves inside. The slice's own sign-off against its SDC does not see that.
 
-Top built with the flow of commit 9511882 on the signed-off slice, ``func`` and ``mbist`` (``make port-budgets``):
+Top built with the flow of commit 6345f1a on the signed-off slice, ``func`` and ``mbist`` (``make port-budgets``):
 
 .. list-table::
    :header-rows: 1
@@ -164,256 +164,256 @@ Top built with the flow of commit 9511882 on the signed-off slice, ``func`` and 
      - request
      - 533
      - 355
-     - 164.2
-     - +190.8
-     - 164.2
-     - +190.8
+     - 163.1
+     - +191.9
+     - 163.1
+     - +191.9
      - ``req_line[11]``
    * - ``u_slice_nw``
      - return
      - 533
      - 355
-     - 149.0
-     - +206.0
-     - 149.0
-     - +206.0
+     - 146.0
+     - +209.0
+     - 146.0
+     - +209.0
      - ``rsp_last``
    * - ``u_slice_nw``
      - miss
      - 533
      - 355
-     - 419.4
-     - -64.4
-     - 419.4
-     - -64.4
+     - 409.0
+     - -54.0
+     - 409.0
+     - -54.0
      - ``miss_valid``
    * - ``u_slice_nw``
      - fill
      - 533
      - 355
-     - 463.5
-     - -108.5
-     - 463.5
-     - -108.5
-     - ``fill_data[2]``
+     - 467.9
+     - -112.9
+     - 467.9
+     - -112.9
+     - ``fill_data[156]``
    * - ``u_slice_nw``
      - control
      - 533
      - 355
-     - 291.6
-     - +63.4
-     - 291.6
-     - +63.4
+     - 284.1
+     - +70.9
+     - 284.1
+     - +70.9
      - ``rst_n``
    * - ``u_slice_nw``
      - MBIST
      - 533
      - 355
-     - 252.9
-     - +102.1
-     - 252.9
-     - +102.1
+     - 265.6
+     - +89.4
+     - 265.6
+     - +89.4
      - ``bist_drain``
    * - ``u_slice_nw``
      - scan
      - 622
      - 266
-     - 637.4
-     - -371.4
-     - 637.4
-     - -371.4
-     - ``scan_in[2]``
+     - 583.3
+     - -317.3
+     - 583.3
+     - -317.3
+     - ``scan_in[11]``
    * - ``u_slice_ne``
      - request
      - 533
      - 355
-     - 326.0
-     - +29.0
-     - 326.0
-     - +29.0
-     - ``req_line[21]``
+     - 348.4
+     - +6.6
+     - 348.4
+     - +6.6
+     - ``req_line[8]``
    * - ``u_slice_ne``
      - return
      - 533
      - 355
-     - 432.5
-     - -77.5
-     - 432.5
-     - -77.5
+     - 476.7
+     - -121.7
+     - 476.7
+     - -121.7
      - ``rsp_valid``
    * - ``u_slice_ne``
      - miss
      - 533
      - 355
-     - 352.5
-     - +2.5
-     - 352.5
-     - +2.5
+     - 349.5
+     - +5.5
+     - 349.5
+     - +5.5
      - ``miss_valid``
    * - ``u_slice_ne``
      - fill
      - 533
      - 355
-     - 273.6
-     - +81.4
-     - 273.6
-     - +81.4
-     - ``fill_data[2]``
+     - 271.3
+     - +83.7
+     - 271.3
+     - +83.7
+     - ``fill_data[4]``
    * - ``u_slice_ne``
      - control
      - 533
      - 355
-     - 379.0
-     - -24.0
-     - 379.0
-     - -24.0
+     - 390.6
+     - -35.6
+     - 390.6
+     - -35.6
      - ``inval_start``
    * - ``u_slice_ne``
      - MBIST
      - 533
      - 355
-     - 454.1
-     - -99.1
-     - 454.1
-     - -99.1
+     - 411.6
+     - -56.6
+     - 411.6
+     - -56.6
      - ``bist_addr[5]``
    * - ``u_slice_ne``
      - scan
      - 622
      - 266
-     - 434.5
-     - -168.5
-     - 434.5
-     - -168.5
+     - 434.6
+     - -168.6
+     - 434.6
+     - -168.6
      - ``scan_out[8]``
    * - ``u_slice_sw``
      - request
      - 533
      - 355
-     - 174.3
-     - +180.7
-     - 174.3
-     - +180.7
+     - 182.8
+     - +172.2
+     - 182.8
+     - +172.2
      - ``req_line[21]``
    * - ``u_slice_sw``
      - return
      - 533
      - 355
-     - 109.6
-     - +245.4
-     - 109.6
-     - +245.4
+     - 125.3
+     - +229.7
+     - 125.3
+     - +229.7
      - ``rsp_data[202]``
    * - ``u_slice_sw``
      - miss
      - 533
      - 355
-     - 465.2
-     - -110.2
-     - 465.2
-     - -110.2
+     - 478.5
+     - -123.5
+     - 478.5
+     - -123.5
      - ``miss_valid``
    * - ``u_slice_sw``
      - fill
      - 533
      - 355
-     - 464.1
-     - -109.1
-     - 464.1
-     - -109.1
-     - ``fill_data[2]``
+     - 465.3
+     - -110.3
+     - 465.3
+     - -110.3
+     - ``fill_data[156]``
    * - ``u_slice_sw``
      - control
      - 533
      - 355
-     - 293.4
-     - +61.6
-     - 293.4
-     - +61.6
+     - 286.2
+     - +68.8
+     - 286.2
+     - +68.8
      - ``rst_n``
    * - ``u_slice_sw``
      - MBIST
      - 533
      - 355
-     - 223.9
-     - +131.1
-     - 223.9
-     - +131.1
+     - 216.0
+     - +139.0
+     - 216.0
+     - +139.0
      - ``bist_ce``
    * - ``u_slice_sw``
      - scan
      - 622
      - 266
-     - 591.3
-     - -325.3
-     - 591.3
-     - -325.3
-     - ``scan_in[5]``
+     - 579.9
+     - -313.9
+     - 579.9
+     - -313.9
+     - ``scan_in[10]``
    * - ``u_slice_se``
      - request
      - 533
      - 355
-     - 410.7
-     - -55.7
-     - 410.7
-     - -55.7
+     - 342.9
+     - +12.1
+     - 342.9
+     - +12.1
      - ``req_mask[0]``
    * - ``u_slice_se``
      - return
      - 533
      - 355
-     - 63.7
-     - +291.3
-     - 63.7
-     - +291.3
+     - 59.7
+     - +295.3
+     - 59.7
+     - +295.3
      - ``rsp_data[38]``
    * - ``u_slice_se``
      - miss
      - 533
      - 355
-     - 286.6
-     - +68.4
-     - 286.6
-     - +68.4
+     - 281.3
+     - +73.7
+     - 281.3
+     - +73.7
      - ``miss_valid``
    * - ``u_slice_se``
      - fill
      - 533
      - 355
-     - 350.7
-     - +4.3
-     - 350.7
-     - +4.3
-     - ``fill_data[2]``
+     - 341.2
+     - +13.8
+     - 341.2
+     - +13.8
+     - ``fill_data[4]``
    * - ``u_slice_se``
      - control
      - 533
      - 355
-     - 377.7
-     - -22.7
-     - 377.7
-     - -22.7
+     - 389.2
+     - -34.2
+     - 389.2
+     - -34.2
      - ``inval_start``
    * - ``u_slice_se``
      - MBIST
      - 533
      - 355
-     - 452.2
-     - -97.2
-     - 452.2
-     - -97.2
-     - ``bist_addr[5]``
+     - 410.8
+     - -55.8
+     - 410.8
+     - -55.8
+     - ``bist_ce``
    * - ``u_slice_se``
      - scan
      - 622
      - 266
-     - 399.3
-     - -133.3
-     - 399.3
-     - -133.3
-     - ``scan_in[1]``
+     - 380.8
+     - -114.8
+     - 380.8
+     - -114.8
+     - ``scan_in[6]``
 
-The far slices are the ones to watch. The miss valid takes up to 465.2 ps from the SW slice into the miss arbiter, and the fill bus reaches the west slices in up to 464.1 ps from the east pins. From the NE slice the return valid takes 432.5 ps to its return station, the MBIST broadcast reaches the east slices in up to 454.1 ps, and the request mask reaches the SE slice in 410.7 ps. Each of these closes on the margin that the slice leaves inside, which the flat timing check measures across both levels with the port budgets counted from the spine's registers, as the top's sign-off counts them. The scan rows carry the top's own output delay of 266 ps across the spine, so they include the chip's share, and scan shifts at 10 ns.
+The far slices are the ones to watch. The miss valid takes up to 478.5 ps from the SW slice into the miss arbiter, and the fill bus reaches the west slices in up to 467.9 ps from the east pins. From the NE slice the return valid takes 476.7 ps to its return station, the MBIST broadcast reaches the east slices in up to 411.6 ps, and the invalidate start reaches them in up to 390.6 ps. Each of these closes on the margin that the slice leaves inside, which the flat timing check measures across both levels with the port budgets counted from the spine's registers, as the top's sign-off counts them. The scan rows carry the top's own output delay of 266 ps across the spine, so they include the chip's share, and scan shifts at 10 ns.
 
 Resets
 ------
@@ -446,18 +446,18 @@ The static drop is judged with current entering at flip-chip micro-bump sites ov
      - Power
      - Current per rail at 0.70 V
    * - Whole block
-     - 236.4 mW
+     - 236.3 mW
      - 338 mA
    * - One slice
      - 53.7 mW, of which 40.2 mW in its nine macros
      - 77 mA
    * - Spine
-     - 21.6 mW
+     - 21.5 mW
      - 31 mA
 
 The power comes from the sign-off power runs of both levels at the typical corner, with the activity of the bench's workload. All of it is an estimate, because the kit's fakeram views carry about 3 mW of placeholder internal power each, to which sign-off adds the specification's macro power. A tag macro then draws 3.67 mW against the 0.5 mW specified.
 
-The block takes 3 % of the supply per rail, 21 mV at 0.70 V, from its bump sites to its cells, of which 1 % is inside a slice and 2 % in the top, because the two add. The chip's own static drop budget must leave that share. The sign-off runs give 0.745 % inside the slice and 1.61 % in the top, the worse rail of each, both within their shares and both estimates.
+The block takes 3 % of the supply per rail, 21 mV at 0.70 V, from its bump sites to its cells, of which 1 % is inside a slice and 2 % in the top, because the two add. The chip's own static drop budget must leave that share. The sign-off runs give 0.745 % inside the slice and 1.61 % in the top (VSS; VDD 1.35 %), the worse rail of each, both within their shares and both estimates.
 
 Routing
 -------

@@ -330,7 +330,7 @@ The first synthesis corrected these sizes. The slice's core area is the macros p
 Measured size
 """""""""""""
 
-The plan's 24,000 cells a slice and 15,000 in the spine were estimates before the RTL existed. The measured counts below replace them. They count standard cells without the macros, and taps separately, and come from the final databases of the slice built with the flow of commit f11bbe9 and the top built with the flow of commit 9511882 (run record "Top clock balance, clock slew and the routed slew repair"), synthesized at ``DECODE_TEXELS`` 4.
+The plan's 24,000 cells a slice and 15,000 in the spine were estimates before the RTL existed. The measured counts below replace them. They count standard cells without the macros, and taps separately, and come from the final databases of the slice built with the flow of commit f11bbe9 and the top built with the flow of commit 6345f1a (run record "Top sign-off with the taps balanced on M6"), synthesized at ``DECODE_TEXELS`` 4.
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +348,7 @@ The plan's 24,000 cells a slice and 15,000 in the spine were estimates before th
    * - Spine
      - 21,475 cells
      - not counted in this build
-     - 30,330 routed: 20,078 synthesized, 4,302 hold buffers, 3,823 placement and repair buffers, 1,715 port buffers, 412 clock buffers
+     - 29,772 routed: 20,078 synthesized, 3,776 hold buffers, 3,792 placement and repair buffers, 1,715 port buffers, 411 clock buffers
      - 4,798
 
 Every class in the breakdown serves a function. The port buffers isolate the 1,204 texture-unit pins, the 1,204 return pins and the L2 pins from the wires behind them (``buffer_ports``). Placement and repair buffers drive the long request, return and fill wires across the 452 um die. Hold buffers are the largest class after the logic: in the slice they sit mostly at the macros' inputs, which need about 50 ps of hold at every corner, and on scan hops; in the spine, on scan hops and at the fill buffer's gated entries, which the second pass found clocked early. About half of the spine's hold buffers stand in front of its input registers, whose paths from the pins need up to 60 ps of delay at the fast corner.
@@ -566,7 +566,7 @@ The budget splits the 595 ps of insertion and the 100 ps of skew between the top
      - Source
    * - Corner pin to each slice clock pin (trunk, root, branches)
      - 300 ps, the four pins within 10 ps
-     - 297.3 ps on placement-estimated wires, equal at the four pins by construction; 237.9 to 239.5 ps on the routed wires, the four pins within 1.6 ps
+     - 267.4 ps on clock wires estimated on M6, equal at the four pins by construction; about 238 ps on the routed wires, the four pins within 1.7 ps
      - top's clock stage; the routed top with the flow's extraction
    * - Slice pin to its registers, mean
      - 200 ps
@@ -574,7 +574,7 @@ The budget splits the 595 ps of insertion and the 100 ps of skew between the top
      - slice's slow timing view
    * - Slice pin to its registers and macros, spread
      - 60 ps
-     - 92.7 ps: tag macros at 413.1 ps across both levels, the latest registers at 505.8 ps (NE slice)
+     - 92.7 ps: tag macros at 417.2 ps across both levels, the latest registers at 509.9 ps (NE slice)
      - flat clock check
    * - Tag macros ahead of the other macros
      - 35 ps, inside the slice's spread
@@ -582,14 +582,14 @@ The budget splits the 595 ps of insertion and the 100 ps of skew between the top
      - flat clock check, second pass
    * - Spine registers against the slices' registers
      - within half a delay buffer (11 ps) of their mean, each tap
-     - port column, spine and late-leaf taps balanced to 490.7 ps on placement-estimated wires; the spine's registers at 447.5 to 519.1 ps on the routed wires, the latest in the port column
+     - taps balanced on clock wires estimated on M6; the spine's registers at 451.5 to 493.4 ps on the routed wires, the latest in a return station
      - top's clock stage; flat clock check
    * - Sum
      - 595 ps insertion, 100 ps skew
-     - 519.1 ps and 106.0 ps (SS), 366.9 ps and 64.7 ps (FF)
+     - 509.9 ps and 92.7 ps (SS), 370.1 ps and 66.5 ps (FF)
      - flat clock check on the sign-off netlists and parasitics
 
-The insertion is met with 76 ps to spare, and the skew misses by 6.0 ps at SS. Each slice spreads its clock over about 92 ps from its tag macros to its latest registers, and the four slices now start within 1.7 ps of each other, since the nets above the leaves run on M6 and M7. The latest sinks are the port column's registers, 13 ps after the slices' latest. The taps are balanced on clock wires estimated on M5, and the trunk and branches on M6 and M7 reach the slices about 58 ps sooner than that estimate, while the port column's tap at the trunk's corner owes most of its delay to its chain of delay buffers. The tag macros, at about 413 ps, are early on purpose: their read data runs through the compare into the data and side addresses in one cycle, and with the tag macros clocked with the rest, every worst path of the slice started at their output (-42 ps at placement, second pass). The 100 ps therefore leaves about 7 ps for the spine's taps against the slices, which the balance of the taps must meet on the routed wires. The clock stage now balances them with the clock wires estimated on M6, and a trial of it to detailed routing put the spine's registers at 451.1 to 493.0 ps and the skew across both levels at 92.7 ps (SS, flow extraction); that flow has not been signed off.
+The insertion is met with 85 ps to spare and the skew with 7.3 ps, at SS, in ``make signoff`` from commit 2894cee (run record "Top sign-off with the taps balanced on M6"). Each slice spreads its clock over about 91 ps from its tag macros to its latest registers, and the four slices start within 1.7 ps of each other, since the nets above the leaves run on M6 and M7. The tag macros, at about 417 ps, are early on purpose: their read data runs through the compare into the data and side addresses in one cycle, and with the tag macros clocked with the rest, every worst path of the slice started at their output (-42 ps at placement, second pass). The 100 ps therefore leaves about 7 ps for the spine's taps against the slices, which the balance of the taps must meet on the routed wires. The clock stage balances them with the clock wires estimated on M6, the layer that the nets above the leaves are routed on. Balanced on M5 estimates, the taps put the slice pins 58 ps late in the estimate, and the port column's registers ended 13 ps after the slices' latest, for 106.0 ps of skew.
 
 RTL freeze
 ----------

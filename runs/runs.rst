@@ -458,6 +458,24 @@ Slack is in ps at the slow corner (SS Liberty, the SRAMs' typical view derated b
      - 0
      - 0 router violations; DRC passed
      - 30,330, 4,577 um2
+   * - Top, taps balanced on M6 estimates, ECO routed in sessions of its own (commit 6345f1a)
+     - top
+     - sign-off, SIGNOFF FAIL on the stale port skew pending row only
+     - -35.5 at global route, -30.9 routed, +12.3 signed off / +12.3
+     - 0.0
+     - +7.2 (FF)
+     - 0
+     - ECO routing 0 violations in its second session (DRT-1231 in the first); DRC passed
+     - 29,772, 4,531 um2
+   * - Both levels, pending list empty (commit 2894cee), no stage rebuilt
+     - slice and top
+     - ``make signoff``: SIGNOFF PASS at both levels, own checks pass
+     - +10.2 slice, +12.3 top
+     - 0.0
+     - +7.9 slice, +7.2 top (FF)
+     - 0
+     - 0 router violations; DRC passed
+     - slice 34,970; top 29,772
 
 Records of the runs that decided something:
 
@@ -481,3 +499,4 @@ Records of the runs that decided something:
 - Slice rebuild after the closure run: the top's DRC markers, the slice's grid and pin hold, trials of the top's fixes (``slice_rebuild.rst``)
 - Slice sign-off and the top on the rebuilt slice (``slice_signoff.rst``)
 - Top clock balance, clock slew and the routed slew repair (``top_clock_slew.rst``)
+- Top sign-off with the taps balanced on M6 (``top_m6_signoff.rst``)

@@ -15,7 +15,7 @@ The ECO stage read the routed top with its extracted parasitics, swapped 6 slew 
 
 The pin is a scan enable on ``net11580``, a branch of the ``scan_en`` tree with 59 loads, which the ECO had not touched. No new or resized cell stood within 5 um of the register, read on the legalized database saved just before routing. The retry in the same session began at 379 violations, the count at which the first attempt had stopped, came down from 1,142 to 379 in four iterations, and then held 379 for 60 iterations (246 shorts, 145 of them on M2, along the port column and the east end of the spine). The router keeps its state between calls in one session, so the second attempt started from the first's partial routes. The stage failed, and ``make signoff`` went on to sign off the previous build's databases, which was stopped, since those verdicts would not describe this build.
 
-Since commit 6345f1a the top's ECO saves the repaired level unrouted (``eco_unrouted.odb``, global routes included), and ``flow/vinson_tc/eco_route.tcl`` routes it in a session of its own. After DRT-1231 it destroys the wires of the nets on the named pins, saves the level and exits with status 3, and ``eco_route.sh`` starts a new session, up to three. The slice keeps the shared procedure, because a change to ``flow/lib/eco.tcl`` would rebuild the slice's views and the whole top, and its ECO has not met DRT-1231 since its rebuild.
+Since commit 6345f1a the top's ECO saves the repaired level unrouted (``eco_unrouted.odb``, global routes included), and ``flow/vinson_tc/eco_route.tcl`` routes it in a session of its own. After DRT-1231 it destroys the wires of the nets on the named pins, saves the level and exits with status 3, and ``eco_route.sh`` starts a new session, up to three. The slice keeps the shared procedure, because a change to ``flow/lib/eco.tcl`` would rebuild the slice's views and the whole top, and its ECO has not met DRT-1231 since its rebuild. ``eco_route.tcl`` therefore repeats the DRT-1231 handling of ``route_routed_level``, and the slice should move to the same two sessions when its ECO stage next has to run again.
 
 In ``make signoff`` from commit 6345f1a the first session stopped on the same pin, and the second routed the 396 nets:
 

@@ -10,47 +10,37 @@ The routed top level (slices blue, cells yellow, the clock trunk, root, branch a
 
 ## Status
 
-The design is **not signed off**, and this is release-candidate state, not release 1.0.
+Both levels are signed off. `SIGNOFF_RECORD=1 make signoff` from commit 2894cee gave SIGNOFF PASS for `vinson_tc_slice` (27 groups) and for `vinson_tc` (29 groups), and every one of the project's own checks passed on the netlists and parasitics that sign-off extracted (run record "Top sign-off with the taps balanced on M6"). The slice database is the one that the flow of commit 710b81c built, which the later change to the shared ECO procedure rewrote byte for byte, and the top was rebuilt from its clock stage with the flow of commit 6345f1a. The run from 2894cee rebuilt no stage, since no input had changed, and gave the same figures as the run from 6345f1a that built the top.
 
-The slice is signed off. `signoff run` gave SIGNOFF PASS for `vinson_tc_slice` (27 groups) on the slice that the flow of commit 710b81c built, and again in `make signoff` from commit 71791cd, whose slice database is identical to it.
-
-The top was built on that slice with the flow of commit 9511882 and signed off in full (run record "Top clock balance, clock slew and the routed slew repair"). Setup and hold are met in every mode and corner, slew and clock slew are met (worst data pin 0.3188 ns, worst clock pin 40.9 ps at TT), and DRC, LVS, IR drop (1.61 %), routing, equivalence, `levels` and the function checks pass. One sign-off item misses:
-
-- Port skew on `clk` at SS: 44.56 ps against 44.4 ps, one port column register of 1,780.
-
-The run's verdict was SIGNOFF FAIL on that item and on the two pending rows of slew and clock slew, which this build closed and which are removed.
-
-The project's own checks on sign-off's netlists and parasitics pass except the clock check across both levels: insertion 519.1 ps, skew 106.0 ps at SS against 100 ps. The four slices now see the clock within 1.7 ps of each other, and the port column's registers are the latest sinks. Both misses come from the clock stage balancing the spine's taps on clock wires estimated on M5, while the nets above the leaves are now routed on M6 and M7. Commit 5ddbc22 balances them on M6 estimates instead. A trial of that flow to detailed routing gave 92.7 ps of skew across both levels at SS with the flow's extraction (104.3 ps for the build above by the same measure), but its ECO and sign-off have not been run, so the figures below are still those of commit 9511882.
-
-`make handoff` wrote every view of both levels from these databases and read them back (LEF and Liberty with the netlists, SPEF with no unannotated net). The integration notes give the port budgets of this build.
-
-The RTL was frozen at commit 05b1818, and the changes since then, each with the report that called for it, are listed in the specification's RTL freeze section.
+Release 1.0 is described below. `signoff lock` matches the locked limits, and `signoff/pending` is empty.
 
 Closed:
 - Specification, interface and register map, integration notes, review table (doc/).
 - Murphi models of the L2 link and the slice pipeline (`make model`).
-- RTL of both levels at full size. The four-state reset check (`make x-check`) passes.
-- Testbench: bench, coverage and mutants pass at both levels, and CI runs all of them; gate-level simulation of the final netlists of both levels from every start, with MBIST and its planted faults reported as their macros.
-- The slice: SIGNOFF PASS.
-- The top: setup and hold in every mode and corner, slew, capacitance, clock slew, DRC, LVS, IR drop, routing, equivalence, crossings and `levels`.
-- Flat timing across both levels in every mode at SS and FF.
+- RTL of both levels at full size, frozen at commit 05b1818, with every later change and its reason in the specification's RTL freeze section. The four-state reset check (`make x-check`) passes.
+- Testbench: bench, coverage and mutants at both levels, run in CI; gate-level simulation of the final netlists of both levels, with MBIST and its planted faults reported as their macros.
+- Sign-off of both levels: setup and hold in every mode and corner, port skew, slew, capacitance, clock slew, DRC, LVS, IR drop, routing, equivalence, crossings and `levels`.
+- Flat timing across both levels in every mode at SS and FF, and clock insertion and skew across both levels.
 - Utilization, channels, SLVT share, chains, the one-gate rule and the scan shift simulation.
-- `DECODE_TEXELS` 4: hit latency 13 cycles and compressed line interval 8.0, both at their bounds; the bench also passes at 8.
+- `DECODE_TEXELS` 4: hit latency 13 cycles and compressed line interval 8.0, both at their bounds. The bench also passes at 8.
 - Hand-off views with their read-back, the slice pin order (`doc/slice_pin_order.txt`) and the per-slice port budgets (integration notes).
 
-Open (the signoff keys are in `signoff/pending`, the own checks' rows included):
-- Port skew at the top: 44.56 ps at SS against 44.4 ps, `g_port[3].u_port.input_addr[2]`.
-- Clock skew across both levels: 106.0 ps at SS. The port column's registers come 13 ps after the slices' latest registers. The flow of commit 5ddbc22 addresses it and waits for a full `make signoff`.
-- Release 1.0, which waits for SIGNOFF PASS at the top.
+Open, and limits of what was checked:
+- Every figure that involves the SRAM macros is an estimate. The kit's fakeram views are typical-only for timing (every constraint set derates them by 10 %), carry placeholder power, and have no layout, so their cells are empty in both GDS files.
+- The worst data pin of the top reads 0.320 ns of slew against the 0.320 ns limit at SS (`_23324_/Y`), met with no margin.
+- On several slice ports the spine takes more than its 355 ps share of the cycle, up to 123.5 ps more on the SW slice's miss valid. These paths close on margin that the slice leaves inside, which the flat timing check measures (integration notes, section Slice port budgets).
+- Sign-off's DRC runs the kit's deck on windows that the tool draws, not on the whole die: 212 of the top's 1,058 windows and 36 of the slice's 168 in the release runs.
+- Four slice mutants survive. Each changes nothing that the ports are specified to show (run record "Coverage and mutants").
+- The run of this release rebuilt no stage. Its databases come from the builds named above, and `make` found every stage current against the committed files by their content. A rebuild of both levels from an empty `build/` with the flow of this release has not been run.
 
 ## Targets and results
 
-Figures are from the slice's sign-off in `make signoff` at commit 71791cd (slice flow of commit 710b81c, database unchanged since), the sign-off of the top built on it with the flow of commit 9511882, and `make checks CHECKS_STAGE=signoff` on the netlists and parasitics of those two runs (run record "Top clock balance, clock slew and the routed slew repair").
+Figures are from `make signoff` at commit 2894cee: the sign-off of both levels and `make checks CHECKS_STAGE=signoff` on their netlists and parasitics (run record "Top sign-off with the taps balanced on M6"), and `scripts/cell_counts.py` on the final databases.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| Core clock, slice | 0.888 ns, every mode, SS and FF | setup +10.2 ps (SS), +158.5 ps (TT), +227.0 ps (FF), the same in `mbist`; `shift` +5,832 ps; hold +16.4 ps (SS), +11.7 ps (TT), +7.9 ps (FF) | slice sign-off, SIGNOFF PASS |
-| Core clock, top | 0.888 ns | setup +9.9 ps (SS), +134.2 ps (TT), +197.7 ps (FF), the same in `mbist`; `shift` +447.8 ps; hold +20.3 ps (SS), +12.0 ps (TT), +2.0 ps (FF) | top sign-off |
+| Core clock, slice | 0.888 ns, every mode, SS and FF | setup +10.2 ps (SS), +158.5 ps (TT), +227.0 ps (FF), the same in `mbist`; `shift` +5,832 ps; hold +16.4 ps (SS), +11.7 ps (TT), +7.9 ps (FF) | slice sign-off |
+| Core clock, top | 0.888 ns | setup +12.3 ps (SS), +141.1 ps (TT), +198.0 ps (FF), the same in `mbist`; `shift` +445.0 ps; hold +24.2 ps (SS), +14.8 ps (TT), +7.2 ps (FF) | top sign-off |
 | Hit latency | at most 13 cycles | 13 at `DECODE_TEXELS` 4 (12 at 8) | bench, `FIGURE hit_latency_cycles` |
 | Raw line interval | at most 4.0 cycles | 4.00 | bench, workload run |
 | Compressed line interval | at most 8.0 cycles | 8.00 at `DECODE_TEXELS` 4 (4.00 at 8) | bench, workload run |
@@ -58,15 +48,43 @@ Figures are from the slice's sign-off in `make signoff` at commit 71791cd (slice
 | Utilization | 52 % per slice, within 1 point | 51.4 % of the 204.6 x 75.9 um core (routed) | `check_floorplan.py` |
 | Channels | at most 12 um | 10.0 um between west and east slices | `check_floorplan.py` |
 | Die | 2:1, at most 106,000 um2 | 452.9 x 226.5 um (102,595 um2, 2.00:1), spine 66 um; slice 206.8 x 78.0 um | top floorplan |
-| SLVT share | at most 35 % | 7.7 % slice, 6.4 % spine, 7.5 % in all | `check_slvt.py` |
+| SLVT share | at most 35 % | 7.7 % slice, 6.1 % spine, 7.4 % in all | `check_slvt.py` |
 | One gate on macro pins | at most one | 0 of 2,236 macro input pins over one | `check_macro_pins.py` |
 | Scan chains | at most 400 flops, no slice crossing | slice 14 x 294 to 295, spine 21 x 291 to 373; shift simulation through all 77 chains (22,763 flops) passes | `check_floorplan.py`, `scan_shift_sim.py` |
 | Routing layers | slice M1-M6, top M1-M7 | slice on M2-M6, top on M2-M7, 0 router violations at both levels | sign-off routing |
-| Clock insertion and skew | 595 ps, 100 ps across both levels | 519.1 ps and **106.0 ps** (SS), 366.9 ps and 64.7 ps (FF) | `clock_tree_check.tcl` |
-| Port registers against their mean | 44.4 ps | **44.56 ps** at SS (`clk`), 84.2 ps (`hclk`, bar 100 ps) | top sign-off |
-| Static IR drop | 1 % slice, 2 % top | slice 0.745 %, top 1.61 % | sign-off |
-| Flat timing, every mode, both corners | met | setup +10.2 ps (SS), +197.7 ps (FF) in `func` and `mbist`; hold +20.3 ps (SS), +2.0 ps (FF); `shift` +447.8 ps setup, hold +2.0 ps (FF) | `flat_timing.tcl` |
-| Cells | the specification gives the measured counts | slice 34,970 placed and 2,264 taps (25,669 logic, 4,326 hold buffers, 3,518 repair buffers, 683 port buffers, 774 clock buffers); spine 30,330 placed and 4,798 taps (20,078 logic, 4,302 hold buffers, 3,823 repair buffers, 1,715 port buffers, 412 clock buffers) | `scripts/cell_counts.py` on the final databases |
+| Clock insertion and skew | 595 ps, 100 ps across both levels | 509.9 ps and 92.7 ps (SS), 370.1 ps and 66.5 ps (FF) | `clock_tree_check.tcl` |
+| Port registers against their mean | 44.4 ps | 23.3 ps at SS (`clk`), 88.5 ps (`hclk`, bar 100 ps) | top sign-off |
+| Clock slew | 60 ps at TT | 40.1 ps (top) | top sign-off |
+| Slew | 0.320 ns | 0.320 ns at SS, 0 pins over (top) | top sign-off |
+| Static IR drop | 1 % slice, 2 % top | slice 0.745 %, top 1.61 % (VSS; VDD 1.35 %), estimates | sign-off |
+| Power | none set | 236.3 mW at TT on the workload, 53.7 mW a slice (estimate) | sign-off power |
+| Flat timing, every mode, both corners | met | setup +10.2 ps (SS), +199.9 ps (FF) in `func` and `mbist`; hold +22.1 ps (SS), +7.2 ps (FF); `shift` +445.0 ps setup, hold +6.8 ps (FF) | `flat_timing.tcl` |
+| Cells | the specification gives the measured counts | slice 34,970 placed and 2,264 taps (25,669 logic, 4,326 hold buffers, 3,518 repair buffers, 683 port buffers, 774 clock buffers); spine 29,772 placed and 4,798 taps (20,078 logic, 3,776 hold buffers, 3,792 repair buffers, 1,715 port buffers, 411 clock buffers) | `scripts/cell_counts.py` on the final databases |
+
+## Release 1.0
+
+Release 1.0 is the design of commit 2894cee, whose `make signoff` signed off both levels. The release commit adds only documents to it, and the tag `v1.0` marks it. The release bars were then applied to the same databases at commit 6e2bc34, which differs from 2894cee only in documents. `signoff run signoff/vinson_tc_slice.toml --release` and `signoff run signoff/vinson_tc.toml --release` printed:
+
+```
+SIGNOFF PASS vinson_tc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+SIGNOFF PASS vinson_tc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+```
+
+Delivered, from `make handoff` on the databases of that run into `build/handoff/` (none of them committed):
+
+| view | slice | top |
+|---|---|---|
+| Layout | `vinson_tc_slice.gds` | `vinson_tc.gds` |
+| Abstract | `vinson_tc_slice.lef` | `vinson_tc.lef` |
+| Timing, slow, typical and fast | `vinson_tc_slice_{slow,typical,fast}.lib` | `vinson_tc_{slow,typical,fast}.lib` |
+| Netlist | `vinson_tc_slice.v` | `vinson_tc.v` |
+| Parasitics | `vinson_tc_slice.spef` | `vinson_tc.spef` |
+| Constraints | `func.sdc`, `mbist.sdc`, `shift.sdc` | `func.sdc`, `mbist.sdc`, `shift.sdc`, `chain_clock.tcl` |
+
+The read-back passed on all 21 views: the LEF and Liberty of each level loaded in OpenROAD with its netlist, and each SPEF annotated on its netlist with no driven net left without parasitics. The integration notes give the clocks, resets, power, routing, test and the per-slice port budgets, the interface chapter the MBIST register map, and `doc/slice_pin_order.txt` the slice pin order. The figures are those of the table above.
+
+The release carries the open items and the limits listed under Status.
+
 
 ## Building and testing
 

@@ -34,6 +34,7 @@ FORCE:
 
 SLICE_RTL := $(wildcard rtl/common/*.sv rtl/slice/*.sv)
 SLICE_SETUP := flow/vinson_tc_slice/setup.tcl $(FLOW_LIB)
+SLICE_SDC := constraints/vinson_tc_slice/func.sdc constraints/vinson_tc_slice/port_budgets.tcl
 
 $(SLICE)/synth.stamp: FORCE
 	$(call stamp,,$(SLICE_RTL) $(SLICE_SETUP) flow/lib/synth.tcl flow/vinson_tc_slice/synth.tcl)
@@ -41,17 +42,17 @@ $(SLICE)/synth.v: $(SLICE)/synth.stamp
 	$(call run,$(YOSYS) -c flow/vinson_tc_slice/synth.tcl,$(SLICE)/logs/synth.log)
 
 $(SLICE)/floorplan.stamp: $(SLICE)/synth.stamp FORCE
-	$(call stamp,$<,$(SLICE_SETUP) flow/vinson_tc/setup.tcl flow/vinson_tc_slice/floorplan.tcl flow/vinson_tc_slice/power_grid.tcl constraints/vinson_tc_slice/func.sdc)
+	$(call stamp,$<,$(SLICE_SETUP) flow/vinson_tc/setup.tcl flow/vinson_tc_slice/floorplan.tcl flow/vinson_tc_slice/power_grid.tcl $(SLICE_SDC))
 $(SLICE)/floorplan.odb: $(SLICE)/floorplan.stamp | $(SLICE)/synth.v
 	$(call run,$(OPENROAD) flow/vinson_tc_slice/floorplan.tcl,$(SLICE)/logs/floorplan.log)
 
 $(SLICE)/global_place.stamp: $(SLICE)/floorplan.stamp FORCE
-	$(call stamp,$<,$(SLICE_SETUP) flow/vinson_tc_slice/global_place.tcl scripts/scan_insert.tcl constraints/vinson_tc_slice/func.sdc)
+	$(call stamp,$<,$(SLICE_SETUP) flow/vinson_tc_slice/global_place.tcl scripts/scan_insert.tcl $(SLICE_SDC))
 $(SLICE)/global_place.odb: $(SLICE)/global_place.stamp | $(SLICE)/floorplan.odb
 	$(call run,$(OPENROAD) flow/vinson_tc_slice/global_place.tcl,$(SLICE)/logs/global_place.log)
 
 $(SLICE)/place.stamp: $(SLICE)/global_place.stamp FORCE
-	$(call stamp,$<,$(SLICE_SETUP) flow/vinson_tc_slice/place.tcl constraints/vinson_tc_slice/func.sdc)
+	$(call stamp,$<,$(SLICE_SETUP) flow/vinson_tc_slice/place.tcl $(SLICE_SDC))
 $(SLICE)/place.odb: $(SLICE)/place.stamp | $(SLICE)/global_place.odb
 	$(call run,$(OPENROAD) flow/vinson_tc_slice/place.tcl,$(SLICE)/logs/place.log)
 
@@ -61,12 +62,12 @@ $(SLICE)/reports/place_%_paths.txt: $(SLICE)/timing.stamp | $(SLICE)/place.odb
 	$(call run,env FLOW_MODE=$* $(OPENROAD) flow/vinson_tc_slice/timing.tcl,$(SLICE)/logs/timing_$*.log)
 
 $(SLICE)/clock.stamp: $(SLICE)/place.stamp FORCE
-	$(call stamp,$<,$(SLICE_SETUP) flow/lib/clock.tcl flow/lib/hold.tcl flow/vinson_tc_slice/clock.tcl constraints/vinson_tc_slice/func.sdc)
+	$(call stamp,$<,$(SLICE_SETUP) flow/lib/clock.tcl flow/lib/hold.tcl scripts/scan_insert.tcl flow/vinson_tc_slice/clock.tcl $(SLICE_SDC))
 $(SLICE)/clock.odb: $(SLICE)/clock.stamp | $(SLICE)/place.odb
 	$(call run,$(OPENROAD) flow/vinson_tc_slice/clock.tcl,$(SLICE)/logs/clock.log)
 
 $(SLICE)/global_route.stamp: $(SLICE)/clock.stamp FORCE
-	$(call stamp,$<,$(SLICE_SETUP) flow/lib/hold.tcl flow/vinson_tc_slice/global_route.tcl constraints/vinson_tc_slice/func.sdc)
+	$(call stamp,$<,$(SLICE_SETUP) flow/lib/hold.tcl flow/vinson_tc_slice/global_route.tcl $(SLICE_SDC))
 $(SLICE)/global_route.odb: $(SLICE)/global_route.stamp | $(SLICE)/clock.odb
 	$(call run,$(OPENROAD) flow/vinson_tc_slice/global_route.tcl,$(SLICE)/logs/global_route.log)
 
@@ -76,10 +77,12 @@ $(SLICE)/route.odb: $(SLICE)/route.stamp | $(SLICE)/global_route.odb
 	$(call run,$(OPENROAD) flow/vinson_tc_slice/route.tcl,$(SLICE)/logs/route.log)
 
 $(SLICE)/eco.stamp: $(SLICE)/route.stamp FORCE
-	$(call stamp,$<,$(SLICE_SETUP) flow/lib/eco.tcl flow/lib/extract.tcl flow/vinson_tc_slice/eco_repair.tcl flow/vinson_tc_slice/eco.tcl)
+	$(call stamp,$<,$(SLICE_SETUP) flow/lib/hold.tcl flow/lib/eco.tcl flow/lib/extract.tcl flow/vinson_tc_slice/eco_repair.tcl \
+		flow/lib/eco_route.tcl flow/lib/eco_route.sh flow/vinson_tc_slice/eco.tcl)
 $(SLICE)/eco.odb: $(SLICE)/eco.stamp | $(SLICE)/route.odb
 	$(call run,env FLOW_LEVEL=vinson_tc_slice FLOW_STAGE=route $(OPENROAD) flow/lib/extract.tcl,$(SLICE)/logs/extract_route.log)
 	$(call run,$(OPENROAD) flow/vinson_tc_slice/eco_repair.tcl,$(SLICE)/logs/eco_repair.log)
+	$(call run,env FLOW_LEVEL=vinson_tc_slice bash flow/lib/eco_route.sh $(OPENROAD),$(SLICE)/logs/eco_route.log)
 	$(call run,env FLOW_LEVEL=vinson_tc_slice FLOW_STAGE=eco_repair $(OPENROAD) flow/lib/extract.tcl,$(SLICE)/logs/extract_eco_repair.log)
 	$(call run,$(OPENROAD) flow/vinson_tc_slice/eco.tcl,$(SLICE)/logs/eco.log)
 
@@ -93,7 +96,7 @@ $(SLICE)/final.gds: $(SLICE)/final.stamp flow/lib/gds.sh | $(SLICE)/final.odb
 
 # one corner a session, since with several loaded every view gets the slow delays
 $(SLICE)/views.stamp: $(SLICE)/final.stamp FORCE
-	$(call stamp,$<,$(SLICE_SETUP) flow/vinson_tc_slice/views.tcl constraints/vinson_tc_slice/func.sdc)
+	$(call stamp,$<,$(SLICE_SETUP) flow/vinson_tc_slice/views.tcl $(SLICE_SDC))
 $(SLICE)/vinson_tc_slice_%.lib: $(SLICE)/views.stamp | $(SLICE)/final.odb
 	$(call run,env VIEW_CORNER=$* $(OPENROAD) flow/vinson_tc_slice/views.tcl,$(SLICE)/logs/views_$*.log)
 $(SLICE)/vinson_tc_slice.lef: $(SLICE)/vinson_tc_slice_slow.lib
@@ -148,7 +151,7 @@ $(TOP)/reports/place_%_paths.txt: $(TOP)/timing.stamp | $(TOP)/place.odb
 	$(call run,env FLOW_MODE=$* $(OPENROAD) flow/vinson_tc/timing.tcl,$(TOP)/logs/timing_$*.log)
 
 $(TOP)/clock.stamp: $(TOP)/place.stamp $(SLICE)/views.stamp FORCE
-	$(call stamp,$(TOP)/place.stamp $(SLICE)/views.stamp,$(TOP_SETUP) flow/lib/clock.tcl flow/lib/hold.tcl flow/vinson_tc/clock.tcl $(TOP_SDC))
+	$(call stamp,$(TOP)/place.stamp $(SLICE)/views.stamp,$(TOP_SETUP) flow/lib/clock.tcl flow/lib/hold.tcl scripts/scan_insert.tcl flow/vinson_tc/clock.tcl $(TOP_SDC))
 $(TOP)/clock.odb: $(TOP)/clock.stamp | $(TOP)/place.odb
 	$(call run,$(OPENROAD) flow/vinson_tc/clock.tcl,$(TOP)/logs/clock.log)
 
@@ -163,11 +166,12 @@ $(TOP)/route.odb: $(TOP)/route.stamp | $(TOP)/global_route.odb
 	$(call run,$(OPENROAD) flow/vinson_tc/route.tcl,$(TOP)/logs/route.log)
 
 $(TOP)/eco.stamp: $(TOP)/route.stamp FORCE
-	$(call stamp,$<,$(TOP_SETUP) flow/lib/eco.tcl flow/lib/extract.tcl flow/vinson_tc/eco_repair.tcl flow/vinson_tc/eco_route.tcl flow/vinson_tc/eco_route.sh flow/vinson_tc/eco.tcl)
+	$(call stamp,$<,$(TOP_SETUP) flow/lib/hold.tcl flow/lib/eco.tcl flow/lib/extract.tcl flow/vinson_tc/eco_repair.tcl \
+		flow/lib/eco_route.tcl flow/lib/eco_route.sh flow/vinson_tc/eco.tcl)
 $(TOP)/eco.odb: $(TOP)/eco.stamp | $(TOP)/route.odb
 	$(call run,env FLOW_LEVEL=vinson_tc FLOW_STAGE=route $(OPENROAD) flow/lib/extract.tcl,$(TOP)/logs/extract_route.log)
 	$(call run,$(OPENROAD) flow/vinson_tc/eco_repair.tcl,$(TOP)/logs/eco_repair.log)
-	$(call run,bash flow/vinson_tc/eco_route.sh $(OPENROAD),$(TOP)/logs/eco_route.log)
+	$(call run,env FLOW_LEVEL=vinson_tc bash flow/lib/eco_route.sh $(OPENROAD),$(TOP)/logs/eco_route.log)
 	$(call run,env FLOW_LEVEL=vinson_tc FLOW_STAGE=eco_repair $(OPENROAD) flow/lib/extract.tcl,$(TOP)/logs/extract_eco_repair.log)
 	$(call run,$(OPENROAD) flow/vinson_tc/eco.tcl,$(TOP)/logs/eco.log)
 

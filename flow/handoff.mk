@@ -33,7 +33,8 @@ HANDOFF_MANIFEST := \
 	$(foreach corner,$(HANDOFF_CORNERS),vinson_tc_slice/vinson_tc_slice_$(corner).lib:timing-$(corner):flow/vinson_tc_slice/views.tcl) \
 	vinson_tc_slice/vinson_tc_slice.v:netlist:flow/vinson_tc_slice/finish.tcl \
 	vinson_tc_slice/vinson_tc_slice.spef:parasitics:flow/vinson_tc_slice/finish.tcl \
-	$(foreach mode,$(HANDOFF_MODES),vinson_tc_slice/$(mode).sdc:constraints-$(mode):constraints/vinson_tc_slice)
+	$(foreach mode,$(HANDOFF_MODES),vinson_tc_slice/$(mode).sdc:constraints-$(mode):constraints/vinson_tc_slice) \
+	vinson_tc_slice/port_budgets.tcl:constraints-ports:constraints/vinson_tc_slice
 HANDOFF_FILES := $(foreach entry,$(HANDOFF_MANIFEST),$(HANDOFF)/$(firstword $(subst :, ,$(entry))))
 
 # slice
@@ -47,6 +48,8 @@ $(HANDOFF)/vinson_tc_slice/vinson_tc_slice.spef: $(HANDOFF_SLICE)/final.spef FOR
 $(HANDOFF)/vinson_tc_slice/vinson_tc_slice%: $(HANDOFF_SLICE)/vinson_tc_slice% FORCE
 	$(copy)
 $(HANDOFF)/vinson_tc_slice/%.sdc: constraints/vinson_tc_slice/%.sdc FORCE
+	$(copy)
+$(HANDOFF)/vinson_tc_slice/port_budgets.tcl: constraints/vinson_tc_slice/port_budgets.tcl FORCE
 	$(copy)
 
 # top, whose abstract and timing views are written here, one corner a session

@@ -1,5 +1,6 @@
 # openroad -python scripts/cell_counts.py DATABASE [DATABASE ...]
-# Placed cells of each level by origin, from the instance names that each tool gives its cells.
+# Placed cells of each level by origin, with their area, from the instance names that each tool gives
+# its cells.
 
 import re
 import sys
@@ -23,6 +24,8 @@ def count(path):
     block = design.getBlock()
     counts = {name: 0 for name, _ in CLASSES}
     counts["synthesized logic"] = 0
+    areas = dict.fromkeys(counts, 0.0)
+    micron = block.getDbUnitsPerMicron()
     macros = 0
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -32,13 +35,15 @@ def count(path):
         if master.getName().startswith(PHYSICAL_ONLY):
             continue
         name = inst.getName()
+        area = master.getWidth() * master.getHeight() / micron / micron
         for label, pattern in CLASSES:
             if re.match(pattern, name):
-                counts[label] += 1
                 break
         else:
-            counts["synthesized logic"] += 1
-    return block.getName(), counts, macros
+            label = "synthesized logic"
+        counts[label] += 1
+        areas[label] += area
+    return block.getName(), counts, areas, macros
 
 
 def main():
@@ -46,11 +51,12 @@ def main():
         print("usage: openroad -python scripts/cell_counts.py DATABASE [DATABASE ...]")
         return 1
     for path in sys.argv[1:]:
-        name, counts, macros = count(path)
+        name, counts, areas, macros = count(path)
         total = sum(counts.values())
-        print(f"{name} ({path}): {total} cells, {macros} macros")
+        logic = sum(value for label, value in areas.items() if label != "taps")
+        print(f"{name} ({path}): {total} cells, {macros} macros, {logic:.1f} um2 of standard cells without taps")
         for label, value in counts.items():
-            print(f"  {label:30s} {value:7d}")
+            print(f"  {label:30s} {value:7d} {areas[label]:9.1f} um2")
     return 0
 
 

@@ -378,3 +378,252 @@ proc scan_stitch {max_length report} {
     }
     close $channel
 }
+
+# the flop whose scan input a net feeds, through the port's buffers, or NULL
+proc scan_next_flop {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# The chains as stitched: for each scan port, its clock, the net that feeds the first flop and the
+# terminal that takes the last flop's output (the port's buffer or the port itself).
+proc scan_chains_found {domains} {
+    set block [ord::get_db_block]
+    set chains {}
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+            continue
+        }
+        set head [$bterm getNet]
+        set first [scan_next_flop $head]
+        while {$first eq "NULL"} {
+            set buffer ""
+            foreach iterm [$head getITerms] {
+                if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                    set buffer [$iterm getInst]
+                }
+            }
+            if {$buffer eq ""} {
+                break
+            }
+            set head [[$buffer findITerm Y] getNet]
+            set first [scan_next_flop $head]
+        }
+        if {$first eq "NULL"} {
+            error "scan: scan_in\[$index\] feeds no chain"
+        }
+
+        set out [$block findBTerm "scan_out\[$index\]"]
+        set flop $first
+        set count 1
+        while 1 {
+            set net [$flop findITerm QN]
+            set net [$net getNet]
+            set next [scan_next_flop $net]
+            if {$next eq "NULL"} {
+                break
+            }
+            set flop $next
+            incr count
+        }
+        set tail ""
+        foreach bterm_out [$net getBTerms] {
+            if {$bterm_out eq $out} {
+                set tail $out
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]
+                && [[[[$iterm getInst] findITerm Y] getNet] getBTerms] eq $out} {
+                set tail $iterm
+            }
+        }
+        if {$tail eq ""} {
+            error "scan: chain $index ends at [$flop getName] without reaching scan_out\[$index\]"
+        }
+        dict set chains $index [dict create clock [dict get $domains [$first getName]] head $head tail $tail \
+            length $count]
+    }
+    return $chains
+}
+
+# After the clock tree. Each clock's chains are stitched again leaf by leaf, so that most hops join two
+# flops on one clock net: a hop between leaves met hold at the fast corner only behind a buffer or two,
+# and 2,800 of a slice's 4,326 hold buffers stood on scan inputs. The leaves are taken in strips away
+# from the scan ports and back as before, and each leaf's flops in nearest-neighbour order.
+proc scan_restitch {max_length report} {
+    set block [ord::get_db_block]
+    set domains [scan_domains]
+    set chains [scan_chains_found $domains]
+
+    set leaves {}
+    foreach inst [scan_flops] {
+        set clock [dict get $domains [$inst getName]]
+        dict lappend leaves $clock [[$inst findITerm CLK] getNet] $inst
+    }
+
+    set channel [open $report w]
+    puts $channel [format "%-6s %-6s %6s %6s  %s" chain clock flops leaves "first ... last"]
+    set total_hops 0
+    set leaf_hops 0
+    foreach clock [lsort -unique [lmap {index chain} $chains {dict get $chain clock}]] {
+        set ports {}
+        dict for {index chain} $chains {
+            if {[dict get $chain clock] eq $clock} {
+                lappend ports $index
+            }
+        }
+        # each leaf as one unit at its flops' centroid
+        set groups {}
+        foreach {net inst} [dict get $leaves $clock] {
+            dict lappend groups [$net getName] $inst
+        }
+        set units {}
+        dict for {name flops} $groups {
+            set sum_x 0
+            set sum_y 0
+            foreach inst $flops {
+                lassign [$inst getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            lappend units [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}] $flops]
+        }
+        set ordered [scan_order_units $units [llength $ports] [scan_port_edge $ports]]
+
+        foreach strip $ordered {
+            set chain {}
+            set x ""
+            set y ""
+            foreach flops $strip {
+                foreach inst [scan_nearest_order $flops $x $y] {
+                    lappend chain $inst
+                    lassign [$inst getLocation] x y
+                }
+            }
+            if {[llength $chain] > $max_length} {
+                close $channel
+                error "scan: chain of $clock holds [llength $chain] flops, over $max_length"
+            }
+            set index [scan_nearest_port $chain $ports]
+            set ports [lsearch -all -inline -not -exact $ports $index]
+            set found [dict get $chains $index]
+
+            foreach inst $chain {
+                [$inst findITerm SI] disconnect
+            }
+            [dict get $found tail] disconnect
+            set previous [dict get $found head]
+            set previous_leaf ""
+            foreach inst $chain {
+                [$inst findITerm SI] connect $previous
+                set leaf [[$inst findITerm CLK] getNet]
+                if {$previous_leaf ne ""} {
+                    incr total_hops
+                    if {$leaf eq $previous_leaf} {
+                        incr leaf_hops
+                    }
+                }
+                set previous_leaf $leaf
+                set previous [scan_net_of [$inst findITerm QN]]
+            }
+            [dict get $found tail] connect $previous
+            set count [llength [lsort -unique [lmap inst $chain {[[$inst findITerm CLK] getNet] getName}]]]
+            puts $channel [format "%-6d %-6s %6d %6d  %s ... %s" $index $clock [llength $chain] $count \
+                [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+        }
+        if {[llength $ports]} {
+            close $channel
+            error "scan: ports $ports of $clock left without a chain"
+        }
+    }
+    close $channel
+    puts "scan_restitch: $leaf_hops of $total_hops hops within one clock net"
+}
+
+# Units {x y flops} in strips away from the port edge, out along one half of each strip and back along
+# the other. Strips are cut by flop count, so that the chains come out about equal.
+proc scan_order_units {units count edge} {
+    set across [expr {$edge in {south north} ? 0 : 1}]
+    set along [expr {1 - $across}]
+    set outward [expr {$edge in {south west} ? "-increasing" : "-decreasing"}]
+    set back [expr {$outward eq "-increasing" ? "-decreasing" : "-increasing"}]
+    set units [lsort -integer -index $across $units]
+    set total 0
+    foreach unit $units {
+        incr total [llength [lindex $unit 2]]
+    }
+    set strips {}
+    set strip {}
+    set filled 0
+    set cut 1
+    foreach unit $units {
+        lappend strip $unit
+        incr filled [llength [lindex $unit 2]]
+        if {$cut < $count && $filled >= double($cut) * $total / $count} {
+            lappend strips $strip
+            set strip {}
+            incr cut
+        }
+    }
+    lappend strips $strip
+    if {[llength $strips] != $count} {
+        error "scan: [llength $strips] strips for $count chains"
+    }
+
+    set ordered {}
+    foreach strip $strips {
+        set size 0
+        foreach unit $strip {
+            incr size [llength [lindex $unit 2]]
+        }
+        # the half nearer the strip's low side goes out, the rest comes back
+        set low {}
+        set high {}
+        set half 0
+        foreach unit [lsort -integer -index $across $strip] {
+            if {$half < $size / 2} {
+                lappend low $unit
+                incr half [llength [lindex $unit 2]]
+            } else {
+                lappend high $unit
+            }
+        }
+        set out [lsort -integer $outward -index $along $low]
+        set in [lsort -integer $back -index $along $high]
+        lappend ordered [lmap unit [concat $out $in] {lindex $unit 2}]
+    }
+    return $ordered
+}
+
+# flops in nearest-neighbour order from a point, or from the first flop when no point is given
+proc scan_nearest_order {flops x y} {
+    set left $flops
+    set order {}
+    if {$x eq ""} {
+        lassign [[lindex $left 0] getLocation] x y
+    }
+    while {[llength $left]} {
+        set best 0
+        set best_distance ""
+        set position 0
+        foreach inst $left {
+            lassign [$inst getLocation] fx fy
+            set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $position
+                set best_distance $distance
+            }
+            incr position
+        }
+        set inst [lindex $left $best]
+        lappend order $inst
+        lassign [$inst getLocation] x y
+        set left [lreplace $left $best $best]
+    }
+    return $order
+}

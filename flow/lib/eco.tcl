@@ -189,9 +189,11 @@ proc placement_signature {inst} {
 
 # Slew, capacitance and hold repair on the routed level, read with its extracted parasitics. Buffers go in
 # where repair puts them, and only they and the resized cells are legalized, with every other cell locked.
-# The nets whose pins were added, moved or resized lose their wires and are routed again, global route
-# first and then the detailed router; every other wire stays as it is.
-proc repair_routed {hold_margin fillers drc_report {repair_slew 1}} {
+# The nets whose pins were added, moved or resized lose their wires and get global routes; every other
+# wire stays as it is. The caller saves the level with those nets unrouted, and eco_route.tcl routes them in
+# sessions of its own, because the router keeps its state after DRT-1231: a second attempt in the top's
+# session started from the first's partial routes and stayed at 379 violations for 60 iterations.
+proc repair_routed {hold_margin fillers {repair_slew 1}} {
     set block [ord::get_db_block]
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -210,7 +212,9 @@ proc repair_routed {hold_margin fillers drc_report {repair_slew 1}} {
     }
     unset_case_analysis [get_ports scan_en]
     puts [format "repair_routed: worst hold slack %.1f ps before repair" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold_with_delay_cells {
+        repair_timing -hold -hold_margin $hold_margin
+    }
     puts [format "repair_routed: worst hold slack %.1f ps after repair" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     set_case_analysis 0 [get_ports scan_en]
 
@@ -274,7 +278,6 @@ proc repair_routed {hold_margin fillers drc_report {repair_slew 1}} {
     global_route -end_incremental
     filler_placement $fillers
     global_connect
-    # the detailed router passes over the whole level however few nets changed, so it runs only for a change
     set unrouted 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {SIGNAL CLOCK} && [$net getITermCount] + [$net getBTermCount] > 1
@@ -283,53 +286,4 @@ proc repair_routed {hold_margin fillers drc_report {repair_slew 1}} {
         }
     }
     puts "repair_routed: $unrouted nets without wires"
-    if {$changed == 0 && $unrouted == 0} {
-        return
-    }
-    route_routed_level $block $drc_report
-}
-
-# Detailed routing of a level after an ECO. The router can stop with DRT-1231, a pin without an access
-# point, on a net that the ECO did not touch but whose pin now stands beside a new or resized cell (the
-# slice's first ECO stopped so after 8 minutes on two scan enable pins). The wires of those pins' nets
-# are then destroyed too and the router runs again, up to three times.
-proc route_routed_level {block drc_report} {
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        set route_log ""
-        set command [list detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter 64 \
-            -verbose 1]
-        if {![catch {tee -variable route_log $command} result]} {
-            # the router ends after its last iteration whatever is left, so what is left stops the stage
-            set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
-            if {![llength $counts]} {
-                error "route_routed_level: no violation count in the router's log"
-            }
-            if {[lindex $counts end] != 0} {
-                error "route_routed_level: [lindex $counts end] violations left after detailed routing, see $drc_report"
-            }
-            return
-        }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-        if {![string match *DRT-1231* $result] || ![llength $pins]} {
-            error $result
-        }
-        set nets {}
-        foreach {- name} $pins {
-            set iterm [$block findITerm $name]
-            if {$iterm eq "NULL"} {
-                set iterm [$block findITerm [string map {\\ {}} $name]]
-            }
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                error "route_routed_level: pin $name of DRT-1231 not found"
-            }
-            dict set nets [[$iterm getNet] getName] [$iterm getNet]
-        }
-        dict for {name net} $nets {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        puts "route_routed_level: attempt $attempt stopped on DRT-1231, wires of [dict size $nets] nets destroyed: [dict keys $nets]"
-    }
-    error "route_routed_level: DRT-1231 after three attempts"
 }

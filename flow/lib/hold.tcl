@@ -82,3 +82,21 @@ proc repair_input_hold {margin buffer_cell setup_reserve estimate {rounds 10} {p
     }
     puts "repair_input_hold: $total buffers in front of input pins on pin paths"
 }
+
+# Hold repair may use the kit's delay cells, which the stock dont_use pattern *xp* bars along with the
+# small logic cells, and which stay barred for logic and slew repair. HB4xp67 gives about 45 ps at the
+# fast corner for 1.4 times the area of a BUFx2, which gives 23 ps, so a path needs half the cells.
+# A delay cell costs as much setup per ps of hold as a buffer, yet comes only in large steps, so a
+# second pass with buffers alone takes the paths that had no setup room for a whole delay cell. The
+# script names its cell hold_buffer and scales its setup reserve by hold_scale, the cell's delay at the
+# slow corner against a BUFx2's.
+proc repair_hold_with_delay_cells {script} {
+    unset_dont_use $::hold_cells
+    set ::hold_buffer HB4xp67_ASAP7_75t_R
+    set ::hold_scale 2.2
+    uplevel 1 $script
+    set_dont_use $::hold_cells
+    set ::hold_buffer BUFx2_ASAP7_75t_R
+    set ::hold_scale 1.0
+    uplevel 1 $script
+}

@@ -5,6 +5,7 @@ source flow/lib/floorplan.tcl
 source flow/lib/clock.tcl
 source flow/lib/report.tcl
 source flow/lib/hold.tcl
+source scripts/scan_insert.tcl
 
 read_platform [list $slice_view] {slow fast}
 read_db $build_dir/place.odb
@@ -365,6 +366,7 @@ while 1 {
 
 # the delay chains stand on their taps' spots until here
 detailed_placement
+scan_restitch $max_chain_length [report_file scan_chains_clock.txt]
 
 report_clock_latency -digits 1 > [report_file clock_latency.txt]
 
@@ -377,9 +379,7 @@ set_false_path -setup -from [get_cells {*bist_select$*}]
 
 # repair
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-# Each hold buffer on a pin path costs about 35 ps of setup at the slow corner, and the fill data pins
-# had room for no more than their hold needs: hold is repaired to 8 ps here, the pins' paths first, so
-# that repair_timing finds them met, and every path to 5 ps on the extracted wires in the ECO stage.
+# Hold on the pins' paths first, so that repair_timing finds them met, to the clock stage's margin.
 # A round's buffers stand stacked at their pins until legalized, and then each gives 17 to 21 ps at the
 # fast corner instead of 11: measured stacked, the fill data pins took seven buffers where three met
 # the margin, and their setup missed by 73 ps. Each round is legalized before it is measured.
@@ -387,12 +387,13 @@ proc legalized_placement_estimate {} {
     detailed_placement -max_displacement {150 100}
     estimate_parasitics -placement
 }
-set input_hold_margin 8
-repair_input_hold $input_hold_margin BUFx2_ASAP7_75t_R 45 legalized_placement_estimate
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $input_hold_margin
-repair_input_hold $input_hold_margin BUFx2_ASAP7_75t_R 40 legalized_placement_estimate 10 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_en]
+repair_hold_with_delay_cells {
+    repair_input_hold $clock_hold_margin $hold_buffer [expr {45 * $hold_scale}] legalized_placement_estimate
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $clock_hold_margin
+    repair_input_hold $clock_hold_margin $hold_buffer [expr {40 * $hold_scale}] legalized_placement_estimate 10 [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_en]
+}
 detailed_placement -max_displacement {150 100}
 check_placement -verbose
 check_constraints

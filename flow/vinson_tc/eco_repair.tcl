@@ -3,6 +3,7 @@ source flow/lib/platform.tcl
 source flow/lib/checks.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/report.tcl
+source flow/lib/hold.tcl
 source flow/lib/eco.tcl
 
 read_platform [list $slice_view] {slow fast}
@@ -24,14 +25,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $t
 set_dont_use $dont_use
 report_stage route func
 
+# slew is repaired to 5 % inside the kit's 320 ps, the margin that sign-off's own extraction is given
+set_max_transition 304 [current_design]
+
 set fillers [fill_masters $fill_cells]
 # Slew and hold on the extracted wires. Hold is repaired to 8 ps: repaired to 5 ps, an input path of the
 # port column read 0.3 ps once the repaired nets were extracted again and -0.8 ps at sign-off (FF), since
 # the wires of the buffers and the reference register's clock move after the repair.
-# The router keeps its state after DRT-1231: a second attempt in the same session started from the
-# first's partial routes and stayed at 379 violations for 60 iterations. The level is therefore saved
-# legalized and unrouted here, and eco_route.tcl routes it, each attempt in a session of its own.
-proc route_routed_level {block drc_report} {}
-repair_routed 8 $fillers [report_file eco_repair_drc.rpt]
+repair_routed 8 $fillers
 check_placement -verbose
 save_stage eco_unrouted

@@ -40,20 +40,19 @@ repair_design -slew_margin 10
 # No setup repair here: after the tree every failing endpoint of the top lies behind a slice's req_ready,
 # whose path through the crossbar to the port buffers needs an RTL change, and setup repair spent over
 # ten minutes on them at this stage without moving the worst slack.
-# Each hold buffer on a pin path costs about 35 ps of setup at the slow corner, and the fill data pins
-# had room for no more than their hold needs: hold is repaired to 8 ps here, the pins' paths first, so
-# that repair_timing finds them met, and every path to 5 ps on the extracted wires in the ECO stage.
+# hold on the pins' paths first, so that repair_timing finds them met
 # each round is legalized before it is measured, as in the clock stage
 proc legalized_route_estimate {} {
     detailed_placement -max_displacement {150 100}
     estimate_parasitics -global_routing
 }
-set input_hold_margin 8
-repair_input_hold $input_hold_margin BUFx2_ASAP7_75t_R 45 legalized_route_estimate
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $input_hold_margin
-repair_input_hold $input_hold_margin BUFx2_ASAP7_75t_R 40 legalized_route_estimate 10 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_en]
+repair_hold_with_delay_cells {
+    repair_input_hold $route_hold_margin $hold_buffer [expr {45 * $hold_scale}] legalized_route_estimate
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $route_hold_margin
+    repair_input_hold $route_hold_margin $hold_buffer [expr {40 * $hold_scale}] legalized_route_estimate 10 [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_en]
+}
 detailed_placement -max_displacement {150 100}
 global_route -end_incremental -congestion_report_file [report_file congestion_repaired.rpt] -allow_congestion
 check_placement -verbose

@@ -18,12 +18,14 @@ set asynchronous_inputs {rst_n hresetn}
 
 # floorplan
 # West to east: the 25 um port column with the texture unit registers, a slice, a 10 um channel and a
-# slice; north to south: two slices, the 66 um spine and two mirrored slices. The spine carries the
-# 1,204 texture unit wires through its west mouth at about 55 % of its free M4 and M6 tracks.
+# slice; north to south: two slices, the spine and two mirrored slices. The spine's height is set by the
+# wires through its west mouth, its busiest cut: 1,201 nets crossed it on M4 and M6 in the routed top
+# of release 1.0 (1,686 with M2). At 55 % of the tracks that M4 (20.8 an um) and M6 (15.6 an um, less
+# 12 % under its straps) leave, they need 63.5 um.
 set core_margin 2.16
 set port_column 25.0
 set slice_channel 10.0
-set spine_height 66.0
+set spine_height 63.5
 set macro_halo 2.0
 set port_register_depth 3
 
@@ -71,7 +73,13 @@ set clock_buffer BUFx12_ASAP7_75t_SL
 set delay_buffer BUFx4_ASAP7_75t_SL
 set clock_wire_layer M5
 set trunk_layers {M6 M7}
-set hold_margin 15
+# Hold margins by stage. The clock stage repairs only what misses on placement estimates, since
+# global route measures every path again on its routes. Global route and the ECO repair to 8 ps: each
+# hold buffer on a pin path costs about 35 ps of setup at the slow corner and the fill data pins had room
+# for no more than their hold needs, and the ECO's reason stands beside its repair.
+set clock_hold_margin 0
+set route_hold_margin 8
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # repair aims a little past zero, since extraction and the views move slack by a few ps
 set setup_margin 10

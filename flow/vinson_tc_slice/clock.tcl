@@ -5,6 +5,7 @@ source flow/lib/floorplan.tcl
 source flow/lib/clock.tcl
 source flow/lib/report.tcl
 source flow/lib/hold.tcl
+source scripts/scan_insert.tcl
 
 read_platform {} {slow fast}
 read_db $build_dir/place.odb
@@ -26,6 +27,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer -sink_
 attach_macro_clocks $macro_clocks $clock_root_buffer {fakeram_32x46 4}
 repair_clock_nets
 detailed_placement
+scan_restitch $max_chain_length [report_file scan_chains_clock.txt]
 
 # The clock nets keep the default rule. Three times the minimum width on M4 to M6 for the nets above the
 # leaves left six Rect Only markers that 15 router iterations did not clear, where the wide M4 and M5
@@ -43,10 +45,12 @@ report_clock_latency -digits 1 > [report_file clock_latency.txt]
 # repair
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # pin paths first, with their hold buffers in front of each register rather than at the pin's buffer
-repair_input_hold $hold_margin BUFx2_ASAP7_75t_R 45 {estimate_parasitics -placement}
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
+repair_hold_with_delay_cells {
+    repair_input_hold $clock_hold_margin $hold_buffer [expr {45 * $hold_scale}] {estimate_parasitics -placement}
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $clock_hold_margin
+    set_case_analysis 0 [get_ports scan_en]
+}
 detailed_placement
 check_placement -verbose
 check_constraints

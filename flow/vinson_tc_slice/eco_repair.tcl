@@ -3,6 +3,7 @@ source flow/lib/platform.tcl
 source flow/lib/checks.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/report.tcl
+source flow/lib/hold.tcl
 source flow/lib/eco.tcl
 
 read_platform {} {slow fast}
@@ -18,11 +19,14 @@ set_dont_use $dont_use
 read_route_parasitics $build_dir/route.spef
 report_stage route func
 
+# slew is repaired to 5 % inside the kit's 320 ps, the margin that sign-off's own extraction is given
+set_max_transition 304 [current_design]
+
 set fillers [fill_masters $fill_cells]
 # Hold is repaired to 5 ps on the extracted wires, since sign-off reads the same wires. A driver over the
 # slew limit takes its SLVT flavour, which leaves every wire in place; the two slew pins of the rebuilt
 # slice went from 340 to 239 ps so. A buffer for far loads, or a larger driver, means routing again:
 # the 2 nets of an INVx8 in place of an INVx1 left 89, then 79 spacing markers on M1 and M2.
-repair_routed 5 $fillers [report_file eco_repair_drc.rpt]
+repair_routed 5 $fillers
 check_placement -verbose
-save_stage eco_repair
+save_stage eco_unrouted

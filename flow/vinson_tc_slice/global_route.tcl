@@ -33,10 +33,12 @@ repair_design -slew_margin 30
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # pin paths first, with their hold buffers in front of each register rather than at the pin's buffer
-repair_input_hold $hold_margin BUFx2_ASAP7_75t_R 45 {estimate_parasitics -global_routing}
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
+repair_hold_with_delay_cells {
+    repair_input_hold $route_hold_margin $hold_buffer [expr {45 * $hold_scale}] {estimate_parasitics -global_routing}
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $route_hold_margin
+    set_case_analysis 0 [get_ports scan_en]
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file congestion_repaired.rpt]
 check_placement -verbose

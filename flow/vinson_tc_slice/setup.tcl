@@ -10,10 +10,11 @@ set rtl_files [concat rtl/common/vinson_tc_pkg.sv \
 # floorplan
 # The slice's core area is (macros + cells * (1 + growth)) / utilization, where cells is the synthesized
 # area with every flop already counted as its scan twin, and growth covers the repair, tree and hold buffers
-# still to come (the routed slice of DECODE_TEXELS 8 grew by 21 % from its synthesized area). Its width
-# and height then follow from the top, whose die must be a 2:1 rectangle.
+# and taps still to come. The slice of release 1.0 grew by 20 %; with hold repaired by delay cells and
+# the chains stitched by leaf, a trial slice came to 4,317.6 um2 at global route, 14 % over its
+# synthesized 3,796.9 um2. Its width and height then follow from the top, whose die must be 2:1.
 set utilization 0.52
-set cell_growth 0.21
+set cell_growth 0.14
 set core_margin 1.08
 set macro_halo 2.0
 set pin_channel 12.0
@@ -58,7 +59,13 @@ set max_chain_length 400
 set clock_buffer BUFx12_ASAP7_75t_SL
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_wire_layer M5
-set hold_margin 15
+# Hold margins by stage. The clock stage repairs only what misses on placement estimates, since
+# global route measures every path again on its routes. Global route repairs to 10 ps, because detailed
+# routing took 7.2 ps from the worst path (15.0 ps on the global routes, 7.8 ps extracted). The ECO
+# repairs to 5 ps on the extracted wires, since sign-off reads the same wires.
+set clock_hold_margin 0
+set route_hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # repair aims a little past zero, since extraction and the views move slack by a few ps
 set setup_margin 10

@@ -1,9 +1,9 @@
-source flow/vinson_tc/setup.tcl
+source flow/$::env(FLOW_LEVEL)/setup.tcl
 source flow/lib/platform.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/report.tcl
 
-read_platform [list $slice_view]
+read_platform [expr {[info exists slice_view] ? [list $slice_view] : {}}]
 read_db $build_dir/eco_unrouted.odb
 set block [ord::get_db_block]
 
@@ -21,7 +21,10 @@ if {$unrouted == 0} {
 }
 
 set_routing $min_routing_layer $max_routing_layer
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $trunk_layers -]
+# the top's clock nets above the leaves stay on the trunk's layers, as in its global route
+if {[info exists trunk_layers]} {
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $trunk_layers -]
+}
 set drc_report [report_file eco_repair_drc.rpt]
 set route_log ""
 set command [list detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter 64 -verbose 1]

@@ -127,6 +127,18 @@ if {$mode ne "shift"} {
     set_false_path -from [get_ports scan_in*]
 }
 
+# the worst path of a set, as its slack, start and end
+proc worst_path {side args} {
+    set ends [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack {*}$args]
+    if {![llength $ends]} {
+        return "none"
+    }
+    set end [lindex $ends 0]
+    set path [$end path]
+    return [format "%.1f ps, %s to %s" [sta::time_sta_ui [$end slack]] \
+        [get_full_name [[$path start_path] pin]] [get_full_name [$end pin]]]
+}
+
 # slack
 set failed 0
 foreach {check side} {setup max hold min} {
@@ -136,6 +148,10 @@ foreach {check side} {setup max hold min} {
     set verdict [expr {$worst < 0 ? "FAIL" : "PASS"}]
     puts [format "%s %s %s: worst %.1f ps, total %.1f ps, %d endpoints failing  %s" \
         $check $mode $corner $worst $total $count $verdict]
+    puts "worst $check path $mode $corner: [worst_path $side]"
+    foreach slice {u_slice_nw u_slice_ne u_slice_sw u_slice_se} {
+        puts "worst $check path across $slice $mode $corner: [worst_path $side -through [get_pins $slice/*]]"
+    }
     if {$worst < 0} {
         report_checks -path_delay $side -format end -group_path_count 5 -slack_max 0
         set failed 1

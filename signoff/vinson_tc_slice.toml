@@ -19,18 +19,58 @@ sdc = ["constraints/vinson_tc_slice/mbist.sdc"]
 name = "shift"
 sdc = ["constraints/vinson_tc_slice/shift.sdc"]
 
-# port budgets: every slice port meets a spine register, which keeps 355 ps of the cycle outside
+# Port budgets: every slice port meets a spine register, and each group's outside budget is the
+# spine's measured delay with a margin (constraints/vinson_tc_slice/port_budgets.tcl). The scan ports'
+# entry stands before the default, because their spine paths are longer than the default's 355 ps.
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "mbist"]
-input_pct = [0.0, 30.0]
-output_pct = [0.0, 30.0]
+input_ns = [0.0, 0.610]
+output_ns = [0.0, 0.610]
 
 [[timing.port]]
 name = "*"
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.355]
 output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "req_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.505]
+
+[[timing.port]]
+name = "miss_*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.505]
+
+[[timing.port]]
+name = "fill_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.495]
+
+[[timing.port]]
+name = "inval_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "stat_*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "bist_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.440]
+output_ns = [0.0, 0.440]
 
 [[timing.port]]
 name = "*"

@@ -142,7 +142,53 @@ Every top port is registered in the spine next to its pin, and no path runs comb
 Slice port budgets
 ------------------
 
-Every slice port meets a spine register on the other side of the slice boundary. The slice SDC gives the spine's side of each path (its clock to output, the wire across the spine and the buffers on it) 355 ps of the 888 ps cycle in each direction, which leaves 533 ps between the slice pin and the slice's own register, and gives the scan ports 30 % of the cycle outside. These delays count from the slice's mean clock arrival.
+Every slice port meets a spine register on the other side of the slice boundary, except the scan ports, which meet the top's scan pins and carry the top's own 30 % scan budget. The slice SDC (``constraints/vinson_tc_slice/port_budgets.tcl``, sourced by the ``func`` and ``mbist`` SDCs) gives the outside of each port group a budget in both directions, and the slice keeps the rest of the 888 ps cycle between its pin and its own register. Each budget is the largest outside delay of the group over the four slice instances, measured by ``make port-budgets`` on the top of release 1.0, with 25 ps of margin, rounded up to 5 ps. The slice's sign-off holds its SDC to these budgets (``signoff/vinson_tc_slice.toml``). The delays count from the slice's mean clock arrival, and every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Release 1.0 outside delay (ps)
+     - Outside budget (ps)
+     - Inside (ps)
+   * - request
+     - ``req_*``
+     - 348.4
+     - 375
+     - 513
+   * - return
+     - ``rsp_*``
+     - 476.7
+     - 505
+     - 383
+   * - miss
+     - ``miss_*``
+     - 478.5
+     - 505
+     - 383
+   * - fill
+     - ``fill_*``
+     - 467.9
+     - 495
+     - 393
+   * - control
+     - ``rst_n``, ``test_mode``, ``inval_*``, ``stat_*``
+     - 390.6
+     - 420
+     - 468
+   * - MBIST
+     - ``bist_*``
+     - 411.6
+     - 440
+     - 448
+   * - scan
+     - ``scan_*``
+     - 583.3
+     - 610
+     - 278
+
+In release 1.0 every group had 355 ps outside (scan 266 ps), and the miss, fill, return, control and MBIST groups closed only on margin that the slice left inside.
 
 ``make port-budgets`` (``scripts/port_budgets.tcl``) loads the flat design of both levels as the flat timing check does, at SS with propagated clocks, and measures the spine's side of every slice port against the mean clock arrival at that slice instance's registers. For an input it takes the latest arrival at the first cells inside the slice, and for an output the cycle less the required time at the slice's driver, so the wire across the boundary counts to the spine. Each row gives the port with the least budget left in its group. A negative figure means that the spine takes more than its share, and the path then closes only on margin that the slice leaves inside. The slice's own sign-off against its SDC does not see that.
 

@@ -287,7 +287,7 @@ MBIST and scan
 
 Each macro wrapper contains its collar: one 2:1 mux in front of every macro input pin and a registered comparator on the read data with a sticky fail flag, so no functional macro pin path gains more than one gate. The controller broadcasts address, operation and background to all 36 collars, and each slice registers the broadcast at its pins, so that the wires across the spine end on flops and the tag macros, which are clocked early, are driven from within the slice. The 32-word tag macros take part only at addresses below 32, which keeps each March element's order. One background of March C- takes 10 x 256 = 2,560 cycles, so two backgrounds and the drain take about 5,200 cycles of the 30,000 allowed. The status reports busy, done, pass, the 36-bit failing-macro map and the first failing macro's index.
 
-Scan flops are swapped in and stitched by the project's own odb script, because ``scan_replace`` fails on ASAP7. Chains hold at most 400 flops, never cross a slice boundary and never mix clock domains. Each slice has its own chains on its ``scan_in`` and ``scan_out`` ports, and the spine has chains per domain. The counts were fixed after the first synthesis at about 300 flops a chain: 14 chains in each slice (4,176 flops) and 21 in the spine (6,055 flops, shared between the two clocks in proportion to their flops). Reset synchronizers and first synchronizer stages are left out of the chains. Clock gates (wrapper ``clock_gate``, ASAP7 ICG) take ``scan_en`` on their test enable. ASAP7's scan flop has only an inverted output, so the chains invert at every stage.
+Scan flops are swapped in and stitched by the project's own odb script, because ``scan_replace`` fails on ASAP7. Chains hold at most 400 flops, never cross a slice boundary and never mix clock domains. Each slice has its own chains on its ``scan_in`` and ``scan_out`` ports, and the spine has chains per domain. The counts were fixed after the first synthesis at about 300 flops a chain: 14 chains in each slice (4,176 flops) and 21 in the spine (6,055 flops, shared between the two clocks in proportion to their flops). Reset synchronizers and first synchronizer stages are left out of the chains. The chains are stitched after global placement, so that the CI gate can check them, and stitched again after the clock tree, leaf by leaf on the same ports: a hop between two registers on one clock leaf meets hold at the fast corner without a delay cell, and in the slice 3,734 of the 4,105 hops now join two registers on one leaf (run record "Hold repair with delay cells and chains by clock leaf"). Clock gates (wrapper ``clock_gate``, ASAP7 ICG) take ``scan_en`` on their test enable. ASAP7's scan flop has only an inverted output, so the chains invert at every stage.
 
 Floorplan
 ---------
@@ -325,7 +325,9 @@ Sizes
      - about 411 x 206 um (2.0:1)
      - 25 + 2 x 188 + 10 wide, 2 x 70 + 66 high
 
-The first synthesis corrected these sizes. The slice's core area is the macros plus the synthesized cell area with every flop counted as its scan twin, grown by 12 % for repair, tree and hold buffers, over the 52 % utilization: (3,432.5 + 4,069.5 x 1.12) / 0.52 = 15,366 um2. With the die held at 2:1, that gives a slice core of 204.1 x 75.6 um (206.2 x 77.8 um with its margin) and a die of 451.8 x 226.0 um, with the 25 um port column, the 10 um channel and the 66 um spine kept as planned. The spine height was not derived again for the larger die.
+The first synthesis corrected these sizes. The slice's core area is the macros plus the synthesized cell area with every flop counted as its scan twin, grown for the repair, tree and hold buffers and the taps still to come, over the 52 % utilization. Release 1.0 took a growth of 21 % and its routed slice grew by 20 %. With hold repaired by delay cells and the chains stitched by leaf, a trial slice grew by 14 % to global route, and release 1.1 takes 14 %: (3,432.5 + 3,796.9 x 1.14) / 0.52 = 14,925 um2. With the die held at 2:1, that gives a slice of 202.1 x 77.0 um with its margin and a die of 443.5 x 221.9 um (98,431 um2), with the 25 um port column and the 10 um channel as planned (run record "Outline of release 1.1").
+
+The spine's height is set by the horizontal wires through its west mouth, the busiest cut of the routed top of release 1.0: 1,201 nets on M4 and M6 (and 513 on M2, which the spine's own cells also use). At 55 % of M4's 20.8 tracks an um and of M6's 15.6 tracks an um, less the 12 % under M6's straps, they need 63.3 um, and the spine is 63.5 um (66 um in release 1.0).
 
 Measured size
 """""""""""""
@@ -353,7 +355,7 @@ The plan's 24,000 cells a slice and 15,000 in the spine were estimates before th
 
 Every class in the breakdown serves a function. The port buffers isolate the 1,204 texture-unit pins, the 1,204 return pins and the L2 pins from the wires behind them (``buffer_ports``). Placement and repair buffers drive the long request, return and fill wires across the 452 um die. Hold buffers are the largest class after the logic: in the slice they sit mostly at the macros' inputs, which need about 50 ps of hold at every corner, and on scan hops; in the spine, on scan hops and at the fill buffer's gated entries, which the second pass found clocked early. About half of the spine's hold buffers stand in front of its input registers, whose paths from the pins need up to 60 ps of delay at the fast corner.
 
-All 1,204 texture-unit wires cross the spine's west mouth, and about as many cross its middle, where the west slices' fill and miss pins meet the east slices' request and return pins. That sets the spine height.
+All 1,204 texture-unit wires cross the spine's west mouth, and fewer cross its middle, where the west slices' fill and miss pins meet the east slices' request and return pins. The mouth sets the spine height.
 
 Slice pin order
 ^^^^^^^^^^^^^^^
@@ -590,6 +592,8 @@ The budget splits the 595 ps of insertion and the 100 ps of skew between the top
      - flat clock check on the sign-off netlists and parasitics
 
 The insertion is met with 85 ps to spare and the skew with 7.3 ps, at SS, in ``make signoff`` from commit 2894cee (run record "Top sign-off with the taps balanced on M6"). Each slice spreads its clock over about 91 ps from its tag macros to its latest registers, and the four slices start within 1.7 ps of each other, since the nets above the leaves run on M6 and M7. The tag macros, at about 417 ps, are early on purpose: their read data runs through the compare into the data and side addresses in one cycle, and with the tag macros clocked with the rest, every worst path of the slice started at their output (-42 ps at placement, second pass). The 100 ps therefore leaves about 7 ps for the spine's taps against the slices, which the balance of the taps must meet on the routed wires. The clock stage balances them with the clock wires estimated on M6, the layer that the nets above the leaves are routed on. Balanced on M5 estimates, the taps put the slice pins 58 ps late in the estimate, and the port column's registers ended 13 ps after the slices' latest, for 106.0 ps of skew.
+
+The macros take no further offset. A later clock at a macro moves its inputs' hold requirement later and costs its read paths what it adds, and an earlier one spares hold repair at its inputs but costs its input paths. On the signed-off slice of release 1.0 (SS) the data macros have +15.6 ps on their read paths and +27.1 ps on their input paths, the side macro +32.4 ps (its chain hop included) and +12.4 ps, which is less than the 50 ps of hold that each input needs, and the tag macros, already about 58 ps ahead of the registers, need no hold repair (+76.4 ps at FF). See the run record "Hold repair with delay cells and chains by clock leaf".
 
 RTL freeze
 ----------

@@ -379,7 +379,7 @@ proc scan_stitch {max_length report} {
     close $channel
 }
 
-# the flop whose scan input a net feeds, through the port's buffers, or NULL
+# the flop whose scan input a net feeds, or NULL
 proc scan_next_flop {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
@@ -387,6 +387,50 @@ proc scan_next_flop {net} {
         }
     }
     return NULL
+}
+
+# The next flop of a chain from a net, through up to depth buffers that repair put on a long hop,
+# as {flop buffers}, or {NULL {}}
+proc scan_hop {net depth} {
+    set flop [scan_next_flop $net]
+    if {$flop ne "NULL" || $depth == 0} {
+        return [list $flop {}]
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            continue
+        }
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output eq "NULL"} {
+            continue
+        }
+        lassign [scan_hop $output [expr {$depth - 1}]] flop buffers
+        if {$flop ne "NULL"} {
+            return [list $flop [concat [list [$iterm getInst]] $buffers]]
+        }
+    }
+    return [list NULL {}]
+}
+
+# The load on a net that leads to an output port: the port itself, or the first of up to depth buffers
+# in front of it, or ""
+proc scan_port_load {net out depth} {
+    if {$out in [$net getBTerms]} {
+        return $out
+    }
+    if {$depth == 0} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            continue
+        }
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL" && [scan_port_load $output $out [expr {$depth - 1}]] ne ""} {
+            return $iterm
+        }
+    }
+    return ""
 }
 
 # The chains as stitched: for each scan port, its clock, the net that feeds the first flop and the
@@ -400,18 +444,26 @@ proc scan_chains_found {domains} {
         }
         set head [$bterm getNet]
         set first [scan_next_flop $head]
+        set hardened 0
         while {$first eq "NULL"} {
             set buffer ""
             foreach iterm [$head getITerms] {
-                if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set master [[$iterm getInst] getMaster]
+                if {[$iterm isInputSignal] && [$master isBlock]} {
+                    set hardened 1
+                } elseif {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
                     set buffer [$iterm getInst]
                 }
             }
-            if {$buffer eq ""} {
+            if {$hardened || $buffer eq ""} {
                 break
             }
             set head [[$buffer findITerm Y] getNet]
             set first [scan_next_flop $head]
+        }
+        # a port that feeds a hardened block's chain is that block's
+        if {$hardened} {
+            continue
         }
         if {$first eq "NULL"} {
             error "scan: scan_in\[$index\] feeds no chain"
@@ -420,33 +472,23 @@ proc scan_chains_found {domains} {
         set out [$block findBTerm "scan_out\[$index\]"]
         set flop $first
         set count 1
+        set hop_buffers {}
         while 1 {
-            set net [$flop findITerm QN]
-            set net [$net getNet]
-            set next [scan_next_flop $net]
+            set net [[$flop findITerm QN] getNet]
+            lassign [scan_hop $net 16] next buffers
             if {$next eq "NULL"} {
                 break
             }
+            lappend hop_buffers {*}$buffers
             set flop $next
             incr count
         }
-        set tail ""
-        foreach bterm_out [$net getBTerms] {
-            if {$bterm_out eq $out} {
-                set tail $out
-            }
-        }
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]
-                && [[[[$iterm getInst] findITerm Y] getNet] getBTerms] eq $out} {
-                set tail $iterm
-            }
-        }
+        set tail [scan_port_load $net $out 16]
         if {$tail eq ""} {
             error "scan: chain $index ends at [$flop getName] without reaching scan_out\[$index\]"
         }
         dict set chains $index [dict create clock [dict get $domains [$first getName]] head $head tail $tail \
-            length $count]
+            length $count buffers $hop_buffers]
     }
     return $chains
 }
@@ -542,51 +584,65 @@ proc scan_restitch {max_length report} {
         }
     }
     close $channel
-    puts "scan_restitch: $leaf_hops of $total_hops hops within one clock net"
+
+    # buffers of the old hops that now drive nothing
+    set removed 0
+    dict for {index chain} $chains {
+        foreach buffer [dict get $chain buffers] {
+            set output [[$buffer findITerm Y] getNet]
+            if {$output ne "NULL" && [llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $output
+                incr removed
+            }
+        }
+    }
+    puts "scan_restitch: $leaf_hops of $total_hops hops within one clock net, $removed hop buffers removed"
 }
 
 # Units {x y flops} in strips away from the port edge, out along one half of each strip and back along
-# the other. Strips are cut by flop count, so that the chains come out about equal.
+# the other. Strips are cut by flop count, a unit split where a cut falls in it, so that the chains
+# come out equal.
 proc scan_order_units {units count edge} {
     set across [expr {$edge in {south north} ? 0 : 1}]
     set along [expr {1 - $across}]
     set outward [expr {$edge in {south west} ? "-increasing" : "-decreasing"}]
     set back [expr {$outward eq "-increasing" ? "-decreasing" : "-increasing"}]
-    set units [lsort -integer -index $across $units]
-    set total 0
-    foreach unit $units {
-        incr total [llength [lindex $unit 2]]
-    }
-    set strips {}
-    set strip {}
-    set filled 0
-    set cut 1
-    foreach unit $units {
-        lappend strip $unit
-        incr filled [llength [lindex $unit 2]]
-        if {$cut < $count && $filled >= double($cut) * $total / $count} {
-            lappend strips $strip
-            set strip {}
-            incr cut
+    set flops {}
+    set unit_index 0
+    foreach unit [lsort -integer -index $across $units] {
+        foreach inst [lindex $unit 2] {
+            lappend flops [list $unit_index $inst]
         }
+        incr unit_index
     }
-    lappend strips $strip
-    if {[llength $strips] != $count} {
-        error "scan: [llength $strips] strips for $count chains"
-    }
+    set total [llength $flops]
 
     set ordered {}
-    foreach strip $strips {
-        set size 0
-        foreach unit $strip {
-            incr size [llength [lindex $unit 2]]
+    for {set k 0} {$k < $count} {incr k} {
+        set members [lrange $flops [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
+        # the strip's part of each unit, at that part's centroid
+        set parts {}
+        foreach member $members {
+            dict lappend parts [lindex $member 0] [lindex $member 1]
+        }
+        set strip {}
+        dict for {index insts} $parts {
+            set sum_x 0
+            set sum_y 0
+            foreach inst $insts {
+                lassign [$inst getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            lappend strip [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}] $insts]
         }
         # the half nearer the strip's low side goes out, the rest comes back
         set low {}
         set high {}
         set half 0
         foreach unit [lsort -integer -index $across $strip] {
-            if {$half < $size / 2} {
+            if {$half < [llength $members] / 2} {
                 lappend low $unit
                 incr half [llength [lindex $unit 2]]
             } else {

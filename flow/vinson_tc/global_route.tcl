@@ -35,8 +35,9 @@ report_stage global_route func
 global_route -start_incremental -allow_congestion
 
 # Routed nets from the crossbar to the east slices came out up to 124 ps over the 320 ps slew limit,
-# so repair aims 10 % inside it.
-repair_design -slew_margin 10
+# and with repair 10 % inside it, 164 pins of release 1.0's routed top still read between 304 and 320 ps,
+# which the ECO now repairs. Repair aims 20 % inside the limit, so that the ECO has fewer nets to route.
+repair_design -slew_margin 20
 # No setup repair here: after the tree every failing endpoint of the top lies behind a slice's req_ready,
 # whose path through the crossbar to the port buffers needs an RTL change, and setup repair spent over
 # ten minutes on them at this stage without moving the worst slack.

@@ -476,6 +476,33 @@ Slack is in ps at the slow corner (SS Liberty, the SRAMs' typical view derated b
      - 0
      - 0 router violations; DRC passed
      - slice 34,970; top 29,772
+   * - Trial A: hold by delay cells, chains by leaf, slice port budgets by group (flow of commit 01944a3, 1.0 outline)
+     - slice
+     - global route
+     - -32.4 before repair, +10.1 after
+     - 0.0
+     - +5.9 (FF, scan_en)
+     - 0
+     - not routed
+     - 31,476, 4,251.6 um2
+   * - Trial B: as A, global placement's timing-driven buffers virtual
+     - slice
+     - global route
+     - -49.1 before repair, -25.1 after
+     - not read
+     - not read
+     - 0
+     - not routed
+     - 31,090, 4,220.5 um2
+   * - Trial top on the new outline and 1.0 slice timing views (flow of commit 293e250, slew repaired 10 % inside the limit at global route)
+     - top
+     - global route
+     - -179.2 before repair, -46.2 after
+     - not read
+     - not read
+     - 0
+     - not routed
+     - 27,225, 4,395.7 um2
 
 Records of the runs that decided something:
 
@@ -500,3 +527,5 @@ Records of the runs that decided something:
 - Slice sign-off and the top on the rebuilt slice (``slice_signoff.rst``)
 - Top clock balance, clock slew and the routed slew repair (``top_clock_slew.rst``)
 - Top sign-off with the taps balanced on M6 (``top_m6_signoff.rst``)
+- Hold repair with delay cells and chains by clock leaf (``hold_repair_trial.rst``)
+- Outline of release 1.1 (``outline_release_1_1.rst``)

@@ -25,8 +25,8 @@ sdc = ["constraints/vinson_tc_slice/shift.sdc"]
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.610]
-output_ns = [0.0, 0.610]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
 
 [[timing.port]]
 name = "*"

@@ -3,7 +3,10 @@
 # its paths (clock to output, the wire across the spine and its buffers), counted from the slice's mean
 # clock arrival. Each is the largest spine delay of the group over the four slice instances, measured
 # by make port-budgets on the top of release 1.0 at SS, with 25 ps of margin and rounded up to 5 ps.
-# The slice keeps the rest of the 888 ps cycle between its pin and its own register.
+# The slice keeps the rest of the 888 ps cycle between its pin and its own register. The scan ports meet
+# the top's scan pins, so their figure holds the top's own 266 ps scan budget, and it is rounded up to
+# 10 ps without the margin: with 25 ps more, the path from a chain's last register to its scan_out pin
+# (about 100 um) missed by 9.5 ps in func.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -15,7 +18,7 @@ set port_groups {
     fill {fill_*} {} 495
     control {rst_n test_mode inval_start} {inval_busy stat_*} 420
     mbist {bist_drain bist_select bist_clear bist_ce bist_we bist_addr* bist_invert bist_checker} {bist_idle bist_fail*} 440
-    scan {scan_en scan_in*} {scan_out*} 610
+    scan {scan_en scan_in*} {scan_out*} 590
 }
 # request 348.4 ps, return 476.7, miss 478.5, fill 467.9, control 390.6, mbist 411.6, scan 583.3
 

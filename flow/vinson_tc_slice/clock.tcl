@@ -33,12 +33,13 @@ scan_restitch $max_chain_length [report_file scan_chains_clock.txt]
 # leaves left six Rect Only markers that 15 router iterations did not clear, where the wide M4 and M5
 # met a via stack and the clk pin.
 
-# port budgets against the built tree
+# Port budgets against the built tree. The parasitics come first, because the SDC picks the ports'
+# reference register when it is read.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints $constraints_dir/func.sdc
 unset_case_analysis [get_ports bist_select]
 set_false_path -setup -from [get_ports bist_select]
-estimate_parasitics -placement
 report_clock_skew -digits 1 > [report_file clock_skew.txt]
 report_clock_latency -digits 1 > [report_file clock_latency.txt]
 

@@ -8,11 +8,12 @@ source flow/lib/eco.tcl
 read_platform {} {slow fast}
 read_db $build_dir/eco_repair.odb
 set ::clock_tree_built 1
+# parasitics before the constraints, as in the repair stage
+set_platform_rc
+read_route_parasitics $build_dir/eco_repair.spef
 read_constraints $constraints_dir/func.sdc
 unset_case_analysis [get_ports bist_select]
 set_false_path -setup -from [get_ports bist_select]
-set_platform_rc
-read_route_parasitics $build_dir/eco_repair.spef
 report_stage eco_repair func
 
 set fillers [fill_masters $fill_cells]

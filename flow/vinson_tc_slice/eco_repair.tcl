@@ -9,14 +9,17 @@ source flow/lib/eco.tcl
 read_platform {} {slow fast}
 read_db $build_dir/route.odb
 set ::clock_tree_built 1
+# The parasitics come before the constraints, because the ports' reference register is chosen when they
+# are read. Read after them, a rebuilt slice's ECO saw +6.9 ps of hold on ten fill_meta input paths at FF
+# where sign-off found -5.1 ps.
+set_platform_rc
+read_route_parasitics $build_dir/route.spef
 read_constraints $constraints_dir/func.sdc
 unset_case_analysis [get_ports bist_select]
 set_false_path -setup -from [get_ports bist_select]
-set_platform_rc
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing $min_routing_layer $max_routing_layer
 set_dont_use $dont_use
-read_route_parasitics $build_dir/route.spef
 report_stage route func
 
 # slew is repaired to 5 % inside the kit's 320 ps, the margin that sign-off's own extraction is given

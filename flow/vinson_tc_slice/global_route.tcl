@@ -20,6 +20,10 @@ set_dont_use $dont_use
 # global route
 global_route -congestion_iterations 50 -congestion_report_file [report_file congestion.rpt] -verbose
 estimate_parasitics -global_routing
+# the constraints again after the parasitics, since the SDC picks the ports' reference register when read
+read_constraints $constraints_dir/func.sdc
+unset_case_analysis [get_ports bist_select]
+set_false_path -setup -from [get_ports bist_select]
 report_stage global_route func
 
 # repair against the routed wires

@@ -461,6 +461,335 @@ Top built with the flow of commit 6345f1a on the signed-off slice, ``func`` and 
 
 The far slices are the ones to watch. The miss valid takes up to 478.5 ps from the SW slice into the miss arbiter, and the fill bus reaches the west slices in up to 467.9 ps from the east pins. From the NE slice the return valid takes 476.7 ps to its return station, the MBIST broadcast reaches the east slices in up to 411.6 ps, and the invalidate start reaches them in up to 390.6 ps. Each of these closes on the margin that the slice leaves inside, which the flat timing check measures across both levels with the port budgets counted from the spine's registers, as the top's sign-off counts them. The scan rows carry the top's own output delay of 266 ps across the spine, so they include the chip's share, and scan shifts at 10 ns.
 
+Release 1.1 candidate
+^^^^^^^^^^^^^^^^^^^^^
+
+With the budgets by group above, on the top and slice of ``make signoff`` at commit 6fb382a (not released, README section Status), ``make port-budgets`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Ports
+     - Inside (ps)
+     - Outside (ps)
+     - Spine ``func`` (ps)
+     - Left ``func`` (ps)
+     - Spine ``mbist`` (ps)
+     - Left ``mbist`` (ps)
+     - Worst port (``func``)
+   * - ``u_slice_nw``
+     - request
+     - 513
+     - 375
+     - 168.4
+     - +206.6
+     - 168.4
+     - +206.6
+     - ``req_line[20]``
+   * - ``u_slice_nw``
+     - return
+     - 383
+     - 505
+     - 117.5
+     - +387.5
+     - 117.5
+     - +387.5
+     - ``rsp_data[221]``
+   * - ``u_slice_nw``
+     - miss
+     - 383
+     - 505
+     - 401.2
+     - +103.8
+     - 401.2
+     - +103.8
+     - ``miss_valid``
+   * - ``u_slice_nw``
+     - fill
+     - 393
+     - 495
+     - 455.2
+     - +39.8
+     - 455.2
+     - +39.8
+     - ``fill_data[125]``
+   * - ``u_slice_nw``
+     - control
+     - 468
+     - 420
+     - 283.6
+     - +136.4
+     - 283.6
+     - +136.4
+     - ``rst_n``
+   * - ``u_slice_nw``
+     - MBIST
+     - 448
+     - 440
+     - 268.2
+     - +171.8
+     - 268.2
+     - +171.8
+     - ``bist_addr[0]``
+   * - ``u_slice_nw``
+     - scan
+     - 298
+     - 590
+     - 606.2
+     - -16.2
+     - 606.2
+     - -16.2
+     - ``scan_out[4]``
+   * - ``u_slice_ne``
+     - request
+     - 513
+     - 375
+     - 360.2
+     - +14.8
+     - 360.2
+     - +14.8
+     - ``req_valid``
+   * - ``u_slice_ne``
+     - return
+     - 383
+     - 505
+     - 476.9
+     - +28.1
+     - 476.9
+     - +28.1
+     - ``rsp_last``
+   * - ``u_slice_ne``
+     - miss
+     - 383
+     - 505
+     - 356.4
+     - +148.6
+     - 356.4
+     - +148.6
+     - ``miss_valid``
+   * - ``u_slice_ne``
+     - fill
+     - 393
+     - 495
+     - 263.1
+     - +231.9
+     - 263.1
+     - +231.9
+     - ``fill_meta[1]``
+   * - ``u_slice_ne``
+     - control
+     - 468
+     - 420
+     - 389.8
+     - +30.2
+     - 389.8
+     - +30.2
+     - ``inval_start``
+   * - ``u_slice_ne``
+     - MBIST
+     - 448
+     - 440
+     - 449.9
+     - -9.9
+     - 449.9
+     - -9.9
+     - ``bist_we``
+   * - ``u_slice_ne``
+     - scan
+     - 298
+     - 590
+     - 424.6
+     - +165.4
+     - 424.6
+     - +165.4
+     - ``scan_in[5]``
+   * - ``u_slice_sw``
+     - request
+     - 513
+     - 375
+     - 169.2
+     - +205.8
+     - 169.2
+     - +205.8
+     - ``req_mask[1]``
+   * - ``u_slice_sw``
+     - return
+     - 383
+     - 505
+     - 204.0
+     - +301.0
+     - 204.0
+     - +301.0
+     - ``rsp_port[1]``
+   * - ``u_slice_sw``
+     - miss
+     - 383
+     - 505
+     - 477.4
+     - +27.6
+     - 477.4
+     - +27.6
+     - ``miss_valid``
+   * - ``u_slice_sw``
+     - fill
+     - 393
+     - 495
+     - 457.3
+     - +37.7
+     - 457.3
+     - +37.7
+     - ``fill_data[219]``
+   * - ``u_slice_sw``
+     - control
+     - 468
+     - 420
+     - 287.6
+     - +132.4
+     - 287.6
+     - +132.4
+     - ``rst_n``
+   * - ``u_slice_sw``
+     - MBIST
+     - 448
+     - 440
+     - 265.8
+     - +174.2
+     - 265.8
+     - +174.2
+     - ``bist_addr[0]``
+   * - ``u_slice_sw``
+     - scan
+     - 298
+     - 590
+     - 578.2
+     - +11.8
+     - 578.2
+     - +11.8
+     - ``scan_in[11]``
+   * - ``u_slice_se``
+     - request
+     - 513
+     - 375
+     - 361.1
+     - +13.9
+     - 361.1
+     - +13.9
+     - ``req_line[24]``
+   * - ``u_slice_se``
+     - return
+     - 383
+     - 505
+     - 130.1
+     - +374.9
+     - 130.1
+     - +374.9
+     - ``rsp_data[247]``
+   * - ``u_slice_se``
+     - miss
+     - 383
+     - 505
+     - 392.9
+     - +112.1
+     - 392.9
+     - +112.1
+     - ``miss_valid``
+   * - ``u_slice_se``
+     - fill
+     - 393
+     - 495
+     - 320.9
+     - +174.1
+     - 320.9
+     - +174.1
+     - ``fill_data[0]``
+   * - ``u_slice_se``
+     - control
+     - 468
+     - 420
+     - 386.1
+     - +33.9
+     - 386.1
+     - +33.9
+     - ``inval_start``
+   * - ``u_slice_se``
+     - MBIST
+     - 448
+     - 440
+     - 447.8
+     - -7.8
+     - 447.8
+     - -7.8
+     - ``bist_we``
+   * - ``u_slice_se``
+     - scan
+     - 298
+     - 590
+     - 386.2
+     - +203.8
+     - 386.2
+     - +203.8
+     - ``scan_in[7]``
+
+Three rows are negative. The MBIST broadcast's write enable takes 449.9 ps to the NE slice and 447.8 ps to the SE slice against 440 ps (411.6 ps in release 1.0), and the NW slice's ``scan_out[4]`` takes 606.2 ps against 590 ps. The flat timing check meets these paths (below), but the slice's budgets have to be derived again from this top, or the spine's paths shortened, before release 1.1.
+
+Flat timing
+^^^^^^^^^^^
+
+``scripts/flat_timing.tcl`` on sign-off's netlists and parasitics of that run, the worst path of the flat design and the worst path across each slice boundary (setup at SS, hold at FF, ``mbist`` gives the same paths as ``func``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slack (ps)
+     - From
+     - To
+   * - setup ``func``, SS
+     - +10.4
+     - ``l2_fill_data[175]``
+     - ``u_fill_distribution.beat[175]``
+   * - setup across ``u_slice_nw``, SS
+     - +38.6
+     - ``u_slice_nw/fw_data[159]``
+     - ``scan_out[30]``
+   * - setup across ``u_slice_ne``, SS
+     - +53.5
+     - ``slice_req_valid[1]``
+     - ``u_slice_ne/u_control.bist_walk``
+   * - setup across ``u_slice_sw``, SS
+     - +52.4
+     - ``u_slice_sw/u_data.u_decompressor.upper_lengths[13]``
+     - ``scan_out[50]``
+   * - setup across ``u_slice_se``, SS
+     - +69.2
+     - ``bist_we``
+     - ``u_slice_se/bist_we_q``
+   * - hold ``func``, FF
+     - +3.4
+     - ``u_slice_se/rsp_data[214]``
+     - ``g_return[3].u_station.station_data[214]``
+   * - hold across ``u_slice_nw``, FF
+     - +11.6
+     - ``u_slice_nw/rsp_data[247]``
+     - ``g_return[0].u_station.station_data[247]``
+   * - hold across ``u_slice_ne``, FF
+     - +6.3
+     - ``u_slice_ne/rsp_data[96]``
+     - ``g_return[1].u_station.station_data[96]``
+   * - hold across ``u_slice_sw``, FF
+     - +12.0
+     - ``u_slice_sw/rsp_data[194]``
+     - ``g_return[2].u_station.station_data[194]``
+   * - setup ``shift``, SS
+     - +460.1
+     - ``hresetn``
+     - ``u_handshake_reset.delayed_n``
+   * - hold ``shift``, FF
+     - +7.8
+     - ``g_return[2].u_station.station_data[43]``
+     - ``g_return[2].u_station.station_data[64]`` (scan input)
+
 Resets
 ------
 

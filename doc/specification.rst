@@ -332,7 +332,7 @@ The spine's height is set by the horizontal wires through its west mouth, the bu
 Measured size
 """""""""""""
 
-The plan's 24,000 cells a slice and 15,000 in the spine were estimates before the RTL existed. The measured counts below replace them. They count standard cells without the macros, and taps separately, and come from the final databases of the slice built with the flow of commit f11bbe9 and the top built with the flow of commit 6345f1a (run record "Top sign-off with the taps balanced on M6"), synthesized at ``DECODE_TEXELS`` 4.
+The counts below are release 1.0's. Release 1.1's, from the same RTL, are in the README's targets table. The plan's 24,000 cells a slice and 15,000 in the spine were estimates before the RTL existed. The measured counts below replace them. They count standard cells without the macros, and taps separately, and come from the final databases of the slice built with the flow of commit f11bbe9 and the top built with the flow of commit 6345f1a (run record "Top sign-off with the taps balanced on M6"), synthesized at ``DECODE_TEXELS`` 4.
 
 .. list-table::
    :header-rows: 1

@@ -125,4 +125,31 @@ Both trials ran the slice from synthesis to global route at 6 threads, side by s
 
 Trial B placed with 1,183 endpoints failing at -406.9 ps before setup repair, and ended global route 25.1 ps short for 31 um2 less area, so global placement keeps its buffers. Trial A was taken. Its hold cells came to 17 % of release 1.0's by count and 23 % by area, and the second, buffers-only pass found nothing left at the pins. The outline of the slice was derived again from trial A's growth (record "Outline of release 1.1").
 
+Top trial
+---------
+
+The top was taken to global route on the new outline (record "Outline of release 1.1") with the slice abstract of the new floorplan and release 1.0's slice timing views, at 4 and 5 threads. Its first clock stage stopped in ``scan_restitch``: 56 of the top's 77 scan inputs feed the slices' own chains, and one spine chain reached its ``scan_out`` through placement's wire buffers. With the tracing fixed (commit 293e250):
+
+::
+
+   scan_restitch: 6009 of 6266 hops within one clock net, 29 hop buffers removed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 top
+     - Trial top
+   * - Hold cells after the clock stage
+     - 3,308
+     - 892 (624 at pins, 268 by repair_timing)
+   * - Hold cells after global route
+     - 3,584 (261.6 um2), and 3,776 at the end
+     - 1,343 (136.9 um2): 821 at register data pins behind the input pins, 62 at scan inputs
+   * - Setup at global route, before and after repair
+     - -33.3 / -35.5 ps
+     - -179.2 / -46.2 ps
+
+The top's global route did no setup repair, because in release 1.0 setup repair had spent over ten minutes there without moving the worst slack. On the trial's repaired database it took the worst paths (crossbar paths from ``g_port[3].u_port.input_addr[0]`` and a chain's long wire to ``scan_out[16]``) from -46.2 to +2.4 ps in 35 s, and left hold at -36.0 ps, so since commit 6fb382a the stage repairs setup before its hold repair.
+
 Not checked here: the delay cells' pin access and slew on a routed level, which the full run reads.

@@ -503,6 +503,24 @@ Slack is in ps at the slow corner (SS Liberty, the SRAMs' typical view derated b
      - 0
      - not routed
      - 27,225, 4,395.7 um2
+   * - Release 1.1, first run: make signoff from an empty build at commit 01944a3, slice only
+     - slice
+     - sign-off, SIGNOFF FAIL on slack (hold -5.1 ps at FF on fill_meta inputs, scan_out -9.5 ps)
+     - -19.6 at global route, -52.7 routed, +8.5 after the ECO's swaps
+     - not read
+     - -5.1 (FF)
+     - 0
+     - 0 router violations; DRC passed
+     - 31,454, 4,265.1 um2
+   * - Release 1.1, second run: make signoff from an empty build at commit 6fb382a
+     - slice and top
+     - ``make signoff``: slice SIGNOFF PASS after its record run; top SIGNOFF FAIL (DRC V7.AUX.1, one slew pin, levels, record); clock skew 117.8 ps across both levels
+     - slice +0.5, top +10.4 signed off
+     - 0.0
+     - +8.0 slice, +7.8 top (FF)
+     - 0
+     - 0 router violations; slice DRC passed, top 287 V7.AUX.1
+     - slice 31,683, 4,284.5 um2; top 27,668, 4,454.6 um2
 
 Records of the runs that decided something:
 
@@ -529,3 +547,4 @@ Records of the runs that decided something:
 - Top sign-off with the taps balanced on M6 (``top_m6_signoff.rst``)
 - Hold repair with delay cells and chains by clock leaf (``hold_repair_trial.rst``)
 - Outline of release 1.1 (``outline_release_1_1.rst``)
+- Release 1.1 runs (``release_1_1.rst``)

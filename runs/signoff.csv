@@ -20,15 +20,15 @@ vinson_tc_slice,bench_compressed_line_interval_cycles,8
 vinson_tc_slice,bench_hit_latency_cycles,13
 vinson_tc_slice,bench_mbist_cycles,5167
 vinson_tc_slice,bench_raw_line_interval_cycles,4
-vinson_tc_slice,cell_area_um2,4487.05
-vinson_tc_slice,core_area_um2,15523.5
-vinson_tc_slice,die_area_um2,16134
+vinson_tc_slice,cell_area_um2,4284.54
+vinson_tc_slice,core_area_um2,14951.1
+vinson_tc_slice,die_area_um2,15549.1
 vinson_tc_slice,excepted_endpoints,0
 vinson_tc_slice,exceptions,5
-vinson_tc_slice,hold_slack_ns,0.007868
+vinson_tc_slice,hold_slack_ns,0.008043
 vinson_tc_slice,period_ns,0.888
-vinson_tc_slice,power_mw,53.6898
-vinson_tc_slice,setup_slack_ns,0.010153
+vinson_tc_slice,power_mw,53.6666
+vinson_tc_slice,setup_slack_ns,0.000477
 vinson_tc_slice,synth_cells,28047
 vinson_tc_slice,timed_endpoints,27372
-vinson_tc_slice,wire_length_um,284126
+vinson_tc_slice,wire_length_um,279651

@@ -10,67 +10,87 @@ The routed top level (slices blue, cells yellow, the clock trunk, root, branch a
 
 ## Status
 
-Both levels are signed off. `SIGNOFF_RECORD=1 make signoff` from commit 2894cee gave SIGNOFF PASS for `vinson_tc_slice` (27 groups) and for `vinson_tc` (29 groups), and every one of the project's own checks passed on the netlists and parasitics that sign-off extracted (run record "Top sign-off with the taps balanced on M6"). The slice database is the one that the flow of commit 710b81c built, which the later change to the shared ECO procedure rewrote byte for byte, and the top was rebuilt from its clock stage with the flow of commit 6345f1a. The run from 2894cee rebuilt no stage, since no input had changed, and gave the same figures as the run from 6345f1a that built the top.
+Release 1.0 is signed off at both levels and stays buildable from its design commit (table Releases). Release 1.1 is in progress: the same function and targets with fewer cells, less power and a smaller die. Its flow is that of commit 6fb382a, whose `make signoff` from an empty `build/` gave:
 
-Release 1.0 is described below. `signoff lock` matches the locked limits, and `signoff/pending` is empty.
+- `vinson_tc_slice`: every check passed but the record, whose stored figures were release 1.0's outline; a run with `--record` then gave SIGNOFF PASS (26 passed).
+- `vinson_tc`: SIGNOFF FAIL on DRC (287 markers of V7.AUX.1 in the top's power grid), one data pin at 0.3212 ns of slew against 0.320 ns, and `levels` and `record`, which follow from the record. Every other group passed, slack in every mode and corner among them.
+- Own checks: all passed except the clock check across both levels, whose skew is 117.8 ps at SS against 100 ps.
 
-Closed:
-- Specification, interface and register map, integration notes, review table (doc/).
-- Murphi models of the L2 link and the slice pipeline (`make model`).
-- RTL of both levels at full size, frozen at commit 05b1818, with every later change and its reason in the specification's RTL freeze section. The four-state reset check (`make x-check`) passes.
-- Testbench: bench, coverage and mutants at both levels, run in CI; gate-level simulation of the final netlists of both levels, with MBIST and its planted faults reported as their macros.
-- Sign-off of both levels: setup and hold in every mode and corner, port skew, slew, capacitance, clock slew, DRC, LVS, IR drop, routing, equivalence, crossings and `levels`.
-- Flat timing across both levels in every mode at SS and FF, and clock insertion and skew across both levels.
-- Utilization, channels, SLVT share, chains, the one-gate rule and the scan shift simulation.
-- `DECODE_TEXELS` 4: hit latency 13 cycles and compressed line interval 8.0, both at their bounds. The bench also passes at 8.
-- Hand-off views with their read-back, the slice pin order (`doc/slice_pin_order.txt`) and the per-slice port budgets (integration notes).
+These misses stand in `signoff/pending` with their figures and causes, and the run record "Release 1.1 runs" gives the tool's lines. Release 1.1 is not released. `signoff lock` matches the locked limits and the locked testbench.
+
+Closed in release 1.1, measured by that run:
+- Hold is repaired with the kit's delay cells HB1xp67 to HB4xp67, allowed for hold repair alone, and the scan chains are stitched again by clock leaf after the tree: 745 hold cells in a slice and 1,443 in the spine, against 4,326 and 3,776.
+- Hold margins by stage, each with its reason in the level's `setup.tcl`.
+- The slice outline (202.1 x 77.0 um) and the die (443.5 x 221.9 um, 98,431 um2) derived again, the spine (63.5 um) from the wires that crossed its mouth in release 1.0.
+- Slice port budgets by group, from the spine's measured delays, in `constraints/vinson_tc_slice/port_budgets.tcl`, with the slice signed off against them.
+- Both levels route their ECO in sessions of their own with one procedure (`flow/lib/eco_route.tcl`).
+- Flat timing names the worst path across each slice boundary (integration notes).
 
 Open, and limits of what was checked:
+- The top's misses above: the V7 arrays that the grid generator drew on a 30 nm overlap where the spine's M7 straps end below the NW slice, one slew pin that the ECO's repair did not see, and the clock skew across both levels (each slice spreads its clock over 107 ps, from its tag macros to `u_data.side_held`, against 91 ps in release 1.0). Each needs the top, and for the skew the slice too, rebuilt.
+- The spine's hold cells take 147.3 um2 against the half of release 1.0's (137.8 um2), because every hold repair takes HB4xp67 however little delay a path needs. The count (1,443) is under its half.
+- Slew at SS is 0.269 ns in the slice, within the 0.304 ns aim; the top's 0.321 ns misses both the aim and the limit.
+- The slice's setup slack at SS is +0.5 ps, met with almost no margin.
+- `make handoff`, the per-slice budget table of release 1.1 and `signoff run --release` have not been run on release 1.1's databases.
 - Every figure that involves the SRAM macros is an estimate. The kit's fakeram views are typical-only for timing (every constraint set derates them by 10 %), carry placeholder power, and have no layout, so their cells are empty in both GDS files.
-- The worst data pin of the top reads 0.320 ns of slew against the 0.320 ns limit at SS (`_23324_/Y`), met with no margin.
-- On several slice ports the spine takes more than its 355 ps share of the cycle, up to 123.5 ps more on the SW slice's miss valid. These paths close on margin that the slice leaves inside, which the flat timing check measures (integration notes, section Slice port budgets).
-- Sign-off's DRC runs the kit's deck on windows that the tool draws, not on the whole die: 212 of the top's 1,058 windows and 36 of the slice's 168 in the release runs.
+- Sign-off's DRC runs the kit's deck on windows that the tool draws, not on the whole die.
 - Four slice mutants survive. Each changes nothing that the ports are specified to show (run record "Coverage and mutants").
-- The run of this release rebuilt no stage. Its databases come from the builds named above, and `make` found every stage current against the committed files by their content. A rebuild of both levels from an empty `build/` with the flow of this release has not been run.
+
+## Releases
+
+| Release | Design commit | Sign-off | Figures from |
+|---|---|---|---|
+| 1.0 | 2894cee | SIGNOFF PASS at both levels, and at `--release` on the same databases at 6e2bc34 | `make signoff` at 2894cee |
+| 1.1 | not released; candidate 6fb382a | slice SIGNOFF PASS; top SIGNOFF FAIL on DRC, one slew pin, levels and record | `make signoff` from an empty `build/` at 6fb382a |
 
 ## Targets and results
 
-Figures are from `make signoff` at commit 2894cee: the sign-off of both levels and `make checks CHECKS_STAGE=signoff` on their netlists and parasitics (run record "Top sign-off with the taps balanced on M6"), and `scripts/cell_counts.py` on the final databases.
+Release 1.0's figures are from `make signoff` at commit 2894cee (run record "Top sign-off with the taps balanced on M6"), and release 1.1's from `make signoff` from an empty `build/` at commit 6fb382a (run record "Release 1.1 runs"): the sign-off of both levels, `make checks CHECKS_STAGE=signoff` on their netlists and parasitics, and `scripts/cell_counts.py` on the final databases. A 1.1 figure in bold misses its target.
 
-| target | requirement | measured | source |
-|---|---|---|---|
-| Core clock, slice | 0.888 ns, every mode, SS and FF | setup +10.2 ps (SS), +158.5 ps (TT), +227.0 ps (FF), the same in `mbist`; `shift` +5,832 ps; hold +16.4 ps (SS), +11.7 ps (TT), +7.9 ps (FF) | slice sign-off |
-| Core clock, top | 0.888 ns | setup +12.3 ps (SS), +141.1 ps (TT), +198.0 ps (FF), the same in `mbist`; `shift` +445.0 ps; hold +24.2 ps (SS), +14.8 ps (TT), +7.2 ps (FF) | top sign-off |
-| Hit latency | at most 13 cycles | 13 at `DECODE_TEXELS` 4 (12 at 8) | bench, `FIGURE hit_latency_cycles` |
-| Raw line interval | at most 4.0 cycles | 4.00 | bench, workload run |
-| Compressed line interval | at most 8.0 cycles | 8.00 at `DECODE_TEXELS` 4 (4.00 at 8) | bench, workload run |
-| MBIST | all 36 macros, at most 30,000 cycles, pass and failing macro readable | 5,167 cycles, pass; planted faults reported as their macros on RTL and on the netlists of both levels | bench and gatesim |
-| Utilization | 52 % per slice, within 1 point | 51.4 % of the 204.6 x 75.9 um core (routed) | `check_floorplan.py` |
-| Channels | at most 12 um | 10.0 um between west and east slices | `check_floorplan.py` |
-| Die | 2:1, at most 106,000 um2 | 452.9 x 226.5 um (102,595 um2, 2.00:1), spine 66 um; slice 206.8 x 78.0 um | top floorplan |
-| SLVT share | at most 35 % | 7.7 % slice, 6.1 % spine, 7.4 % in all | `check_slvt.py` |
-| One gate on macro pins | at most one | 0 of 2,236 macro input pins over one | `check_macro_pins.py` |
-| Scan chains | at most 400 flops, no slice crossing | slice 14 x 294 to 295, spine 21 x 291 to 373; shift simulation through all 77 chains (22,763 flops) passes | `check_floorplan.py`, `scan_shift_sim.py` |
-| Routing layers | slice M1-M6, top M1-M7 | slice on M2-M6, top on M2-M7, 0 router violations at both levels | sign-off routing |
-| Clock insertion and skew | 595 ps, 100 ps across both levels | 509.9 ps and 92.7 ps (SS), 370.1 ps and 66.5 ps (FF) | `clock_tree_check.tcl` |
-| Port registers against their mean | 44.4 ps | 23.3 ps at SS (`clk`), 88.5 ps (`hclk`, bar 100 ps) | top sign-off |
-| Clock slew | 60 ps at TT | 40.1 ps (top) | top sign-off |
-| Slew | 0.320 ns | 0.320 ns at SS, 0 pins over (top) | top sign-off |
-| Static IR drop | 1 % slice, 2 % top | slice 0.745 %, top 1.61 % (VSS; VDD 1.35 %), estimates | sign-off |
-| Power | none set | 236.3 mW at TT on the workload, 53.7 mW a slice (estimate) | sign-off power |
-| Flat timing, every mode, both corners | met | setup +10.2 ps (SS), +199.9 ps (FF) in `func` and `mbist`; hold +22.1 ps (SS), +7.2 ps (FF); `shift` +445.0 ps setup, hold +6.8 ps (FF) | `flat_timing.tcl` |
-| Cells | the specification gives the measured counts | slice 34,970 placed and 2,264 taps (25,669 logic, 4,326 hold buffers, 3,518 repair buffers, 683 port buffers, 774 clock buffers); spine 29,772 placed and 4,798 taps (20,078 logic, 3,776 hold buffers, 3,792 repair buffers, 1,715 port buffers, 411 clock buffers) | `scripts/cell_counts.py` on the final databases |
+| target | requirement | release 1.0 | release 1.1 | source |
+|---|---|---|---|---|
+| Core clock, slice | 0.888 ns, every mode, SS and FF | setup +10.2 ps (SS), +227.0 ps (FF); hold +16.4 ps (SS), +7.9 ps (FF) | setup +0.5 ps (SS), +81.4 ps (FF); hold +15.8 ps (SS), +8.0 ps (FF); the same in `mbist`, `shift` +5,961 ps | slice sign-off |
+| Core clock, top | 0.888 ns | setup +12.3 ps (SS), +198.0 ps (FF); hold +24.2 ps (SS), +7.2 ps (FF) | setup +10.4 ps (SS), +194.3 ps (FF); hold +17.5 ps (SS), +7.8 ps (FF); the same in `mbist`, `shift` +460.1 ps | top sign-off |
+| Hit latency | at most 13 cycles | 13 | 13 | bench |
+| Raw and compressed line interval | at most 4.0 and 8.0 cycles | 4.00 and 8.00 | 4.00 and 8.00 | bench, workload run |
+| MBIST | all 36 macros, at most 30,000 cycles | 5,167 cycles, planted faults reported | 5,167 cycles, planted faults reported on RTL and both netlists | bench and gatesim |
+| Hold cells | 1.1: at most half of 1.0's, in count and area | slice 4,326 (315.5 um2), spine 3,776 (275.6 um2) | slice 745 (75.9 um2); spine 1,443, **147.3 um2** against 137.8 | `cell_counts.py` |
+| Standard-cell area | 1.1: under 1.0's | slice 4,487.1 um2, spine 4,531.0 um2 | slice 4,284.5 um2, spine 4,454.6 um2 | `cell_counts.py` |
+| Power at TT on the workload | 1.1: at most 1.0's | 53.7 mW a slice, 236.3 mW in all | 53.67 mW a slice, 235.57 mW in all (spine 20.91 mW) | sign-off power (estimate) |
+| Utilization | 52 % per slice, within 1 point | 51.4 % of 204.6 x 75.9 um | 52.1 % of 199.9 x 74.8 um | `check_floorplan.py` |
+| Die | 2:1, at most 106,000 um2, 1.1 under 1.0's | 452.9 x 226.5 um (102,595 um2), spine 66 um | 443.5 x 221.9 um (98,431 um2, 2.00:1), spine 63.5 um | top floorplan |
+| Channels | at most 12 um | 10.0 um | 10.0 um | `check_floorplan.py` |
+| Slew | 0.320 ns; 1.1: at most 0.304 ns at SS | 0.320 ns (top) | slice 0.269 ns; top **0.321 ns**, 1 pin over | sign-off electrical |
+| Clock insertion and skew | 595 ps, 100 ps across both levels | 509.9 ps, 92.7 ps (SS) | 527.5 ps, **117.8 ps** (SS); 381.2 ps, 76.8 ps (FF) | `clock_tree_check.tcl` |
+| Port registers against their mean | 44.4 ps | 23.3 ps (`clk`), 88.5 ps (`hclk`) | top 37.6 ps (`clk`), 66.3 ps (`hclk`); slice 28.4 ps | sign-off clocks |
+| Clock slew | 60 ps at TT | 40.1 ps | 45.6 ps top, 22.1 ps slice | sign-off clocks |
+| Static IR drop | 1 % slice, 2 % top | 0.745 %, 1.61 % | 0.740 %, 1.82 % (VSS; VDD 1.32 %) | sign-off (estimate) |
+| DRC | no class beyond a stock block's | passed | slice passed; top **287 V7.AUX.1** | sign-off drc |
+| Flat timing, every mode, SS and FF | met | setup +10.2 ps, hold +7.2 ps (FF) | setup +10.4 ps (SS), hold +3.4 ps (FF), `shift` hold +7.8 ps (FF) | `flat_timing.tcl` |
+| SLVT share | at most 35 % | 7.4 % in all | 9.2 % slice, 7.1 % spine, 8.8 % in all | `check_slvt.py` |
+| One gate on macro pins | at most one | 0 of 2,236 over | 0 of 2,236 over | `check_macro_pins.py` |
+| Scan chains | at most 400 flops, no slice crossing | slice 14 x 294 to 295, spine 21 x 291 to 373 | the same; shift simulation through all 77 chains passes | `check_floorplan.py`, `scan_shift_sim.py` |
+| Routing | slice M1-M6, top M1-M7 | 0 router violations | 0 router violations | sign-off routing |
+
+Power by class at TT (sign-off's figures, estimates):
+
+| level | macros | clock network | registers | other cells | total |
+|---|---|---|---|---|---|
+| slice 1.0 | 40.23 mW | 5.12 mW | 4.71 mW | 3.63 mW | 53.69 mW |
+| slice 1.1 | 40.25 mW | 5.31 mW | 4.77 mW | 3.34 mW | 53.67 mW |
+| spine 1.0 | | 5.61 mW | 9.32 mW | 6.62 mW | 21.55 mW |
+| spine 1.1 | | 5.74 mW | 9.21 mW | 5.96 mW | 20.91 mW |
 
 ## Release 1.0
 
-Release 1.0 is the design of commit 2894cee, whose `make signoff` signed off both levels. The release commit adds only documents to it, and the tag `v1.0` marks it. The release bars were then applied to the same databases at commit 6e2bc34, which differs from 2894cee only in documents. `signoff run signoff/vinson_tc_slice.toml --release` and `signoff run signoff/vinson_tc.toml --release` printed:
+Release 1.0 is the design of commit 2894cee, whose `make signoff` signed off both levels. The release bars were applied to the same databases at commit 6e2bc34, which differs from 2894cee only in documents, and `signoff run --release` printed:
 
 ```
 SIGNOFF PASS vinson_tc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 SIGNOFF PASS vinson_tc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 ```
 
-Delivered, from `make handoff` on the databases of that run into `build/handoff/` (none of them committed):
+The hand-off views of release 1.0 were written by `make handoff` into `build/handoff/` (none committed) and read back:
 
 | view | slice | top |
 |---|---|---|
@@ -79,12 +99,9 @@ Delivered, from `make handoff` on the databases of that run into `build/handoff/
 | Timing, slow, typical and fast | `vinson_tc_slice_{slow,typical,fast}.lib` | `vinson_tc_{slow,typical,fast}.lib` |
 | Netlist | `vinson_tc_slice.v` | `vinson_tc.v` |
 | Parasitics | `vinson_tc_slice.spef` | `vinson_tc.spef` |
-| Constraints | `func.sdc`, `mbist.sdc`, `shift.sdc` | `func.sdc`, `mbist.sdc`, `shift.sdc`, `chain_clock.tcl` |
+| Constraints | `func.sdc`, `mbist.sdc`, `shift.sdc` (and, since release 1.1, `port_budgets.tcl`) | `func.sdc`, `mbist.sdc`, `shift.sdc`, `chain_clock.tcl` |
 
-The read-back passed on all 21 views: the LEF and Liberty of each level loaded in OpenROAD with its netlist, and each SPEF annotated on its netlist with no driven net left without parasitics. The integration notes give the clocks, resets, power, routing, test and the per-slice port budgets, the interface chapter the MBIST register map, and `doc/slice_pin_order.txt` the slice pin order. The figures are those of the table above.
-
-The release carries the open items and the limits listed under Status.
-
+To build release 1.0, check out commit 2894cee and run `make signoff`.
 
 ## Building and testing
 

@@ -34,6 +34,7 @@ Open, and limits of what was checked:
 - `make handoff`, the per-slice budget table of release 1.1 and `signoff run --release` have not been run on release 1.1's databases.
 - Every figure that involves the SRAM macros is an estimate. The kit's fakeram views are typical-only for timing (every constraint set derates them by 10 %), carry placeholder power, and have no layout, so their cells are empty in both GDS files.
 - Sign-off's DRC runs the kit's deck on windows that the tool draws, not on the whole die.
+- `duplicates` finds three repeats in this work: the centroid loops of `scan_restitch` and `scan_order_units` (`scripts/scan_insert.tcl`), the count of unrouted nets in `flow/lib/eco.tcl` and `flow/lib/eco_route.tcl`, and the hold repair block of the top's clock and global route stages.
 - Four slice mutants survive. Each changes nothing that the ports are specified to show (run record "Coverage and mutants").
 
 ## Releases

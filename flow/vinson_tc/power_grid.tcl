@@ -98,4 +98,43 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid slices -layers {M7 M8}
 
 pdngen
+
+# Where an M8 strap only grazes the end of a spine M7 strap below a slice, the generator draws a V7 array
+# on the overlap, whose cuts then stand partly outside one of the two metals: the 63.5 um spine left one on
+# a 30 nm overlap at every such strap end, its cuts 2 nm below the M8, 287 markers of V7.AUX.1. An array
+# that no M7 shape and no M8 shape of its net holds whole is taken out, and each strap keeps its other
+# crossings.
+set removed 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    set straps {M7 {} M8 {}}
+    set arrays {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                if {[$box getBlockVia] ne "NULL" && [string match via7_8_* [[$box getBlockVia] getName]]} {
+                    lappend arrays $box
+                }
+            } elseif {[[$box getTechLayer] getName] in {M7 M8}} {
+                dict lappend straps [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach box $arrays {
+        set held 0
+        foreach layer {M7 M8} {
+            foreach strap [dict get $straps $layer] {
+                lassign $strap x0 y0 x1 y1
+                if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+                    incr held
+                    break
+                }
+            }
+        }
+        if {$held < 2} {
+            odb::dbSBox_destroy $box
+            incr removed
+        }
+    }
+}
+puts "power grid: $removed V7 arrays outside their M7 or M8 removed"
 check_supply

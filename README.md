@@ -27,7 +27,7 @@ Closed in release 1.1, measured by that run:
 - Flat timing names the worst path across each slice boundary (integration notes).
 
 Open, and limits of what was checked:
-- The top's misses above: the V7 arrays that the grid generator drew on a 30 nm overlap where the spine's M7 straps end below the NW slice, one slew pin that the ECO's repair did not see, and the clock skew across both levels (each slice spreads its clock over 107 ps, from its tag macros to `u_data.side_held`, against 91 ps in release 1.0). Each needs the top, and for the skew the slice too, rebuilt.
+- The top's misses above: the V7 arrays that the grid generator drew on a 30 nm overlap where the spine's M7 straps end below the NW slice, one slew pin that the ECO's repair did not see, and the clock skew across both levels (each slice spreads its clock over 107 ps, from its tag macros to `u_data.side_held`, against 91 ps in release 1.0). Each needs the top, and for the skew the slice too, rebuilt. The top's grid now removes those V7 arrays (74 on a top floorplan of the new outline, all of the thin kind); no run has built or checked it further.
 - The spine's hold cells take 147.3 um2 against the half of release 1.0's (137.8 um2), because every hold repair takes HB4xp67 however little delay a path needs. The count (1,443) is under its half.
 - Slew at SS is 0.269 ns in the slice, within the 0.304 ns aim; the top's 0.321 ns misses both the aim and the limit.
 - The slice's setup slack at SS is +0.5 ps, met with almost no margin.

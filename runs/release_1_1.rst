@@ -38,7 +38,7 @@ Top. The clock stage stitched 6,007 of 6,266 hops within one clock net and remov
    fail vinson_tc_slice: build/signoff/vinson_tc_slice/report.json says FAIL
    fail core_area_um2: 95575, recorded as 99678 (within 1.99e+03)
 
-The V7 markers stand where the spine's M7 straps end below the NW slice. The spine's VDD strap at x = 31.0 um ends at y = 141.539 um, 1.07 um below the slice, and the M8 VDD strap of y = 141.509 to 142.309 um overlaps it by 30 nm, where the grid generator put a 0.544 x 0.027 um V7 array (``via7_8_544_27_1_7_78_78``), smaller than one cut. The 66 um spine of release 1.0 put no M8 strap across the strap ends, so the 63.5 um spine brought the fault. The fix belongs to the top's grid: a V7 array on an overlap shorter than a cut must not be drawn, or the spine's M7 straps must end on an M8 strap. It is not made yet, and it needs the top rebuilt from its floorplan.
+The V7 markers stand where the spine's M7 straps end below the NW slice. The spine's VDD strap at x = 31.0 um ends at y = 141.539 um, 1.07 um below the slice, and the M8 VDD strap of y = 141.509 to 142.309 um overlaps it by 30 nm, where the grid generator put a 0.544 x 0.027 um V7 array (``via7_8_544_27_1_7_78_78``), smaller than one cut. The 66 um spine of release 1.0 put no M8 strap across the strap ends, so the 63.5 um spine brought the fault. Since commit 696ba5a the top's grid removes, after the generator, every V7 array that no M7 and no M8 shape of its net holds whole. On a top floorplan of the new outline (slice views of this run) it removed 74 arrays, every one of them ``via7_8_544_27_1_7_78_78``, and ``check_supply`` found every supply pin connected. The top has not been rebuilt with it, so DRC and the drop have not judged it.
 
 The slew miss is one pin, 1.2 ps over the limit, that the ECO's repair on the flow's extraction did not see over the 304 ps aim, and the 304 ps aim is missed at the top with it (0.321 ns). The levels and record failures follow from the slice's record.
 

@@ -10,7 +10,7 @@ The routed top level (slices blue, cells yellow, the clock trunk, root, branch a
 
 ## Status
 
-Release 1.0 is signed off at both levels and stays buildable from its design commit (table Releases). Release 1.1 is in progress: the same function and targets with fewer cells, less power and a smaller die. Its flow is that of commit 6fb382a, whose `make signoff` from an empty `build/` gave:
+Release 1.0 is signed off at both levels and stays buildable from its design commit (table Releases). Release 1.1 is in progress: the same function and targets with fewer cells, less power and a smaller die. The flow of commit 6fb382a gave, in `make signoff` from an empty `build/`, the results below. Commit 696ba5a then changed the top's power grid for the DRC miss, which no run has built yet.
 
 - `vinson_tc_slice`: every check passed but the record, whose stored figures were release 1.0's outline; a run with `--record` then gave SIGNOFF PASS (26 passed).
 - `vinson_tc`: SIGNOFF FAIL on DRC (287 markers of V7.AUX.1 in the top's power grid), one data pin at 0.3212 ns of slew against 0.320 ns, and `levels` and `record`, which follow from the record. Every other group passed, slack in every mode and corner among them.

@@ -25,8 +25,8 @@ sdc = ["constraints/vinson_tc_slice/shift.sdc"]
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.590]
-output_ns = [0.0, 0.590]
+input_ns = [0.0, 0.610]
+output_ns = [0.0, 0.610]
 
 [[timing.port]]
 name = "*"
@@ -69,8 +69,8 @@ output_ns = [0.0, 0.420]
 [[timing.port]]
 name = "bist_*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.440]
-output_ns = [0.0, 0.440]
+input_ns = [0.0, 0.475]
+output_ns = [0.0, 0.475]
 
 [[timing.port]]
 name = "*"

@@ -164,15 +164,26 @@ proc repair_routed_slew {{rounds 1}} {
 }
 
 # a change of threshold flavour keeps outline and pins, so it is no change here
-# A driver over the slew limit takes its SLVT flavour, which drives harder in the same outline. This runs
-# before global route's incremental mode, which would take the wires off every net of a swapped cell.
+# A driver over the slew limit, or the driver of a load over it, takes its SLVT flavour, which drives
+# harder in the same outline. This runs before global route's incremental mode, which would take the
+# wires off every net of a swapped cell.
 proc swap_slew_drivers {} {
     set count 0
+    set drivers {}
     foreach name [slew_violators] {
         set pin [sta::find_pin $name]
-        if {$pin eq "NULL" || [get_property $pin direction] ne "output"} {
+        if {$pin eq "NULL"} {
             continue
         }
+        if {[get_property $pin direction] ne "output"} {
+            set pin [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+            if {$pin eq ""} {
+                continue
+            }
+        }
+        dict set drivers [get_full_name $pin] $pin
+    }
+    foreach pin [dict values $drivers] {
         set cell [get_property [$pin instance] ref_name]
         if {[regexp {^(.*)_ASAP7_75t_(R|L)$} $cell -> base flavour] && ![regexp {^(DFF|SDF|ICG)} $base]} {
             replace_cell [$pin instance] ${base}_ASAP7_75t_SL

@@ -100,3 +100,47 @@ proc repair_hold_with_delay_cells {script} {
     set ::hold_scale 1.0
     uplevel 1 $script
 }
+
+# Hold repair gives every fix its largest delay cell, about 42 ps at the fast corner, where many paths
+# need less. Each delay cell whose path keeps step ps over the margin takes the next smaller cell of the
+# kit, which gives 7 to 9 ps less at the fast corner, a step a round. A swapped cell's nets are estimated
+# again only at the round's end, and that took up to 6 ps more from a path than the swap had shown, so
+# the cells of every path that then misses the margin take their size back.
+proc shrink_hold_cells {margin estimate {step 12} {rounds 3}} {
+    set smaller {HB4 HB3 HB3 HB2 HB2 HB1}
+    set total 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set swapped {}
+        foreach inst [get_cells -filter "ref_name =~ HB*xp67_ASAP7_75t_*"] {
+            set master [get_property $inst ref_name]
+            if {![regexp {^(HB\d)xp67_ASAP7_75t_(\w+)$} $master -> size flavour] || ![dict exists $smaller $size]} {
+                continue
+            }
+            set output [get_pins -of_objects $inst -filter "direction == output"]
+            if {[get_property $output slack_min] < $margin + $step} {
+                continue
+            }
+            replace_cell $inst [dict get $smaller $size]xp67_ASAP7_75t_$flavour
+            lappend swapped $inst $master
+        }
+        {*}$estimate
+        set restored 0
+        foreach {inst master} $swapped {
+            if {[get_property [get_pins -of_objects $inst -filter "direction == output"] slack_min] < $margin} {
+                replace_cell $inst $master
+                incr restored
+            }
+        }
+        if {$restored} {
+            {*}$estimate
+        }
+        set count [expr {[llength $swapped] / 2 - $restored}]
+        puts [format "shrink_hold_cells: round %d, %d delay cells one size smaller, %d of them restored, worst hold slack %.1f ps" \
+            $round [expr {[llength $swapped] / 2}] $restored [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+        incr total $count
+        if {$count == 0} {
+            break
+        }
+    }
+    puts "shrink_hold_cells: $total steps down"
+}

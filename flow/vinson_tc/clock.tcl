@@ -260,13 +260,15 @@ set slice_pin [pin_latency u_slice_nw/clk slow]
 set target [expr {$slice_pin + $slice_latency}]
 puts [format "clock: %.1f ps at the slice clock pins, %.1f ps to the slice registers" $slice_pin $target]
 # The reset synchronizers and the MBIST status registers along the spine's south edge sat on a branch that
-# the builder drew from 150 um west of them, and came 90 ps after the spine's mean. Leaves more than 40 ps
-# after their tap's mean move to a tap of their own, driven from the trunk's end and balanced below.
+# the builder drew from 150 um west of them, and came 90 ps after the spine's mean. Leaves more than 30 ps
+# after their tap's mean move to a tap of their own, driven from the trunk's end and balanced below. With
+# 40 ps, a leaf of one MBIST status register at 37 ps stayed, and at sign-off it was the latest sink of
+# both levels, 10 ps after the next.
 estimate_parasitics -placement
 set spine_mean [mean_tap_arrival $tap slow]
 set late_leaves {}
 foreach net [clock_tree_nets $tap] {
-    if {[drives_registers $net] && [mean_tap_arrival $net slow] > $spine_mean + 40} {
+    if {[drives_registers $net] && [mean_tap_arrival $net slow] > $spine_mean + 30} {
         lappend late_leaves [net_driver $net]
     }
 }

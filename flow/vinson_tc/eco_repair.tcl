@@ -25,8 +25,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $t
 set_dont_use $dont_use
 report_stage route func
 
-# slew is repaired to 5 % inside the kit's 320 ps, the margin that sign-off's own extraction is given
-set_max_transition 304 [current_design]
+# Slew is repaired to 290 ps, 9 % inside the kit's 320 ps. The ECO's own wires add coupling to the nets
+# beside them: a 125 um spine net went from 26.9 to 29.9 fF and read 321 ps at sign-off, where the repair
+# to 304 ps had passed it.
+set_max_transition 290 [current_design]
 
 set fillers [fill_masters $fill_cells]
 # Slew and hold on the extracted wires. Hold is repaired to 8 ps: repaired to 5 ps, an input path of the

@@ -55,6 +55,11 @@ repair_hold_with_delay_cells {
     repair_input_hold $route_hold_margin $hold_buffer [expr {40 * $hold_scale}] legalized_route_estimate 10 [get_ports scan_en]
     set_case_analysis 0 [get_ports scan_en]
 }
+# Delay cells are made smaller here and not at the clock stage: paths left just over the margin there
+# needed 370 more cells at the top's global route (1,698 against 1,328).
+unset_case_analysis [get_ports scan_en]
+shrink_hold_cells $route_hold_margin legalized_route_estimate
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement {150 100}
 global_route -end_incremental -congestion_report_file [report_file congestion_repaired.rpt] -allow_congestion
 check_placement -verbose

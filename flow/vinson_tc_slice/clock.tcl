@@ -21,10 +21,12 @@ set_dont_use $dont_use
 # tree
 set macro_clocks [detach_macro_clocks]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer -sink_clustering_enable
-# The tag macros are clocked two levels further up, about 60 ps ahead of the other macros, because their
+# The tag macros are clocked one level further up, about 20 ps ahead of the other macros, because their
 # read data runs through the compare into the data and side addresses in the same cycle, while their own
-# inputs come from registers with about 180 ps to spare.
-attach_macro_clocks $macro_clocks $clock_root_buffer {fakeram_32x46 4}
+# inputs come from registers with about 180 ps to spare. Two levels up, they came 107 ps before the
+# latest register of both levels at SS, over the 100 ps of skew allowed, with 17.7 ps of setup left on
+# their read paths.
+attach_macro_clocks $macro_clocks $clock_root_buffer {fakeram_32x46 3}
 repair_clock_nets
 detailed_placement
 scan_restitch $max_chain_length [report_file scan_chains_clock.txt]

@@ -17,6 +17,9 @@ set_false_path -setup -from [get_ports bist_select]
 report_stage eco_repair func
 
 set fillers [fill_masters $fill_cells]
+# Slew is read again on the ECO's own wires, and a driver of a pin over 304 ps takes its SLVT flavour.
+set_max_transition 304 [current_design]
+swap_slew_drivers
 # the swaps aim past zero, because sign-off's own extraction put the slice 6 to 8 ps below the flow's
 swap_for_setup $setup_margin $fillers
 report_checks -path_delay min -group_path_count 5 -digits 1 > [report_file eco_hold.txt]

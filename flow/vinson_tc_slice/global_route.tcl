@@ -43,6 +43,11 @@ repair_hold_with_delay_cells {
     repair_timing -hold -hold_margin $route_hold_margin
     set_case_analysis 0 [get_ports scan_en]
 }
+# Delay cells are made smaller here and not at the clock stage: paths left just over the margin there
+# needed 370 more cells at the top's global route (1,698 against 1,328).
+unset_case_analysis [get_ports scan_en]
+shrink_hold_cells $route_hold_margin {estimate_parasitics -global_routing}
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file congestion_repaired.rpt]
 check_placement -verbose

@@ -142,14 +142,14 @@ Every top port is registered in the spine next to its pin, and no path runs comb
 Slice port budgets
 ------------------
 
-Every slice port meets a spine register on the other side of the slice boundary, except the scan ports, which meet the top's scan pins and carry the top's own 30 % scan budget. The slice SDC (``constraints/vinson_tc_slice/port_budgets.tcl``, sourced by the ``func`` and ``mbist`` SDCs) gives the outside of each port group a budget in both directions, and the slice keeps the rest of the 888 ps cycle between its pin and its own register. Each budget is the largest outside delay of the group over the four slice instances, measured by ``make port-budgets`` on the top of release 1.0, with 25 ps of margin, rounded up to 5 ps. The scan group's figure holds the top's own scan budget, so it is rounded up to 10 ps without the margin. The slice's sign-off holds its SDC to these budgets (``signoff/vinson_tc_slice.toml``). The delays count from the slice's mean clock arrival, and every minimum delay is 0.
+Every slice port meets a spine register on the other side of the slice boundary, except the scan ports, which meet the top's scan pins and carry the top's own 30 % scan budget. The slice SDC (``constraints/vinson_tc_slice/port_budgets.tcl``, sourced by the ``func`` and ``mbist`` SDCs) gives the outside of each port group a budget in both directions, and the slice keeps the rest of the 888 ps cycle between its pin and its own register. Each budget is the largest outside delay of the group over the four slice instances, measured by ``make port-budgets`` on the top of release 1.0, with 25 ps of margin, rounded up to 5 ps. The MBIST and scan groups were measured again on the first top of release 1.1 (commit 6fb382a), whose shorter spine took the MBIST broadcast further than 1.0's margin. The scan group's figure holds the top's own scan budget, so it is rounded up to 10 ps without the margin. The slice's sign-off holds its SDC to these budgets (``signoff/vinson_tc_slice.toml``). The delays count from the slice's mean clock arrival, and every minimum delay is 0.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Ports
-     - Release 1.0 outside delay (ps)
+     - Measured outside delay (ps)
      - Outside budget (ps)
      - Inside (ps)
    * - request
@@ -179,14 +179,14 @@ Every slice port meets a spine register on the other side of the slice boundary,
      - 468
    * - MBIST
      - ``bist_*``
-     - 411.6
-     - 440
-     - 448
+     - 449.9 (1.1, first top)
+     - 475
+     - 413
    * - scan
      - ``scan_*``
-     - 583.3, the top's 266 ps scan budget included
-     - 590
-     - 298
+     - 606.2 (1.1, first top), the top's 266 ps scan budget included
+     - 610
+     - 278
 
 In release 1.0 every group had 355 ps outside (scan 266 ps), and the miss, fill, return, control and MBIST groups closed only on margin that the slice left inside.
 

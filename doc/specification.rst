@@ -552,7 +552,7 @@ Insertion is at most 595 ps from the corner pin to every register and macro cloc
 
 The flow builds the trunk by placing its buffers (BUFx24, SLVT) every 60 um along that path, then the root at the midpoint of the two west and east slice clock pins, and one branch buffer on the spine's centre line below each slice column, which drives the slice north and the slice south of it over 33 um each. Every clock net above the leaves (the trunk, root, branches, taps and the tree builder's upper levels) is routed on M6 and M7. Left to the router's choice of M4 to M7, the root ran on M4 beside the fill bus, and the east slices' clock pins saw the clock 9.5 ps after the west slices'. The trunk, root and branch nets carry a non-default rule of twice the minimum spacing on M6 and M7, at the minimum width: double width breaks the rule against widths that are even multiples of the minimum (M6.W.3), and three times the width left Rect Only violations that detailed routing never cleared where a wide wire met a via stack or a pin (the slice's clock branches, closure run). The spine's tree hangs from the trunk's end behind a chain of delay buffers, which the flow lengthens, with the clock wires estimated on M6, until the spine registers' mean arrival comes within half a buffer of the slice registers' mean (the arrival at a slice clock pin plus the slice's own mean latency, which the slice flow writes with its timing views). The port column's registers, west of the slices, have a tap of their own at the trunk's corner in the column, balanced the same way; clocked from the root 230 um east, they had come up to 200 ps after the rest of the spine. A leaf of the spine whose registers span more than 60 um is split in two, and each half's buffer stands at that half's centroid, which keeps every register clock pin under the 60 ps slew limit at TT. The fabric clock's tree is built from the hclk pin, and the fabric registers in the die's east half (the AHB-Lite port registers by the pins) hang on a tap of their own beside the pin, delayed to the mean of the rest of the domain when they run ahead of it, because placement puts the register file about 350 um west of its pins.
 
-Inside a slice the tree builder balances the registers, including those behind the nine clock gates. The nine macro clock pins are taken off the clock before the tree is built, because the builder would give them a tree of their own that runs well ahead of the registers. Each then gets its own BUFx24 at its pin, driven from the register tree two levels above the nearest leaf buffer, and the tag macros four levels above it. The tag macros' read data runs through the compare into the data and side addresses in the same cycle, while their own inputs have about 180 ps to spare, so they are clocked about 35 ps ahead of the other macros. The macro clock pin is a 25 fF load and the tag macros stand up to 49 um from their nearest leaf, so a buffer on the leaf's own input clocked them about 70 ps late, on the slice's longest paths (see the run record of the slice clock tree).
+Inside a slice the tree builder balances the registers, including those behind the nine clock gates. The nine macro clock pins are taken off the clock before the tree is built, because the builder would give them a tree of their own that runs well ahead of the registers. Each then gets its own BUFx24 at its pin, driven from the register tree two levels above the nearest leaf buffer, and the tag macros three levels above it. The tag macros' read data runs through the compare into the data and side addresses in the same cycle, while their own inputs have about 180 ps to spare, so they are clocked about 20 ps ahead of the other macros. Four levels up, as in release 1.0, they came about 40 ps ahead, which on the outline of release 1.1 took the skew across both levels to 117.8 ps. The macro clock pin is a 25 fF load and the tag macros stand up to 49 um from their nearest leaf, so a buffer on the leaf's own input clocked them about 70 ps late, on the slice's longest paths (see the run record of the slice clock tree).
 
 Clock budget
 ^^^^^^^^^^^^

@@ -43,3 +43,38 @@ The V7 markers stand where the spine's M7 straps end below the NW slice. The spi
 The slew miss is one pin, 1.2 ps over the limit, that the ECO's repair on the flow's extraction did not see over the 304 ps aim, and the 304 ps aim is missed at the top with it (0.321 ns). The levels and record failures follow from the slice's record.
 
 Everything else passed at the top: slack in every mode and corner, clocks (port skew 37.6 ps for ``clk``, 66.3 ps for ``hclk``, clock slew 45.6 ps at TT), IR drop 1.82 % VSS and 1.32 % VDD, routing, LVS, equivalence, crossings, bench, coverage, mutants and gate-level simulation.
+
+Changes after the second run
+----------------------------
+
+Each change below was judged at the clock stage or global route on copies of the second run's databases (commit 6fb382a), and all went into commit 6c97707.
+
+Clock skew. The flat clock check of the second run gave 117.8 ps at SS. Its sink dump puts the four tag macros of each slice at 409.7 to 416.4 ps, every other sink of the slice at 450.9 to 518.0 ps, and the spine at 457.3 to 517.3 ps with one register, ``u_mbist.fail_in[9]``, at 527.5 ps. The tag macros hung four levels above their leaf, and their read paths had 17.7 ps of setup left on the signed-off slice (to the tag collar's ``functional[37]``) and 24.6 ps to the side macro's address. Hung three levels up, they came 16.6 ps later against the slice clock pin on the placement estimate (189.0 to 205.6 ps), and global route ended at +6.6 ps. The late spine register has a leaf of its own, split off 126 um west of its cluster, that came 37.1 ps after the spine's mean on the clock stage's estimate, under the 40 ps at which a leaf moves to the late tap. The next leaves stand at 35.3, 30.1 and 29.8 ps, so the bar is now 30 ps.
+
+::
+
+   37.1 37.1 clkbuf_leaf_56_clk_spine_tap_net_regs_split_4_split_19_split_32_split_41_net {u_mbist.fail_in\[9\]$_DFF_P_} 2
+   35.3 36.2 clknet_leaf_63_clk_spine_tap_net_regs {g_return\[1\].u_station.station_data\[28\]$_DFF_P_} 32
+   30.1 31.9 clknet_leaf_62_clk_spine_tap_net_regs {g_return\[1\].u_station.station_data\[93\]$_DFF_P_} 32
+   29.8 29.8 clkbuf_leaf_107_clk_spine_tap_net_regs_split_10_split_23_net {fill_valid\[3\]$_SDFF_PN0_} 5
+
+Hold cells. Every delay cell of the second run was an HB4xp67 (0.102 um2, about 42 ps at FF with a 1.4 fF load), and the top's 1,443 hold cells took 147.3 um2 against the 137.8 um2 target. HB1xp67 to HB3xp67 give 18, 25 and 33 ps for 0.058, 0.073 and 0.087 um2. ``shrink_hold_cells`` (flow/lib/hold.tcl) gives a delay cell the next smaller size where its path keeps 12 ps over the margin, a step a round, three rounds, and restores any whose path then misses the margin. With it at the clock stage and global route, the trial gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route database
+     - Slice hold cells
+     - Top hold cells
+   * - Second run
+     - 744, 75.7 um2 (738 HB4)
+     - 1,328, 135.5 um2 (1,314 HB4)
+   * - Trial, shrunk at clock stage and global route
+     - 964, 59.7 um2 (799 HB1)
+     - 1,698, 115.4 um2 (1,067 HB1)
+
+No cell needed restoring. Shrunk at the clock stage, paths stood just over the margin and global route's estimates then took 370 more cells at the top, so the flows now shrink at global route only.
+
+Slew. The top's one slew miss, ``place7410/A`` at 0.3212 ns, lies on a 125 um spine net from a BUFx3 whose load went from 26.9 fF on the routed wires to 29.9 fF after the ECO's own routing, from the coupling of new wires beside it. The top's ECO now repairs to 290 ps, and after its routing both ECOs read slew again and give the driver of any pin over 304 ps its SLVT flavour, which keeps every wire. On the second run's routed top, the repair at 290 ps swapped 153 drivers and buffered the loads of 133 pins, and changed 221 cells against 239.
+
+Port budgets. The second run's top took the MBIST broadcast to the NE slice in 449.9 ps and the NW slice's ``scan_out[4]`` to its pin in 606.2 ps, against 440 and 590 ps. The slice's MBIST inputs had 86.4 ps of setup left (``bist_we`` into ``bist_we_q``, behind two delay cells) and its scan outputs 41.1 ps, so the MBIST group now has 475 ps (449.9 ps and 25 ps of margin) and the scan group 610 ps (606.2 ps rounded up to 10 ps, as before).

@@ -36,8 +36,10 @@ global_route -start_incremental -allow_congestion
 
 # Routed nets from the crossbar to the east slices came out up to 124 ps over the 320 ps slew limit,
 # and with repair 10 % inside it, 164 pins of release 1.0's routed top still read between 304 and 320 ps,
-# which the ECO now repairs. Repair aims 20 % inside the limit, so that the ECO has fewer nets to route.
-repair_design -slew_margin 20
+# which the ECO now repairs. Repair aims 30 % inside the limit, as in the slice, because a long net that
+# the ECO leaves alone still gains coupling from the ECO's new wires beside it: a 224 um net into the NW
+# slice's scan_in[4] went from 29.0 to 38.8 fF and read 337.6 ps after the ECO's routing.
+repair_design -slew_margin 30
 # Setup repair on the routed estimates, before hold. On a trial top of the new outline the crossbar paths
 # from the port registers and a chain's long wire to its scan_out pin stood at -46.2 ps, and this repair
 # took them to +2.4 ps in 35 s (168 cells resized, 154 of them to another threshold flavour).

@@ -3,7 +3,7 @@ Integration
 
 Vinson-TC is delivered as one hardened top level, ``vinson_tc``, that holds four instances of the hardened slice ``vinson_tc_slice``. Chip integration places the top once in each shader core. The ports, registers and protocols are specified in the Interface chapter, and this chapter lists what integration receives and the figures it must honour at the boundary.
 
-The figures come from the slice built with the flow of commit f11bbe9 (unchanged by the later slice builds) and the top built on it with the flow of commit 6345f1a, their sign-off runs in ``make signoff`` from commit 2894cee, the project's own checks on their netlists and parasitics, and ``make handoff``, ``make port-budgets`` and the slice pin order written from their final databases. Both levels are signed off (README, section Status). Figures that rest on the kit's fakeram SRAM views are marked as estimates, because those views are typical-only for timing and carry placeholder power.
+The figures of release 1.1 come from ``make signoff`` in a build started empty at commit 6c97707 and completed at commit 31ee167 (run record "Release 1.1 runs", third run), the project's own checks on its netlists and parasitics, and ``make handoff`` and ``make port-budgets`` on its final databases. Those are the read-back below, the release 1.1 port budget table, the flat timing excerpt and the port register skew. The clock insertion table, the slice geometry and the release 1.0 port budget table keep the figures of release 1.0 (``make signoff`` from commit 2894cee) and were not measured again. The slice pin order was not written again for release 1.1; its order of pins is the same, and their positions on the narrower slice were not measured. Both levels are signed off (README, section Status). Figures that rest on the kit's fakeram SRAM views are marked as estimates, because those views are typical-only for timing and carry placeholder power.
 
 Hand-off views
 --------------
@@ -69,12 +69,12 @@ The constraints are read from the project's root. They take the reference pin at
 
 ::
 
-   readback files: 21 views listed  PASS
+   readback files: 22 views listed  PASS
    readback vinson_tc abstract: 1812 signal pins and VDD, VSS as in the netlist  PASS
-   readback vinson_tc timing: clock pins clk and hclk, ports as in the netlist and the RTL, clk insertion 477.7, 391.2, 349.8 ps (slow, typical, fast)  PASS
+   readback vinson_tc timing: clock pins clk and hclk, ports as in the netlist and the RTL, clk insertion 502.5, 406.1, 354.9 ps (slow, typical, fast)  PASS
    readback vinson_tc parasitics: every driven net annotated  PASS
    readback vinson_tc_slice abstract: 688 signal pins and VDD, VSS as in the netlist  PASS
-   readback vinson_tc_slice timing: clock pins clk, ports as in the netlist, clk insertion 230.3, 188.7, 168.6 ps (slow, typical, fast)  PASS
+   readback vinson_tc_slice timing: clock pins clk, ports as in the netlist, clk insertion 219.4, 180.1, 159.9 ps (slow, typical, fast)  PASS
    readback vinson_tc_slice parasitics: every driven net annotated  PASS
    readback: PASS
 
@@ -107,7 +107,7 @@ Clocks
      - 232.9 / 180.4 / 151.8 ps
      - 227.8 to 317.0 ps
 
-The insertion is the mean latency from the pin to the top's registers, each taken midway between its early and late arrival, with no driver on the pin (hand-off views). The spine's tree is balanced to the mean of the slices' registers. Every port budget counts from this mean, so the chip's clock tree must treat the ``clk`` pin as a sink with 426.7 ps of its own insertion at SS and balance it with the registers of the texture unit and of L2 that exchange data with the block. The block's port registers on ``clk`` stand within 23.3 ps of the mean at SS (top sign-off, against the specification's 44.4 ps), and those on ``hclk`` within 88.5 ps (bar 100 ps). Every arc of the timing views counts from the clock pin and includes the block's latency, so that chip timing with the views sees it. The same holds for ``hclk`` against the AHB-Lite master.
+The insertion is the mean latency from the pin to the top's registers, each taken midway between its early and late arrival, with no driver on the pin (hand-off views). The spine's tree is balanced to the mean of the slices' registers. Every port budget counts from this mean, so the chip's clock tree must treat the ``clk`` pin as a sink with 426.7 ps of its own insertion at SS and balance it with the registers of the texture unit and of L2 that exchange data with the block. The block's port registers on ``clk`` stand within 32.7 ps of the mean at SS (top sign-off of release 1.1, against the specification's 44.4 ps), and those on ``hclk`` within 67.7 ps (bar 100 ps). Every arc of the timing views counts from the clock pin and includes the block's latency, so that chip timing with the views sees it. The same holds for ``hclk`` against the AHB-Lite master.
 
 Across both levels the insertion reaches 509.9 ps and the skew 92.7 ps at SS, and 370.1 ps and 66.5 ps at FF (flat clock check on the sign-off netlists and parasitics), against the specification's 595 ps and 100 ps.
 
@@ -461,10 +461,10 @@ Top built with the flow of commit 6345f1a on the signed-off slice, ``func`` and 
 
 The far slices are the ones to watch. The miss valid takes up to 478.5 ps from the SW slice into the miss arbiter, and the fill bus reaches the west slices in up to 467.9 ps from the east pins. From the NE slice the return valid takes 476.7 ps to its return station, the MBIST broadcast reaches the east slices in up to 411.6 ps, and the invalidate start reaches them in up to 390.6 ps. Each of these closes on the margin that the slice leaves inside, which the flat timing check measures across both levels with the port budgets counted from the spine's registers, as the top's sign-off counts them. The scan rows carry the top's own output delay of 266 ps across the spine, so they include the chip's share, and scan shifts at 10 ns.
 
-Release 1.1 candidate
-^^^^^^^^^^^^^^^^^^^^^
+Release 1.1
+^^^^^^^^^^^
 
-With the budgets by group above, on the top and slice of ``make signoff`` at commit 6fb382a (not released, README section Status), ``make port-budgets`` gave:
+With the budgets by group above, on the top and slice of release 1.1 (``make signoff`` completed at commit 31ee167, run record "Release 1.1 runs", third run), ``make port-budgets`` gave:
 
 .. list-table::
    :header-rows: 1
@@ -482,261 +482,261 @@ With the budgets by group above, on the top and slice of ``make signoff`` at com
      - request
      - 513
      - 375
-     - 168.4
-     - +206.6
-     - 168.4
-     - +206.6
-     - ``req_line[20]``
+     - 191.5
+     - +183.5
+     - 191.5
+     - +183.5
+     - ``req_line[9]``
    * - ``u_slice_nw``
      - return
      - 383
      - 505
-     - 117.5
-     - +387.5
-     - 117.5
-     - +387.5
-     - ``rsp_data[221]``
+     - 136.6
+     - +368.4
+     - 136.6
+     - +368.4
+     - ``rsp_sector[1]``
    * - ``u_slice_nw``
      - miss
      - 383
      - 505
-     - 401.2
-     - +103.8
-     - 401.2
-     - +103.8
+     - 418.8
+     - +86.2
+     - 418.8
+     - +86.2
      - ``miss_valid``
    * - ``u_slice_nw``
      - fill
      - 393
      - 495
-     - 455.2
-     - +39.8
-     - 455.2
-     - +39.8
-     - ``fill_data[125]``
+     - 452.3
+     - +42.7
+     - 452.3
+     - +42.7
+     - ``fill_data[159]``
    * - ``u_slice_nw``
      - control
      - 468
      - 420
-     - 283.6
-     - +136.4
-     - 283.6
-     - +136.4
+     - 281.0
+     - +139.0
+     - 281.0
+     - +139.0
      - ``rst_n``
    * - ``u_slice_nw``
      - MBIST
-     - 448
-     - 440
-     - 268.2
-     - +171.8
-     - 268.2
-     - +171.8
-     - ``bist_addr[0]``
+     - 413
+     - 475
+     - 246.3
+     - +228.7
+     - 246.3
+     - +228.7
+     - ``bist_we``
    * - ``u_slice_nw``
      - scan
-     - 298
-     - 590
-     - 606.2
-     - -16.2
-     - 606.2
-     - -16.2
-     - ``scan_out[4]``
+     - 278
+     - 610
+     - 576.4
+     - +33.6
+     - 576.4
+     - +33.6
+     - ``scan_out[13]``
    * - ``u_slice_ne``
      - request
      - 513
      - 375
-     - 360.2
-     - +14.8
-     - 360.2
-     - +14.8
+     - 305.6
+     - +69.4
+     - 305.6
+     - +69.4
      - ``req_valid``
    * - ``u_slice_ne``
      - return
      - 383
      - 505
-     - 476.9
-     - +28.1
-     - 476.9
-     - +28.1
-     - ``rsp_last``
+     - 457.0
+     - +48.0
+     - 457.0
+     - +48.0
+     - ``rsp_valid``
    * - ``u_slice_ne``
      - miss
      - 383
      - 505
-     - 356.4
-     - +148.6
-     - 356.4
-     - +148.6
+     - 380.9
+     - +124.1
+     - 380.9
+     - +124.1
      - ``miss_valid``
    * - ``u_slice_ne``
      - fill
      - 393
      - 495
-     - 263.1
-     - +231.9
-     - 263.1
-     - +231.9
-     - ``fill_meta[1]``
+     - 250.7
+     - +244.3
+     - 250.7
+     - +244.3
+     - ``fill_data[120]``
    * - ``u_slice_ne``
      - control
      - 468
      - 420
-     - 389.8
-     - +30.2
-     - 389.8
-     - +30.2
+     - 419.4
+     - +0.6
+     - 419.4
+     - +0.6
      - ``inval_start``
    * - ``u_slice_ne``
      - MBIST
-     - 448
-     - 440
-     - 449.9
-     - -9.9
-     - 449.9
-     - -9.9
+     - 413
+     - 475
+     - 456.9
+     - +18.1
+     - 456.9
+     - +18.1
      - ``bist_we``
    * - ``u_slice_ne``
      - scan
-     - 298
-     - 590
-     - 424.6
-     - +165.4
-     - 424.6
-     - +165.4
-     - ``scan_in[5]``
+     - 278
+     - 610
+     - 400.2
+     - +209.8
+     - 400.2
+     - +209.8
+     - ``scan_in[0]``
    * - ``u_slice_sw``
      - request
      - 513
      - 375
-     - 169.2
-     - +205.8
-     - 169.2
-     - +205.8
-     - ``req_mask[1]``
+     - 152.6
+     - +222.4
+     - 152.6
+     - +222.4
+     - ``req_line[28]``
    * - ``u_slice_sw``
      - return
      - 383
      - 505
-     - 204.0
-     - +301.0
-     - 204.0
-     - +301.0
-     - ``rsp_port[1]``
+     - 172.2
+     - +332.8
+     - 172.2
+     - +332.8
+     - ``rsp_sector[1]``
    * - ``u_slice_sw``
      - miss
      - 383
      - 505
-     - 477.4
-     - +27.6
-     - 477.4
-     - +27.6
+     - 442.9
+     - +62.1
+     - 442.9
+     - +62.1
      - ``miss_valid``
    * - ``u_slice_sw``
      - fill
      - 393
      - 495
-     - 457.3
-     - +37.7
-     - 457.3
-     - +37.7
-     - ``fill_data[219]``
+     - 448.0
+     - +47.0
+     - 448.0
+     - +47.0
+     - ``fill_data[122]``
    * - ``u_slice_sw``
      - control
      - 468
      - 420
-     - 287.6
-     - +132.4
-     - 287.6
-     - +132.4
+     - 285.7
+     - +134.3
+     - 285.7
+     - +134.3
      - ``rst_n``
    * - ``u_slice_sw``
      - MBIST
-     - 448
-     - 440
-     - 265.8
-     - +174.2
-     - 265.8
-     - +174.2
-     - ``bist_addr[0]``
+     - 413
+     - 475
+     - 243.4
+     - +231.6
+     - 243.4
+     - +231.6
+     - ``bist_we``
    * - ``u_slice_sw``
      - scan
-     - 298
-     - 590
-     - 578.2
-     - +11.8
-     - 578.2
-     - +11.8
-     - ``scan_in[11]``
+     - 278
+     - 610
+     - 560.5
+     - +49.5
+     - 560.5
+     - +49.5
+     - ``scan_in[6]``
    * - ``u_slice_se``
      - request
      - 513
      - 375
-     - 361.1
-     - +13.9
-     - 361.1
-     - +13.9
-     - ``req_line[24]``
+     - 297.7
+     - +77.3
+     - 297.7
+     - +77.3
+     - ``req_line[29]``
    * - ``u_slice_se``
      - return
      - 383
      - 505
-     - 130.1
-     - +374.9
-     - 130.1
-     - +374.9
-     - ``rsp_data[247]``
+     - 77.2
+     - +427.8
+     - 77.2
+     - +427.8
+     - ``rsp_data[43]``
    * - ``u_slice_se``
      - miss
      - 383
      - 505
-     - 392.9
-     - +112.1
-     - 392.9
-     - +112.1
+     - 383.7
+     - +121.3
+     - 383.7
+     - +121.3
      - ``miss_valid``
    * - ``u_slice_se``
      - fill
      - 393
      - 495
-     - 320.9
-     - +174.1
-     - 320.9
-     - +174.1
+     - 306.6
+     - +188.4
+     - 306.6
+     - +188.4
      - ``fill_data[0]``
    * - ``u_slice_se``
      - control
      - 468
      - 420
-     - 386.1
-     - +33.9
-     - 386.1
-     - +33.9
+     - 418.2
+     - +1.8
+     - 418.2
+     - +1.8
      - ``inval_start``
    * - ``u_slice_se``
      - MBIST
-     - 448
-     - 440
-     - 447.8
-     - -7.8
-     - 447.8
-     - -7.8
+     - 413
+     - 475
+     - 458.8
+     - +16.2
+     - 458.8
+     - +16.2
      - ``bist_we``
    * - ``u_slice_se``
      - scan
-     - 298
-     - 590
-     - 386.2
-     - +203.8
-     - 386.2
-     - +203.8
-     - ``scan_in[7]``
+     - 278
+     - 610
+     - 392.3
+     - +217.7
+     - 392.3
+     - +217.7
+     - ``scan_in[5]``
 
-Three rows are negative. The MBIST broadcast's write enable takes 449.9 ps to the NE slice and 447.8 ps to the SE slice against 440 ps (411.6 ps in release 1.0), and the NW slice's ``scan_out[4]`` takes 606.2 ps against 590 ps. The flat timing check meets these paths (below), but the slice's budgets have to be derived again from this top, or the spine's paths shortened, before release 1.1.
+No row is negative in ``func`` or ``mbist``. The least margin is the invalidate start into the east slices (+0.6 ps on the NE slice and +1.8 ps on the SE slice, of the 420 ps control budget), then the MBIST broadcast's write enable into the same slices (+16.2 and +18.1 ps).
 
 Flat timing
 ^^^^^^^^^^^
 
-``scripts/flat_timing.tcl`` on sign-off's netlists and parasitics of that run, the worst path of the flat design and the worst path across each slice boundary (setup at SS, hold at FF, ``mbist`` gives the same paths as ``func``):
+``scripts/flat_timing.tcl`` on sign-off's netlists and parasitics of release 1.1, the worst path of the flat design and the worst path across each slice boundary (setup at SS, hold at FF, ``mbist`` gives the same paths as ``func``):
 
 .. list-table::
    :header-rows: 1
@@ -746,49 +746,53 @@ Flat timing
      - From
      - To
    * - setup ``func``, SS
-     - +10.4
-     - ``l2_fill_data[175]``
-     - ``u_fill_distribution.beat[175]``
+     - +10.5
+     - ``tu_req_addr[83]``
+     - ``g_port[2].u_port.input_base_above[6]``
    * - setup across ``u_slice_nw``, SS
-     - +38.6
-     - ``u_slice_nw/fw_data[159]``
-     - ``scan_out[30]``
-   * - setup across ``u_slice_ne``, SS
      - +53.5
+     - ``u_slice_nw/u_input.entry[2][0]``
+     - ``scan_out[21]``
+   * - setup across ``u_slice_ne``, SS
+     - +122.3
      - ``slice_req_valid[1]``
      - ``u_slice_ne/u_control.bist_walk``
    * - setup across ``u_slice_sw``, SS
-     - +52.4
-     - ``u_slice_sw/u_data.u_decompressor.upper_lengths[13]``
-     - ``scan_out[50]``
+     - +58.1
+     - ``u_slice_sw/u_data.u_decompressor.queue_upper[0][0]``
+     - ``scan_out[51]``
    * - setup across ``u_slice_se``, SS
-     - +69.2
-     - ``bist_we``
-     - ``u_slice_se/bist_we_q``
+     - +148.5
+     - ``slice_req_valid[3]``
+     - ``u_slice_se/u_control.bist_walk``
    * - hold ``func``, FF
-     - +3.4
-     - ``u_slice_se/rsp_data[214]``
-     - ``g_return[3].u_station.station_data[214]``
+     - +2.5
+     - ``tu_req_addr[45]``
+     - ``g_port[1].u_port.input_base_equal[6]``
    * - hold across ``u_slice_nw``, FF
-     - +11.6
+     - +25.8
      - ``u_slice_nw/rsp_data[247]``
      - ``g_return[0].u_station.station_data[247]``
    * - hold across ``u_slice_ne``, FF
-     - +6.3
-     - ``u_slice_ne/rsp_data[96]``
-     - ``g_return[1].u_station.station_data[96]``
+     - +24.5
+     - ``u_slice_ne/rsp_data[230]``
+     - ``g_return[1].u_station.station_data[230]``
    * - hold across ``u_slice_sw``, FF
-     - +12.0
-     - ``u_slice_sw/rsp_data[194]``
-     - ``g_return[2].u_station.station_data[194]``
+     - +8.4
+     - ``u_slice_sw/u_tag.g_tag[1].u_tag.bist_fail``
+     - ``u_mbist.fail_in[19]``
+   * - hold across ``u_slice_se``, FF
+     - +16.3
+     - ``u_slice_se/rsp_data[217]``
+     - ``g_return[3].u_station.station_data[217]``
    * - setup ``shift``, SS
-     - +460.1
+     - +505.9
      - ``hresetn``
      - ``u_handshake_reset.delayed_n``
    * - hold ``shift``, FF
-     - +7.8
-     - ``g_return[2].u_station.station_data[43]``
-     - ``g_return[2].u_station.station_data[64]`` (scan input)
+     - +2.8
+     - ``tu_req_addr[45]``
+     - ``g_port[1].u_port.input_base_equal[6]``
 
 Resets
 ------
@@ -862,7 +866,7 @@ The slices route signals on M1 to M6 and the top on M1 to M7 (M2 to M7 in use). 
 Slice pin order
 ^^^^^^^^^^^^^^^
 
-The slice is 206.766 x 78.03 um, and its abstract allows mirroring in X and Y. All 688 slice signal pins lie on its spine (south) edge on M5. West to east they are the request (from 1.1 um), the return (14.5 to 102.1 um), then clock, reset, control, MBIST and scan near the middle (103.4 to 119.3 um), then the miss request (119.5 to 129.5 um) and the fill (to 205.5 um). Its supply pins are 14 M6 straps for each net, 5.4 um apart.
+The slice is 202.068 x 76.950 um in release 1.1 (206.766 x 78.03 um in release 1.0), and its abstract allows mirroring in X and Y. All 688 slice signal pins lie on its spine (south) edge on M5. West to east, at the positions of release 1.0, they are the request (from 1.1 um), the return (14.5 to 102.1 um), then clock, reset, control, MBIST and scan near the middle (103.4 to 119.3 um), then the miss request (119.5 to 129.5 um) and the fill (to 205.5 um). Its supply pins are 14 M6 straps for each net, 5.4 um apart.
 
 ``doc/slice_pin_order.txt``, generated by ``make doc/slice_pin_order.txt`` (``scripts/slice_pin_order.py``) from the routed slice and top, gives every pin with its order, position and layer, and the edge it faces in each orientation in which the top places the slice. The top places the northern slices R0 and the southern ones MX, so the four slices share one pin order and every pin faces the spine:
 

@@ -552,7 +552,7 @@ Insertion is at most 595 ps from the corner pin to every register and macro cloc
 
 The flow builds the trunk by placing its buffers (BUFx24, SLVT) every 60 um along that path, then the root at the midpoint of the two west and east slice clock pins, and one branch buffer on the spine's centre line below each slice column, which drives the slice north and the slice south of it over 33 um each. Every clock net above the leaves (the trunk, root, branches, taps and the tree builder's upper levels) is routed on M6 and M7. Left to the router's choice of M4 to M7, the root ran on M4 beside the fill bus, and the east slices' clock pins saw the clock 9.5 ps after the west slices'. The trunk, root and branch nets carry a non-default rule of twice the minimum spacing on M6 and M7, at the minimum width: double width breaks the rule against widths that are even multiples of the minimum (M6.W.3), and three times the width left Rect Only violations that detailed routing never cleared where a wide wire met a via stack or a pin (the slice's clock branches, closure run). The spine's tree hangs from the trunk's end behind a chain of delay buffers, which the flow lengthens, with the clock wires estimated on M6, until the spine registers' mean arrival comes within half a buffer of the slice registers' mean (the arrival at a slice clock pin plus the slice's own mean latency, which the slice flow writes with its timing views). The port column's registers, west of the slices, have a tap of their own at the trunk's corner in the column, balanced the same way; clocked from the root 230 um east, they had come up to 200 ps after the rest of the spine. A leaf of the spine whose registers span more than 60 um is split in two, and each half's buffer stands at that half's centroid, which keeps every register clock pin under the 60 ps slew limit at TT. The fabric clock's tree is built from the hclk pin, and the fabric registers in the die's east half (the AHB-Lite port registers by the pins) hang on a tap of their own beside the pin, delayed to the mean of the rest of the domain when they run ahead of it, because placement puts the register file about 350 um west of its pins.
 
-Inside a slice the tree builder balances the registers, including those behind the nine clock gates. The nine macro clock pins are taken off the clock before the tree is built, because the builder would give them a tree of their own that runs well ahead of the registers. Each then gets its own BUFx24 at its pin, driven from the register tree two levels above the nearest leaf buffer, and the tag macros three levels above it. The tag macros' read data runs through the compare into the data and side addresses in the same cycle, while their own inputs have about 180 ps to spare, so they are clocked about 20 ps ahead of the other macros. Four levels up, as in release 1.0, they came about 40 ps ahead, which on the outline of release 1.1 took the skew across both levels to 117.8 ps. The macro clock pin is a 25 fF load and the tag macros stand up to 49 um from their nearest leaf, so a buffer on the leaf's own input clocked them about 70 ps late, on the slice's longest paths (see the run record of the slice clock tree).
+Inside a slice the tree builder balances the registers, including those behind the nine clock gates. The nine macro clock pins are taken off the clock before the tree is built, because the builder would give them a tree of their own that runs well ahead of the registers. Each then gets its own BUFx24 at its pin, driven from the register tree two levels above the nearest leaf buffer, and the tag macros three levels above it. The tag macros' read data runs through the compare into the data and side addresses in the same cycle, while their own inputs have about 180 ps to spare, so they are clocked ahead of the other macros, 15 ps on a trial's placement estimate. Four levels up, as in release 1.0, they came about 40 ps ahead at sign-off, which on the outline of release 1.1 took the skew across both levels to 117.8 ps. The macro clock pin is a 25 fF load and the tag macros stand up to 49 um from their nearest leaf, so a buffer on the leaf's own input clocked them about 70 ps late, on the slice's longest paths (see the run record of the slice clock tree).
 
 Clock budget
 ^^^^^^^^^^^^
@@ -576,22 +576,22 @@ The budget splits the 595 ps of insertion and the 100 ps of skew between the top
      - slice's slow timing view
    * - Slice pin to its registers and macros, spread
      - 60 ps
-     - 92.7 ps: tag macros at 417.2 ps across both levels, the latest registers at 509.9 ps (NE slice)
+     - release 1.1: 89.5 ps, tag macros at 420.1 ps across both levels, the latest registers at 509.6 ps (NW slice); release 1.0: 92.7 ps
      - flat clock check
    * - Tag macros ahead of the other macros
      - 35 ps, inside the slice's spread
-     - about 60 ps ahead of the data and side macros
-     - flat clock check, second pass
+     - release 1.1: one level up, 15.1 ps ahead of the first data macro on the placement estimate of a trial (205.6 against 220.7 ps from the slice pin); release 1.0: about 60 ps, two levels up
+     - flat clock check
    * - Spine registers against the slices' registers
      - within half a delay buffer (11 ps) of their mean, each tap
      - taps balanced on clock wires estimated on M6; the spine's registers at 451.5 to 493.4 ps on the routed wires, the latest in a return station
      - top's clock stage; flat clock check
    * - Sum
      - 595 ps insertion, 100 ps skew
-     - 509.9 ps and 92.7 ps (SS), 370.1 ps and 66.5 ps (FF)
+     - release 1.1: 518.2 ps and 98.1 ps (SS), 371.0 ps and 73.9 ps (FF); release 1.0: 509.9 ps and 92.7 ps (SS), 370.1 ps and 66.5 ps (FF)
      - flat clock check on the sign-off netlists and parasitics
 
-The insertion is met with 85 ps to spare and the skew with 7.3 ps, at SS, in ``make signoff`` from commit 2894cee (run record "Top sign-off with the taps balanced on M6"). Each slice spreads its clock over about 91 ps from its tag macros to its latest registers, and the four slices start within 1.7 ps of each other, since the nets above the leaves run on M6 and M7. The tag macros, at about 417 ps, are early on purpose: their read data runs through the compare into the data and side addresses in one cycle, and with the tag macros clocked with the rest, every worst path of the slice started at their output (-42 ps at placement, second pass). The 100 ps therefore leaves about 7 ps for the spine's taps against the slices, which the balance of the taps must meet on the routed wires. The clock stage balances them with the clock wires estimated on M6, the layer that the nets above the leaves are routed on. Balanced on M5 estimates, the taps put the slice pins 58 ps late in the estimate, and the port column's registers ended 13 ps after the slices' latest, for 106.0 ps of skew.
+In release 1.1 the insertion is met with 77 ps to spare and the skew with 1.9 ps at SS (run record "Release 1.1 runs", third run), between the tag macros at 420.1 ps and the L2 fill port register ``fill_meta[21]`` at 518.2 ps. In release 1.0 they were met with 85 ps and 7.3 ps, in ``make signoff`` from commit 2894cee (run record "Top sign-off with the taps balanced on M6"). Each slice spreads its clock over about 91 ps from its tag macros to its latest registers, and the four slices start within 1.7 ps of each other, since the nets above the leaves run on M6 and M7. The tag macros, at about 417 ps, are early on purpose: their read data runs through the compare into the data and side addresses in one cycle, and with the tag macros clocked with the rest, every worst path of the slice started at their output (-42 ps at placement, second pass). The 100 ps therefore leaves about 7 ps for the spine's taps against the slices, which the balance of the taps must meet on the routed wires. The clock stage balances them with the clock wires estimated on M6, the layer that the nets above the leaves are routed on. Balanced on M5 estimates, the taps put the slice pins 58 ps late in the estimate, and the port column's registers ended 13 ps after the slices' latest, for 106.0 ps of skew.
 
 The macros take no further offset. A later clock at a macro moves its inputs' hold requirement later and costs its read paths what it adds, and an earlier one spares hold repair at its inputs but costs its input paths. On the signed-off slice of release 1.0 (SS) the data macros have +15.6 ps on their read paths and +27.1 ps on their input paths, the side macro +32.4 ps (its chain hop included) and +12.4 ps, which is less than the 50 ps of hold that each input needs, and the tag macros, already about 58 ps ahead of the registers, need no hold repair (+76.4 ps at FF). See the run record "Hold repair with delay cells and chains by clock leaf".
 

@@ -78,3 +78,88 @@ No cell needed restoring. Shrunk at the clock stage, paths stood just over the m
 Slew. The top's one slew miss, ``place7410/A`` at 0.3212 ns, lies on a 125 um spine net from a BUFx3 whose load went from 26.9 fF on the routed wires to 29.9 fF after the ECO's own routing, from the coupling of new wires beside it. The top's ECO now repairs to 290 ps, and after its routing both ECOs read slew again and give the driver of any pin over 304 ps its SLVT flavour, which keeps every wire. On the second run's routed top, the repair at 290 ps swapped 153 drivers and buffered the loads of 133 pins, and changed 221 cells against 239.
 
 Port budgets. The second run's top took the MBIST broadcast to the NE slice in 449.9 ps and the NW slice's ``scan_out[4]`` to its pin in 606.2 ps, against 440 and 590 ps. The slice's MBIST inputs had 86.4 ps of setup left (``bist_we`` into ``bist_we_q``, behind two delay cells) and its scan outputs 41.1 ps, so the MBIST group now has 475 ps (449.9 ps and 25 ps of margin) and the scan group 610 ps (606.2 ps rounded up to 10 ps, as before).
+
+Third run: both levels from commit 6c97707
+-------------------------------------------
+
+``SIGNOFF_RECORD=1 make signoff`` started at commit 6c97707 in a clean clone with an empty ``build/``. The slice was built and signed off on that commit. The top was stopped in its floorplan and started again at commit b6e082c, which changes only the top's global route (slew repaired 30 % inside the limit, record above), and the partial top was deleted first. The top's ECO found a port skew miss, and commit 31ee167 added the port register move to the top's ECO, so ``make signoff`` was run again in the same build at 31ee167. Make reran the top from its ECO repair stage, since the content of no earlier input had changed, and both sign-off runs and the own checks ran again.
+
+Slice (commit 6c97707, 36 min at 8 threads). The clock stage hung the tag macros three levels up and ended at +9.9 ps. Global route ended at -78.4 ps and at +6.6 ps after repair, and its hold cells went down 1,406 steps, with none restored. Detailed routing ended at 0 violations after 7 iterations (13,222, 2,326, 1,999, 56, 5, 5, 0) in 24.5 min. The ECO found hold at +6.0 ps and nothing over the slew aim, changed no cell, and its threshold swaps took the extracted slice to +10.9 ps (87 cells to SLVT). Sign-off, with ``--record``:
+
+::
+
+   SIGNOFF PASS vinson_tc_slice: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +10.9 ps at SS (tag 0's write enable register to data macro 3's ``ce_in``), hold +3.0 ps at FF (``fill_meta[23]`` to ``u_miss.beat_meta[23]``), worst slew 0.2665 ns, IR drop 0.740 % (VDD) and 0.606 % (VSS), port skew 33.5 ps, clock slew 55.9 ps at TT (``u_pool.bitmap[211]``), power 53.66 mW (macros 40.27, clock network 5.32, registers 4.77, other cells 3.31). ``signoff run --release`` on the same databases, with the record of this run:
+
+::
+
+   SIGNOFF PASS vinson_tc_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+``scripts/cell_counts.py`` on the final slice: 33,629 cells, 4,232.9 um2 of standard cells, 632 hold cells of 43.9 um2 (312 HB1xp67, 221 HB2xp67, 28 HB3xp67, 67 HB4xp67, 4 BUFx2).
+
+Top, commit b6e082c. The clock stage moved 16 leaves to the late tap and ended at +9.1 ps. Global route ended at -198.3 ps and at +10.9 ps after repair, with 1,157 hold cells of 85.4 um2 after 2,196 steps down. Detailed routing ended at 0 violations after 6 iterations (9,917, 1,361, 832, 26, 1, 0) in 29.1 min. The ECO swapped 227 slew drivers, buffered the loads of 332 pins over the 290 ps aim, repaired hold from -13.9 ps to 8.2 ps and routed 789 nets, to 0 violations in its second session after DRT-1231 in the first (48.5 min). After its routing 7 drivers of pins over 304 ps went to SLVT, and its swaps ended at +10.8 ps. Sign-off failed on the clocks group and on four pending rows whose misses had gone:
+
+::
+
+   fail port_skew/func/SS/clk: 0.053774 ns (at most 0.0444), fill_valid[3]$_SDFF_PN0_/CLK at 0.488, mean 0.4342; 2 of 1792 port registers over
+   fail port_skew/func/TT/clk: 0.046185 ns (at most 0.0444), fill_valid[3]$_SDFF_PN0_/CLK at 0.3905, mean 0.3444; 1 of 1792 port registers over
+   fail pending/rule/V7.AUX.1: nothing fails under the pending row vinson_tc:drc:rule/V7.AUX.1: remove the row
+   fail pending/slew/*/SS: nothing fails under the pending row vinson_tc:electrical:slew/*/SS: remove the row
+
+DRC passed with the grid of commit 696ba5a, and the worst slew was 0.2913 ns at SS (``slew_buffer_177/A``). The late register is one of the L2 fill port column, on a leaf of the late tap that the 30 ps bar of commit 6c97707 gathered. On the routed top the fill port registers ``fill_valid[3]``, ``fill_meta[21]``, ``fill_sector[0]``, ``fill_meta[24]``, ``fill_meta[5]`` and ``fill_meta[10]`` stood at 516.9 to 519.4 ps and the MBIST status registers ``fail_in[19]`` and ``fail_in[7]`` at 513.7 and 517.1 ps, against a mean of 463.1 ps over every register and 498.8 ps for the next. The flat clock check passed at 99.3 ps of skew at SS (tag macros at 420.1 ps, ``fill_valid[3]`` at 519.4 ps) and 73.9 ps at FF, flat timing passed every mode and corner (setup +10.9 ps at SS, hold +2.4 ps at FF), and the top held 1,360 hold cells of 106.1 um2 and 4,455.6 um2 of standard cells.
+
+The ECO of commit 31ee167 moves the clock pin of every port register more than 40 ps after the mean of all registers to the nearest leaf whose registers lie within 15 ps of that mean. A port register is one whose data comes from an input port, or whose output goes to an output port, through buffers alone. On the routed top this took ``fill_valid[3]`` (517.7 ps) and ``fill_meta[10]`` (515.2 ps) to a leaf at 448.3 ps, 25.3 and 4.2 um away, and the other four fill registers stay, since they are not port registers by that rule, and sign-off did not count them either.
+
+Top, commit 31ee167. ``SIGNOFF_RECORD=1 make signoff`` in the same build reran the top from its ECO repair, which moved the clock pins of ``fill_valid[3]`` (517.7 ps) and ``fill_meta[10]`` (515.2 ps) to ``clknet_leaf_106_clk_spine_tap_net_regs`` (448.3 ps). The repair then went as in the b6e082c build (227 slew drivers to SLVT, 332 pins buffered, hold from -13.9 ps to 8.2 ps, 792 nets without wires), the router reached 0 violations in its second session, and the swaps ended at +10.7 ps. The run ended with "signoff: every step passed":
+
+::
+
+   SIGNOFF PASS vinson_tc_slice: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS vinson_tc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   clock tree SS: insertion 518.2 ps (limit 595), skew 98.1 ps (limit 100) over 22095 sinks  PASS
+   clock tree FF: insertion 371.0 ps (limit 595), skew 73.9 ps (limit 100) over 22095 sinks  PASS
+   flat timing: 6 mode and corner sessions, propagated clocks  PASS
+
+The top's port register skew is 32.7 ps at SS (``g_port[2].u_port.input_mask[1]``), and the latest sink of both levels is now ``fill_meta[21]`` at 518.2 ps. Setup +10.5 ps at SS, hold +2.5 ps at FF, worst slew 0.2913 ns at SS, IR drop 1.82 % (VSS) and 1.32 % (VDD), clock slew 39.9 ps, power 235.69 mW (spine 21.05 mW: clock network 5.82, registers 9.19, other cells 6.05). ``scripts/cell_counts.py``: 4,455.6 um2 of standard cells, 1,360 hold cells of 106.1 um2 (276 HB4xp67, 337 HB3xp67, 283 HB2xp67, 431 HB1xp67, 23 BUFx2 and 10 SLVT HB4xp67).
+
+``signoff run --release`` on both levels, with the record of that run:
+
+::
+
+   SIGNOFF PASS vinson_tc_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS vinson_tc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``make handoff`` wrote 22 views and read them back (PASS, top ``clk`` insertion 502.5, 406.1 and 354.9 ps slow, typical and fast), and ``make port-budgets`` found every port group within its budget at every slice instance (least margin +0.6 ps, the NE slice's ``inval_start``).
+
+Against release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Hold cells, slice
+     - 4,326 (315.5 um2)
+     - 632 (43.9 um2)
+   * - Hold cells, spine
+     - 3,776 (275.6 um2)
+     - 1,360 (106.1 um2)
+   * - Standard cells, slice and spine
+     - 4,487.1 and 4,531.0 um2
+     - 4,232.9 and 4,455.6 um2
+   * - Power, slice and all
+     - 53.69 and 236.3 mW
+     - 53.66 and 235.69 mW
+   * - Die
+     - 102,595 um2
+     - 98,431 um2
+   * - Worst slew at SS, slice and top
+     - 0.320 ns (top)
+     - 0.2665 and 0.2913 ns
+   * - Skew across both levels at SS
+     - 92.7 ps
+     - 98.1 ps
+
+Not checked again: the slice pin order and the clock insertion table of the integration notes, which keep release 1.0's figures. The build did not start empty at commit 31ee167 itself (see above).

@@ -521,6 +521,33 @@ Slack is in ps at the slow corner (SS Liberty, the SRAMs' typical view derated b
      - 0
      - 0 router violations; slice DRC passed, top 287 V7.AUX.1
      - slice 31,683, 4,284.5 um2; top 27,668, 4,454.6 um2
+   * - Trials for the third run on the second run's databases: tag macros three levels up, delay cells made smaller at the clock stage and global route
+     - slice and top
+     - global route
+     - slice +6.6 after repair, top +8.1 after repair
+     - not read
+     - +10.0 slice, +7.5 top (global route estimate)
+     - 0
+     - not routed
+     - hold cells slice 964 (59.7 um2), top 1,698 (115.4 um2)
+   * - Release 1.1, third run: slice from an empty build at commit 6c97707, top at b6e082c
+     - slice and top
+     - slice SIGNOFF PASS (and at --release); top SIGNOFF FAIL on port skew (fill_valid[3] 53.8 ps against 44.4 ps) and four stale pending rows; own checks passed, clock skew 99.3 ps
+     - slice +10.9, top +11.6 signed off
+     - 0.0
+     - +3.0 slice, +2.4 top (FF)
+     - 0
+     - 0 router violations; DRC passed at both levels
+     - slice 31,386, 4,232.9 um2; top 27,670, 4,455.6 um2
+   * - Release 1.1, third run completed: top ECO and both sign-off runs at commit 31ee167 in the same build
+     - slice and top
+     - ``make signoff``: every step passed (SIGNOFF PASS at both levels, own checks pass, skew 98.1 ps); ``--release`` SIGNOFF PASS at both levels
+     - slice +10.9, top +10.5 signed off
+     - 0.0
+     - +3.0 slice, +2.5 top (FF)
+     - 0
+     - 0 router violations; DRC passed at both levels
+     - slice 31,386, 4,232.9 um2; top 27,670, 4,455.6 um2
 
 Records of the runs that decided something:
 

@@ -10,65 +10,42 @@ The routed top level (slices blue, cells yellow, the clock trunk, root, branch a
 
 ## Status
 
-Release 1.0 is signed off at both levels and stays buildable from its design commit (table Releases). Release 1.1 is in progress: the same function and targets with fewer cells, less power and a smaller die. The flow of commit 6fb382a gave, in `make signoff` from an empty `build/`, the results below. Commit 696ba5a then changed the top's power grid for the DRC miss, which no run has built yet.
+Release 1.1 is the design of commit 31ee167: the function and targets of release 1.0 with fewer cells, less power and a smaller die. `make signoff` in a build started empty at commit 6c97707 and completed at 31ee167 ended with "signoff: every step passed": SIGNOFF PASS at both levels and every own check passing. `signoff run --release` on the same databases then gave SIGNOFF PASS at both levels (section Release 1.1). Release 1.1 is released at commit 31ee167.
 
-- `vinson_tc_slice`: every check passed but the record, whose stored figures were release 1.0's outline; a run with `--record` then gave SIGNOFF PASS (26 passed).
-- `vinson_tc`: SIGNOFF FAIL on DRC (287 markers of V7.AUX.1 in the top's power grid), one data pin at 0.3212 ns of slew against 0.320 ns, and `levels` and `record`, which follow from the record. Every other group passed, slack in every mode and corner among them.
-- Own checks: all passed except the clock check across both levels, whose skew is 117.8 ps at SS against 100 ps.
-
-These misses stand in `signoff/pending` with their figures and causes, and the run record "Release 1.1 runs" gives the tool's lines. Release 1.1 is not released. `signoff lock` matches the locked limits and the locked testbench.
-
-Closed in release 1.1, measured by that run:
-- Hold is repaired with the kit's delay cells HB1xp67 to HB4xp67, allowed for hold repair alone, and the scan chains are stitched again by clock leaf after the tree: 745 hold cells in a slice and 1,443 in the spine, against 4,326 and 3,776.
-- Hold margins by stage, each with its reason in the level's `setup.tcl`.
-- The slice outline (202.1 x 77.0 um) and the die (443.5 x 221.9 um, 98,431 um2) derived again, the spine (63.5 um) from the wires that crossed its mouth in release 1.0.
-- Slice port budgets by group, from the spine's measured delays, in `constraints/vinson_tc_slice/port_budgets.tcl`, with the slice signed off against them.
-- Both levels route their ECO in sessions of their own with one procedure (`flow/lib/eco_route.tcl`).
-- Flat timing names the worst path across each slice boundary (integration notes).
-
-Open, and limits of what was checked:
-- The top's misses above: the V7 arrays that the grid generator drew on a 30 nm overlap where the spine's M7 straps end below the NW slice, one slew pin that the ECO's repair did not see, and the clock skew across both levels (each slice spreads its clock over 107 ps, from its tag macros to `u_data.side_held`, against 91 ps in release 1.0). Each needs the top, and for the skew the slice too, rebuilt. The top's grid now removes those V7 arrays (74 on a top floorplan of the new outline, all of the thin kind); no run has built or checked it further.
-- The spine's hold cells take 147.3 um2 against the half of release 1.0's (137.8 um2), because every hold repair takes HB4xp67 however little delay a path needs. The count (1,443) is under its half.
-- Slew at SS is 0.269 ns in the slice, within the 0.304 ns aim; the top's 0.321 ns misses both the aim and the limit.
-- The slice's setup slack at SS is +0.5 ps, met with almost no margin.
-- `make handoff`, the per-slice budget table of release 1.1 and `signoff run --release` have not been run on release 1.1's databases.
-- Every figure that involves the SRAM macros is an estimate. The kit's fakeram views are typical-only for timing (every constraint set derates them by 10 %), carry placeholder power, and have no layout, so their cells are empty in both GDS files.
-- Sign-off's DRC runs the kit's deck on windows that the tool draws, not on the whole die.
-- `duplicates` finds three repeats in this work: the centroid loops of `scan_restitch` and `scan_order_units` (`scripts/scan_insert.tcl`), the count of unrouted nets in `flow/lib/eco.tcl` and `flow/lib/eco_route.tcl`, and the hold repair block of the top's clock and global route stages.
-- Four slice mutants survive. Each changes nothing that the ports are specified to show (run record "Coverage and mutants").
+Both releases stay buildable from their design commits (table Releases). `signoff lock` matches the locked limits and the locked testbench, and `signoff/pending` is empty.
 
 ## Releases
 
 | Release | Design commit | Sign-off | Figures from |
 |---|---|---|---|
 | 1.0 | 2894cee | SIGNOFF PASS at both levels, and at `--release` on the same databases at 6e2bc34 | `make signoff` at 2894cee |
-| 1.1 | not released; candidate 6fb382a | slice SIGNOFF PASS; top SIGNOFF FAIL on DRC, one slew pin, levels and record | `make signoff` from an empty `build/` at 6fb382a |
+| 1.1 | 31ee167 | SIGNOFF PASS at both levels, and at `--release` on the same databases | `make signoff` in a build started empty at 6c97707 and completed at 31ee167 |
 
 ## Targets and results
 
-Release 1.0's figures are from `make signoff` at commit 2894cee (run record "Top sign-off with the taps balanced on M6"), and release 1.1's from `make signoff` from an empty `build/` at commit 6fb382a (run record "Release 1.1 runs"): the sign-off of both levels, `make checks CHECKS_STAGE=signoff` on their netlists and parasitics, and `scripts/cell_counts.py` on the final databases. A 1.1 figure in bold misses its target.
+Release 1.0's figures are from `make signoff` at commit 2894cee (run record "Top sign-off with the taps balanced on M6"), and release 1.1's from the third run of the run record "Release 1.1 runs": the sign-off of both levels, `make checks CHECKS_STAGE=signoff` on their netlists and parasitics, and `scripts/cell_counts.py` on the final databases.
 
 | target | requirement | release 1.0 | release 1.1 | source |
 |---|---|---|---|---|
-| Core clock, slice | 0.888 ns, every mode, SS and FF | setup +10.2 ps (SS), +227.0 ps (FF); hold +16.4 ps (SS), +7.9 ps (FF) | setup +0.5 ps (SS), +81.4 ps (FF); hold +15.8 ps (SS), +8.0 ps (FF); the same in `mbist`, `shift` +5,961 ps | slice sign-off |
-| Core clock, top | 0.888 ns | setup +12.3 ps (SS), +198.0 ps (FF); hold +24.2 ps (SS), +7.2 ps (FF) | setup +10.4 ps (SS), +194.3 ps (FF); hold +17.5 ps (SS), +7.8 ps (FF); the same in `mbist`, `shift` +460.1 ps | top sign-off |
+| Core clock, slice | 0.888 ns, every mode, SS and FF | setup +10.2 ps (SS), +227.0 ps (FF); hold +16.4 ps (SS), +7.9 ps (FF) | setup +10.9 ps (SS), +124.9 ps (FF); hold +22.0 ps (SS), +3.0 ps (FF); the same in `mbist`, `shift` +6,082 ps | slice sign-off |
+| Core clock, top | 0.888 ns | setup +12.3 ps (SS), +198.0 ps (FF); hold +24.2 ps (SS), +7.2 ps (FF) | setup +10.5 ps (SS), +228.5 ps (FF); hold +13.1 ps (SS), +2.5 ps (FF); the same in `mbist`, `shift` +505.9 ps | top sign-off |
 | Hit latency | at most 13 cycles | 13 | 13 | bench |
 | Raw and compressed line interval | at most 4.0 and 8.0 cycles | 4.00 and 8.00 | 4.00 and 8.00 | bench, workload run |
 | MBIST | all 36 macros, at most 30,000 cycles | 5,167 cycles, planted faults reported | 5,167 cycles, planted faults reported on RTL and both netlists | bench and gatesim |
-| Hold cells | 1.1: at most half of 1.0's, in count and area | slice 4,326 (315.5 um2), spine 3,776 (275.6 um2) | slice 745 (75.9 um2); spine 1,443, **147.3 um2** against 137.8 | `cell_counts.py` |
-| Standard-cell area | 1.1: under 1.0's | slice 4,487.1 um2, spine 4,531.0 um2 | slice 4,284.5 um2, spine 4,454.6 um2 | `cell_counts.py` |
-| Power at TT on the workload | 1.1: at most 1.0's | 53.7 mW a slice, 236.3 mW in all | 53.67 mW a slice, 235.57 mW in all (spine 20.91 mW) | sign-off power (estimate) |
-| Utilization | 52 % per slice, within 1 point | 51.4 % of 204.6 x 75.9 um | 52.1 % of 199.9 x 74.8 um | `check_floorplan.py` |
+| Hold cells | 1.1: at most half of 1.0's, in count and area | slice 4,326 (315.5 um2), spine 3,776 (275.6 um2) | slice 632 (43.9 um2), spine 1,360 (106.1 um2) | `cell_counts.py` |
+| Standard-cell area | 1.1: under 1.0's | slice 4,487.1 um2, spine 4,531.0 um2 | slice 4,232.9 um2, spine 4,455.6 um2 | `cell_counts.py` |
+| Power at TT on the workload | 1.1: at most 1.0's | 53.7 mW a slice, 236.3 mW in all | 53.66 mW a slice, 235.69 mW in all (spine 21.05 mW) | sign-off power (estimate) |
+| Utilization | 52 % per slice, within 1 point | 51.4 % of 204.6 x 75.9 um | 51.7 % of 199.9 x 74.8 um | `check_floorplan.py` |
 | Die | 2:1, at most 106,000 um2, 1.1 under 1.0's | 452.9 x 226.5 um (102,595 um2), spine 66 um | 443.5 x 221.9 um (98,431 um2, 2.00:1), spine 63.5 um | top floorplan |
 | Channels | at most 12 um | 10.0 um | 10.0 um | `check_floorplan.py` |
-| Slew | 0.320 ns; 1.1: at most 0.304 ns at SS | 0.320 ns (top) | slice 0.269 ns; top **0.321 ns**, 1 pin over | sign-off electrical |
-| Clock insertion and skew | 595 ps, 100 ps across both levels | 509.9 ps, 92.7 ps (SS) | 527.5 ps, **117.8 ps** (SS); 381.2 ps, 76.8 ps (FF) | `clock_tree_check.tcl` |
-| Port registers against their mean | 44.4 ps | 23.3 ps (`clk`), 88.5 ps (`hclk`) | top 37.6 ps (`clk`), 66.3 ps (`hclk`); slice 28.4 ps | sign-off clocks |
-| Clock slew | 60 ps at TT | 40.1 ps | 45.6 ps top, 22.1 ps slice | sign-off clocks |
+| Slew | 0.320 ns; 1.1: at most 0.304 ns at SS | 0.320 ns (top) | slice 0.2665 ns, top 0.2913 ns | sign-off electrical |
+| Clock insertion and skew | 595 ps, 100 ps across both levels | 509.9 ps, 92.7 ps (SS) | 518.2 ps, 98.1 ps (SS); 371.0 ps, 73.9 ps (FF) | `clock_tree_check.tcl` |
+| Port registers against their mean | 44.4 ps | 23.3 ps (`clk`), 88.5 ps (`hclk`) | top 32.7 ps (`clk`), 67.7 ps (`hclk`); slice 33.5 ps | sign-off clocks |
+| Clock slew | 60 ps at TT | 40.1 ps | 39.9 ps top, 55.9 ps slice | sign-off clocks |
 | Static IR drop | 1 % slice, 2 % top | 0.745 %, 1.61 % | 0.740 %, 1.82 % (VSS; VDD 1.32 %) | sign-off (estimate) |
-| DRC | no class beyond a stock block's | passed | slice passed; top **287 V7.AUX.1** | sign-off drc |
-| Flat timing, every mode, SS and FF | met | setup +10.2 ps, hold +7.2 ps (FF) | setup +10.4 ps (SS), hold +3.4 ps (FF), `shift` hold +7.8 ps (FF) | `flat_timing.tcl` |
-| SLVT share | at most 35 % | 7.4 % in all | 9.2 % slice, 7.1 % spine, 8.8 % in all | `check_slvt.py` |
+| DRC | no class beyond a stock block's | passed | passed at both levels | sign-off drc |
+| Flat timing, every mode, SS and FF | met | setup +10.2 ps, hold +7.2 ps (FF) | setup +10.5 ps (SS), hold +2.5 ps (FF), `shift` hold +2.8 ps (FF) | `flat_timing.tcl` |
+| SLVT share | at most 35 % | 7.4 % in all | 8.7 % slice, 7.6 % spine, 8.5 % in all | `check_slvt.py` |
 | One gate on macro pins | at most one | 0 of 2,236 over | 0 of 2,236 over | `check_macro_pins.py` |
 | Scan chains | at most 400 flops, no slice crossing | slice 14 x 294 to 295, spine 21 x 291 to 373 | the same; shift simulation through all 77 chains passes | `check_floorplan.py`, `scan_shift_sim.py` |
 | Routing | slice M1-M6, top M1-M7 | 0 router violations | 0 router violations | sign-off routing |
@@ -78,9 +55,42 @@ Power by class at TT (sign-off's figures, estimates):
 | level | macros | clock network | registers | other cells | total |
 |---|---|---|---|---|---|
 | slice 1.0 | 40.23 mW | 5.12 mW | 4.71 mW | 3.63 mW | 53.69 mW |
-| slice 1.1 | 40.25 mW | 5.31 mW | 4.77 mW | 3.34 mW | 53.67 mW |
+| slice 1.1 | 40.27 mW | 5.32 mW | 4.77 mW | 3.31 mW | 53.66 mW |
 | spine 1.0 | | 5.61 mW | 9.32 mW | 6.62 mW | 21.55 mW |
-| spine 1.1 | | 5.74 mW | 9.21 mW | 5.96 mW | 20.91 mW |
+| spine 1.1 | | 5.82 mW | 9.19 mW | 6.05 mW | 21.05 mW |
+
+## Release 1.1
+
+Release 1.1 is the design of commit 31ee167. Its RTL, testbench and targets are release 1.0's. `make signoff` ran in a clean clone whose `build/` started empty at commit 6c97707: the slice was built and signed off there, the top was built at b6e082c (which changes only the top's global route), and the top's ECO and both sign-off runs and the own checks ran again at 31ee167, which changes only the top's ECO repair script (run record "Release 1.1 runs", third run). Make reran only the stages whose inputs had changed. `signoff run --release` on the same databases, with the record of that run, printed:
+
+```
+SIGNOFF PASS vinson_tc_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+SIGNOFF PASS vinson_tc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+```
+
+`make handoff` on those databases wrote the 22 views into `build/handoff/` (none committed) and read them back (PASS), and `make port-budgets` gave the per-slice table of the integration notes, with no negative row in `func` or `mbist`.
+
+What changed against release 1.0, each in the run records "Hold repair with delay cells and chains by clock leaf", "Outline of release 1.1" and "Release 1.1 runs":
+- Hold is repaired with the kit's delay cells HB1xp67 to HB4xp67, allowed for hold repair alone, and at global route each delay cell takes the next smaller size where its path keeps 12 ps over the margin (`shrink_hold_cells`, `flow/lib/hold.tcl`). Hold margins are set by stage, each with its reason in the level's `setup.tcl`.
+- The scan chains are stitched again by clock leaf after the tree (`scan_restitch`, `scripts/scan_insert.tcl`).
+- The slice outline (202.1 x 77.0 um), the spine (63.5 um, from the wires that crossed its mouth in release 1.0) and the die (443.5 x 221.9 um) were derived again. The top's grid removes the V7 arrays that the grid generator draws on a 30 nm overlap of the new outline.
+- Slice port budgets by group (`constraints/vinson_tc_slice/port_budgets.tcl`), from the spine's measured delays, with the slice signed off against them.
+- The tag macros hang one level up instead of two, and spine leaves 30 ps after their tap's mean move to the late tap, for the skew across both levels.
+- Slew: the top's global route repairs 30 % inside the limit and its ECO to 290 ps, and after their own routing both ECOs give the driver of any pin over 304 ps its SLVT flavour.
+- The top's ECO moves a port register more than 40 ps after the mean of all registers to a leaf near that mean (two fill port registers in release 1.1).
+- Both levels route their ECO in sessions of their own with one procedure (`flow/lib/eco_route.tcl`), and flat timing names the worst path across each slice boundary.
+
+Open items and limits of what was checked:
+- The skew across both levels is 98.1 ps at SS against 100 ps, and the port register skew of the top 32.7 ps against 44.4 ps: met with little margin. The slice's clock slew is 55.9 ps at TT against 60 ps (28.4 ps in the second run), at `u_pool.bitmap[211]`, and its cause was not read.
+- Hold at FF is met by +3.0 ps in the slice and +2.5 ps at the top, and the control group's port budget by +0.6 ps on the NE slice.
+- `make signoff` of release 1.1 did not start from an empty `build/` at its final commit; the slice stages and the top up to its detailed routing were built from empty at the two earlier commits named above, whose differences touch no stage that was not run again.
+- The clock insertion table and the slice pin positions of the integration notes are release 1.0's, and the slice pin order was not written again.
+- Every figure that involves the SRAM macros is an estimate. The kit's fakeram views are typical-only for timing (every constraint set derates them by 10 %), carry placeholder power, and have no layout, so their cells are empty in both GDS files.
+- Sign-off's DRC runs the kit's deck on windows that the tool draws, not on the whole die.
+- `duplicates` finds three repeats in this work: the centroid loops of `scan_restitch` and `scan_order_units` (`scripts/scan_insert.tcl`), the count of unrouted nets in `flow/lib/eco.tcl` and `flow/lib/eco_route.tcl`, and the hold repair block of the top's clock and global route stages.
+- Four slice mutants survive. Each changes nothing that the ports are specified to show (run record "Coverage and mutants").
+
+To build release 1.1, check out commit 31ee167 and run `make signoff`.
 
 ## Release 1.0
 

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # BIST and scan may add at most one gate to any functional macro pin path. Synthesis is flat, so the collar
 # mux is often merged into the logic around it, and one select can reach several cells of a cone. A cell
-# therefore counts as a test gate when it takes bist_select, scan_en or test_mode (straight or through
-# buffers and inverters) and, with those at 0 as in functional operation, passes a single other input,
-# inverted or not. A cell that still combines two or more inputs would be there without the test logic and
-# is not counted. One whose output is then constant ends every functional path through it. The check fails
+# therefore counts as a test gate when it takes the collar select (bist_select, or bist_select_q behind the
+# slice pins), scan_en or test_mode (straight or through buffers and inverters) and, with those at 0 as in
+# functional operation, passes a single other input, inverted or not. A cell that still combines two or
+# more inputs would be there without the test logic and is not counted. One whose output is then constant
+# ends every functional path through it. The check fails
 # where a combinational path from a register, latch, clock gate, macro or port to an input pin of a fakeram
 # instance, through the inputs that each cell still depends on, holds more than one test gate. Buffers and
 # inverters never count, since repair adds them anywhere.
@@ -24,8 +25,8 @@ import subprocess
 import sys
 import tempfile
 
-CONTROLS = re.compile(r'(^|\.)(bist_select|scan_en|test_mode)$')
-SELECT_REGISTER = re.compile(r'(^|\.)bist_select\$')
+CONTROLS = re.compile(r'(^|\.)(bist_select|bist_select_q|scan_en|test_mode)$')
+SELECT_REGISTER = re.compile(r'(^|\.)bist_select(_q)?\$')
 MACROS = ['fakeram_32x46', 'fakeram_256x64', 'fakeram7_256x32']
 
 
@@ -105,8 +106,8 @@ def main():
     def evaluate(function, values):
         return int(eval(function, {}, {pin: bool(level) for pin, level in values.items()}))
 
-    # functional values of the test controls: the ports and slice pins by name, and the top's collar select
-    # register, held at 0, by its output; then through buffers and inverters
+    # functional values of the test controls: the ports and slice pins by name, and the collar select
+    # registers, held at 0, by their outputs; then through buffers and inverters
     value = {}
     for name, net in module['netnames'].items():
         if CONTROLS.search(name):

@@ -81,7 +81,7 @@ reason = "status held stable on clk while its request toggle crosses, and taken 
 [[coverage.exclude]]
 module = "vinson_tc_mbist_controller"
 text = ["default: begin"]
-reason = "the MBIST state register leaves reset as IDLE and is only ever loaded with the six named states, so its two spare codes cannot occur"
+reason = "the MBIST state register leaves reset as IDLE and is only ever loaded with the seven named states, so its one spare code cannot occur"
 
 [[allow]]
 what = "unread_input"

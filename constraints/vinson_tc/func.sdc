@@ -19,9 +19,6 @@ set_load 5 [all_outputs]
 # scan_en stays low outside scan shift
 set_case_analysis 0 [get_ports scan_en]
 
-# the collar select register is held at 0 (its QN at 1), so only the functional macro input paths are timed
-set_case_analysis 1 [get_pins -of_objects [get_cells {*bist_select$*}] -filter "direction == output"]
-
 # test_mode only switches the reset bypass for scan
 set_case_analysis 0 [get_ports test_mode]
 

@@ -18,8 +18,5 @@ set_load 5 [all_outputs]
 # scan_en stays low outside scan shift
 set_case_analysis 0 [get_ports scan_en]
 
-# the collar select is static in functional operation, so only the functional macro input paths are timed
-set_case_analysis 0 [get_ports bist_select]
-
 # crossbar, fill, miss, return, control, MBIST and scan ports
 source constraints/vinson_tc_slice/port_budgets.tcl

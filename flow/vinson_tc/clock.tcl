@@ -10,9 +10,6 @@ source scripts/scan_insert.tcl
 read_platform [list $slice_view] {slow fast}
 read_db $build_dir/place.odb
 read_constraints $constraints_dir/func.sdc
-set bist_select [get_pins -of_objects [get_cells {*bist_select$*}] -filter "direction == output"]
-unset_case_analysis $bist_select
-set_false_path -setup -from [get_cells {*bist_select$*}]
 
 set_platform_rc
 set_wire_rc -clock -layer $clock_wire_layer
@@ -376,8 +373,6 @@ report_clock_latency -digits 1 > [report_file clock_latency.txt]
 # reference register when it is read.
 estimate_parasitics -placement
 read_constraints $constraints_dir/func.sdc
-unset_case_analysis $bist_select
-set_false_path -setup -from [get_cells {*bist_select$*}]
 
 # repair
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

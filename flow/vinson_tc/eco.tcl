@@ -12,9 +12,6 @@ set ::clock_tree_built 1
 set_platform_rc
 read_route_parasitics $build_dir/eco_repair.spef
 read_constraints $constraints_dir/func.sdc
-set bist_select [get_pins -of_objects [get_cells {*bist_select$*}] -filter "direction == output"]
-unset_case_analysis $bist_select
-set_false_path -setup -from [get_cells {*bist_select$*}]
 report_stage eco_repair func
 
 set fillers [fill_masters $fill_cells]

@@ -158,9 +158,6 @@ set ::clock_tree_built 1
 set_platform_rc
 read_route_parasitics $build_dir/route.spef
 read_constraints $constraints_dir/func.sdc
-set bist_select [get_pins -of_objects [get_cells {*bist_select$*}] -filter "direction == output"]
-unset_case_analysis $bist_select
-set_false_path -setup -from [get_cells {*bist_select$*}]
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing $min_routing_layer $max_routing_layer
 # clock nets above the leaves on the trunk's layers, as in global route

@@ -25,9 +25,6 @@ global_route -congestion_iterations 10 -allow_congestion -congestion_report_file
 estimate_parasitics -global_routing
 # the constraints after the parasitics, since the SDC picks the ports' reference register when read
 read_constraints $constraints_dir/func.sdc
-set bist_select [get_pins -of_objects [get_cells {*bist_select$*}] -filter "direction == output"]
-unset_case_analysis $bist_select
-set_false_path -setup -from [get_cells {*bist_select$*}]
 report_stage global_route func
 
 # Repair against the routed wires. Without -allow_congestion here, the router's incremental updates

@@ -10,8 +10,6 @@ source scripts/scan_insert.tcl
 read_platform {} {slow fast}
 read_db $build_dir/place.odb
 read_constraints $constraints_dir/func.sdc
-unset_case_analysis [get_ports bist_select]
-set_false_path -setup -from [get_ports bist_select]
 
 set_platform_rc
 set_wire_rc -clock -layer $clock_wire_layer
@@ -40,8 +38,6 @@ scan_restitch $max_chain_length [report_file scan_chains_clock.txt]
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints $constraints_dir/func.sdc
-unset_case_analysis [get_ports bist_select]
-set_false_path -setup -from [get_ports bist_select]
 report_clock_skew -digits 1 > [report_file clock_skew.txt]
 report_clock_latency -digits 1 > [report_file clock_latency.txt]
 

@@ -12,8 +12,6 @@ set ::clock_tree_built 1
 set_platform_rc
 read_route_parasitics $build_dir/eco_repair.spef
 read_constraints $constraints_dir/func.sdc
-unset_case_analysis [get_ports bist_select]
-set_false_path -setup -from [get_ports bist_select]
 report_stage eco_repair func
 
 set fillers [fill_masters $fill_cells]

@@ -15,8 +15,6 @@ set ::clock_tree_built 1
 set_platform_rc
 read_route_parasitics $build_dir/route.spef
 read_constraints $constraints_dir/func.sdc
-unset_case_analysis [get_ports bist_select]
-set_false_path -setup -from [get_ports bist_select]
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing $min_routing_layer $max_routing_layer
 set_dont_use $dont_use

@@ -8,13 +8,6 @@ read_platform
 read_db $build_dir/floorplan.odb
 read_constraints $constraints_dir/func.sdc
 
-# The collar select is left free, so that placement and repair work on the functional and the MBIST
-# macro input paths at once. Its own paths are not timed for setup: it changes only while every macro is
-# idle, which the assertion select_while_idle in each SRAM wrapper checks. Hold is repaired on them,
-# because sign-off's shift mode leaves the select free and checks it.
-unset_case_analysis [get_ports bist_select]
-set_false_path -setup -from [get_ports bist_select]
-
 set_platform_rc
 set_routing $min_routing_layer $max_routing_layer
 set_dont_use $dont_use

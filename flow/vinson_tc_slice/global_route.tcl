@@ -9,8 +9,6 @@ read_platform {} {slow fast}
 read_db $build_dir/clock.odb
 set ::clock_tree_built 1
 read_constraints $constraints_dir/func.sdc
-unset_case_analysis [get_ports bist_select]
-set_false_path -setup -from [get_ports bist_select]
 
 set_platform_rc
 set_wire_rc -clock -layer $clock_wire_layer
@@ -22,8 +20,6 @@ global_route -congestion_iterations 50 -congestion_report_file [report_file cong
 estimate_parasitics -global_routing
 # the constraints again after the parasitics, since the SDC picks the ports' reference register when read
 read_constraints $constraints_dir/func.sdc
-unset_case_analysis [get_ports bist_select]
-set_false_path -setup -from [get_ports bist_select]
 report_stage global_route func
 
 # repair against the routed wires

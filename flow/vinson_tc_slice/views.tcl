@@ -7,16 +7,16 @@ read_platform {} $corner
 read_db $build_dir/final.odb
 read_spef $build_dir/final.spef
 
-# Written without the port drivers, which write_timing_model would count into every arc, and with neither
-# the collar select nor scan_en held, so that the top can time every mode against one view. Each corner
-# is written in a session of its own, because with several loaded every view gets the slow delays.
+# Written without the port drivers, which write_timing_model would count into every arc, and with scan_en
+# not held, so that the top can time every mode against one view. Each corner is written in a session of
+# its own, because with several loaded every view gets the slow delays.
 rename set_driving_cell set_driving_cell_kept
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_constraints $constraints_dir/func.sdc
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
-unset_case_analysis [get_ports {bist_select scan_en}]
+unset_case_analysis [get_ports scan_en]
 
 # the registers' mean clock latency from the slice pin, which the top balances its own tree to
 set channel [open $build_dir/reports/clock_mean_$corner.txt w]

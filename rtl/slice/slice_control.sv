@@ -37,7 +37,8 @@ module slice_control (
   assign walk_write = state == STATE_WALK;
   assign free_all = state == STATE_WALK && walk_set == 5'd31;
   assign open = state == STATE_RUN && !inval_pending && !bist_drain;
-  assign bist_idle = state == STATE_HOLD;
+  // idle for MBIST: drained ahead of a run, or walked and waiting for the drain to end after it
+  assign bist_idle = state == STATE_HOLD || state == STATE_REOPEN;
   assign inval_busy = inval_pending || inval_walk;
 
   always_ff @(posedge clk) begin

@@ -99,6 +99,7 @@ module vinson_tc_slice
   hq_entry_t   bypass_entry;
   logic        tag_busy;
   logic        bist_reset;
+  logic        bist_select_q;
   logic        bist_clear_q;
   logic        bist_ce_q;
   logic        bist_we_q;
@@ -164,12 +165,16 @@ module vinson_tc_slice
 
   // The MBIST broadcast is registered at the slice's pins. Straight from the spine, its wires ended on the
   // tag macros, which are clocked ahead of the registers, and missed the period in the flat mbist run.
+  // The collar select is registered with it, so that the collars and the slice control take it in the same
+  // cycle and its fan-out is a timed path inside the slice.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      bist_select_q <= 1'b0;
       bist_clear_q <= 1'b0;
       bist_ce_q <= 1'b0;
       bist_we_q <= 1'b0;
     end else begin
+      bist_select_q <= bist_select;
       bist_clear_q <= bist_clear;
       bist_ce_q <= bist_ce;
       bist_we_q <= bist_we;
@@ -209,7 +214,7 @@ module vinson_tc_slice
     .inval_start (inval_start),
     .inval_busy  (inval_busy),
     .bist_drain  (bist_drain),
-    .bist_select (bist_select),
+    .bist_select (bist_select_q),
     .bist_idle   (bist_idle),
     .drained     (input_empty && !tag_busy && hq_count == 3'd0 && miss_idle && reclaim_idle && ds_idle),
     .open        (open),
@@ -264,7 +269,7 @@ module vinson_tc_slice
     .stat_hit         (stat_hit),
     .stat_miss        (stat_miss),
     .busy             (tag_busy),
-    .bist_select      (bist_select),
+    .bist_select      (bist_select_q),
     .bist_clear       (bist_reset),
     .bist_ce          (bist_ce_q),
     .bist_we          (bist_we_q),
@@ -430,7 +435,7 @@ module vinson_tc_slice
     .rsp_sector       (rsp_sector),
     .rsp_last         (rsp_last),
     .ds_idle          (ds_idle),
-    .bist_select      (bist_select),
+    .bist_select      (bist_select_q),
     .bist_clear       (bist_clear_q),
     .bist_ce          (bist_ce_q),
     .bist_we          (bist_we_q),

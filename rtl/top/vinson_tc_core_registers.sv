@@ -62,6 +62,9 @@ module vinson_tc_core_registers
   logic [1:0]  invalidate_recent;
   logic [3:0]  slice_busy;
   logic        invalidate_busy;
+  logic        mbist_command;
+  logic        mbist_waiting;
+  logic        mbist_status_busy;
 
   logic [3:0]  hit_in;
   logic [3:0]  miss_in;
@@ -116,12 +119,26 @@ module vinson_tc_core_registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       invalidate_command <= 1'b0;
-      mbist_start <= 1'b0;
+      mbist_command <= 1'b0;
     end else begin
       invalidate_command <= capture & config_invalidate;
-      mbist_start <= capture & config_mbist;
+      mbist_command <= capture & config_mbist;
     end
   end
+
+  // A start that finds a run still going waits for it to end. Only a fabric reset that cut into the run
+  // lets software write one, and the status then shows busy until the later run is done.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mbist_waiting <= 1'b0;
+      mbist_start <= 1'b0;
+    end else begin
+      mbist_waiting <= (mbist_command | mbist_waiting) & mbist_busy;
+      mbist_start <= (mbist_command | mbist_waiting) & ~mbist_busy;
+    end
+  end
+
+  assign mbist_status_busy = mbist_command | mbist_waiting | mbist_start | mbist_busy;
 
   // invalidate-all waits for a running MBIST, and counts as busy from the
   // command until the slices' own busy flags have had time to rise
@@ -206,7 +223,7 @@ module vinson_tc_core_registers
       status_configured <= configured;
       status_generation <= generation;
       status_invalidate_busy <= invalidate_busy;
-      status_mbist_busy <= mbist_busy;
+      status_mbist_busy <= mbist_status_busy;
       status_mbist_done <= mbist_done;
       status_mbist_pass <= mbist_pass;
       status_mbist_first <= mbist_first;

@@ -31,7 +31,8 @@ module vinson_tc_mbist_controller
     SETTLE,
     RUN,
     FLUSH,
-    DESELECT
+    DESELECT,
+    WALK
   } state_t;
 
   // March C- elements: w0 up, (r0,w1) up, (r1,w0) up, (r0,w1) down,
@@ -45,6 +46,8 @@ module vinson_tc_mbist_controller
   logic              background;
   logic [2:0]        wait_count;
   logic              all_idle;
+  logic              none_idle;
+  logic              slices_left;
   logic [MACROS-1:0] fail_in;
   logic              fail_found;
 
@@ -57,8 +60,10 @@ module vinson_tc_mbist_controller
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       all_idle <= 1'b0;
+      none_idle <= 1'b0;
     end else begin
       all_idle <= bist_idle == 4'b1111;
+      none_idle <= bist_idle == 4'b0000;
     end
   end
 
@@ -81,6 +86,7 @@ module vinson_tc_mbist_controller
       second <= 1'b0;
       background <= 1'b0;
       wait_count <= 3'd0;
+      slices_left <= 1'b0;
       bist_drain <= 1'b0;
       bist_select <= 1'b0;
       bist_clear <= 1'b0;
@@ -105,6 +111,7 @@ module vinson_tc_mbist_controller
           if (start) begin
             state <= DRAIN;
             bist_drain <= 1'b1;
+            slices_left <= 1'b0;
             done <= 1'b0;
             pass <= 1'b0;
             fail_map <= '0;
@@ -113,9 +120,13 @@ module vinson_tc_mbist_controller
           end
         end
 
-        // the select rises only once every slice has drained
+        // The select rises only once every slice has drained. A slice still waiting after the
+        // previous run's walk also reads idle, so every slice must first be seen to leave.
         DRAIN: begin
-          if (all_idle) begin
+          if (none_idle) begin
+            slices_left <= 1'b1;
+          end
+          if (all_idle && slices_left) begin
             state <= SETTLE;
             bist_select <= 1'b1;
             bist_clear <= 1'b1;
@@ -166,12 +177,18 @@ module vinson_tc_mbist_controller
             fail_map <= fail_in;
             pass <= fail_in == '0;
             bist_select <= 1'b0;
-            wait_count <= 3'd0;
           end
         end
 
+        // done waits until every slice has walked its tags invalid after the run
         DESELECT: begin
-          if (wait_count == 3'd1) begin
+          if (none_idle) begin
+            state <= WALK;
+          end
+        end
+
+        WALK: begin
+          if (all_idle) begin
             state <= IDLE;
             bist_drain <= 1'b0;
             done <= 1'b1;

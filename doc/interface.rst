@@ -27,9 +27,9 @@ Clocks and resets
 
 Each reset is synchronized to its own clock. The synchronized reset passes through two more flops before it reaches any logic, so a reset takes effect within four cycles after its pin falls and ends within six cycles after its pin rises.
 
-A core reset alone clears the slices, the crossbar, the return path, the fill and miss paths and the L2 link state. Requests accepted before the core reset are dropped, a return in progress stops, and no return beat appears until the reset has ended. After the reset each slice walks its 32 sets to mark every line invalid. ``tu_req_ready`` stays low until every slice has finished that walk and the core domain has received a complete copy of the AHB configuration registers (the copy is sent again after every core reset, so the registers never need to be rewritten). The AHB registers keep their values. A command in progress (invalidate-all or MBIST) is dropped and its busy bit clears, and an MBIST run cut short this way leaves ``MBIST_STATUS`` with done at 0. The L2 link restarts by the handshake described under `L2 link restart`_.
+A core reset alone clears the slices, the crossbar, the return path, the fill and miss paths and the L2 link state. Requests accepted before the core reset are dropped, a return in progress stops, and no return beat appears until the reset has ended. After the reset each slice walks its 32 sets to mark every line invalid. ``tu_req_ready`` stays low until every slice has finished that walk and the core domain has received a complete copy of the AHB configuration registers (the copy is sent again after every core reset, so the registers never need to be rewritten). The AHB registers keep their values. A command in progress (invalidate-all or MBIST) is dropped and its busy bit clears, and an MBIST run cut short this way leaves ``MBIST_STATUS`` with done at 0. A command that the core receives while it is in reset is dropped the same way, and one that it receives after the reset has ended runs. The L2 link restarts by the handshake described under `L2 link restart`_.
 
-A fabric reset alone returns every AHB register to its default. The core domain keeps its lines and in-flight work and takes the default configuration through its normal configuration transfer. Since ``CTRL.enable`` resets to 0, the crossbar stops granting once that copy has arrived, and requests that were already accepted wait in the port buffers until software sets ``CTRL.enable`` again. A command that the core had already received (invalidate-all, MBIST) runs to completion.
+A fabric reset alone returns every AHB register to its default. The core domain keeps its lines and in-flight work and takes the default configuration through its normal configuration transfer. Since ``CTRL.enable`` resets to 0, the crossbar stops granting once that copy has arrived, and requests that were already accepted wait in the port buffers until software sets ``CTRL.enable`` again. A command that the core had already received (invalidate-all, MBIST) runs to completion. The result of an MBIST run that a fabric reset cut into is not reported, and ``MBIST_STATUS`` reads 0 until the next start. A start written while that run is still in progress in the core (busy then reads 0) is held in the core and runs after that run ends, and ``MBIST_STATUS`` reports the later run's result.
 
 While a domain is in reset, none of its ports accepts a transfer. ``tu_req_ready``, ``l2_req_valid``, ``l2_fill_credit`` and ``l2_link_active`` are low from the cycle in which the core reset takes effect, and ``tu_rsp_valid`` from the cycle after it, since the output registers at the west edge copy the return stations, which the reset clears (still within four cycles after ``rst_n`` falls). In fabric reset ``ahb_hreadyout`` is high and the slave ignores every transfer.
 
@@ -60,11 +60,11 @@ Texture unit requests
      - in
      - Sectors wanted (bit k is sector k)
 
-A request is transferred in every cycle in which ``tu_req_valid[p]`` and ``tu_req_ready[p]`` are both high. ``tu_req_ready`` may fall in any cycle and does not depend on ``tu_req_valid`` in the same cycle. Each port has a two-entry buffer, so a port keeps accepting one request a cycle as long as its requests are granted. A zero mask is taken as 4'b1111.
+A request is transferred in every cycle in which ``tu_req_valid[p]`` and ``tu_req_ready[p]`` are both high, and in no other. ``tu_req_valid``, the address and the mask may change in any cycle. ``tu_req_ready`` is low while the core holds ``CTRL.enable`` at 0. It may fall in any cycle and does not depend on ``tu_req_valid`` in the same cycle. Each port has a two-entry buffer, so a port keeps accepting one request a cycle as long as its requests are granted. A zero mask is taken as 4'b1111.
 
 The line address ``a`` selects slice ``a[1:0]`` (0 NW, 1 NE, 2 SW, 3 SE), set ``a[6:2]`` inside the slice and tag ``a[32:7]``. Every slice grants at most one request a cycle, round-robin over the ports whose oldest request maps to it. A port's requests are granted in the order in which they were accepted, so a request waiting for a busy slice also holds back the port's later requests to other slices.
 
-A request is sparse when its line address lies in an enabled sparse range (see ``SPARSE_BASE_n``) in the cycle in which its port accepts it. A sparse request fetches from L2 only its own missing sectors. Any other request fetches a whole line.
+A request is sparse when its line address lies in an enabled sparse range (see ``SPARSE_BASE_n``) in the cycle in which its port accepts it. A sparse request fetches from L2 only its own missing sectors. Any other request that misses fetches a whole line. On a line held in part, a request fetches the sectors that it asks for and the line lacks.
 
 Texture unit returns
 --------------------
@@ -134,7 +134,7 @@ The request handshake is cycle 0. The hit latency is the cycle in which the firs
      - 9 + max(s, m), at most 12
      - 10 + max(s, m), at most 13
 
-Under sustained hits one slice returns a whole raw line every four cycles (one beat a cycle), and a whole compressed line every four cycles at ``DECODE_TEXELS`` 8 and every eight at 4. Under sustained hits that each ask only for the head sector of a raw line, a slice takes a request and returns a beat every cycle.
+Under sustained hits one slice returns a whole raw or sparse line every four cycles (one beat a cycle), and a whole compressed line every four cycles at ``DECODE_TEXELS`` 8 and every eight at 4. In a stream that mixes formats, each line takes its own format's interval. Under sustained hits that each ask only for the head sector of a raw line, a slice takes a request and returns a beat every cycle.
 
 Line format
 -----------
@@ -228,7 +228,7 @@ A request for a whole line has mask 4'b1111. A sparse request, or a sector miss 
 Fills
 ^^^^^
 
-L2 may send a fill beat only while it holds a fill credit, and spends one on each. The block grants eight credits once the link comes up (at most one a cycle) and then one more for every beat it takes, stray beats included. Every slice writes a fill beat in the cycle it arrives, so beats never wait in the block and L2 can send one a cycle.
+L2 may send a fill beat only while it holds a fill credit, and spends one on each. Every slice writes a fill beat in the cycle it arrives, so beats never wait in the block. The block grants its eight credits one a cycle within ten cycles after ``l2_link_active`` rises. It then returns one credit for every beat it takes, stray beats included, four cycles after the beat arrives (a stray beat's can come a cycle sooner), so L2 can send one beat a cycle only while the wires both ways and L2's own reaction take at most four cycles. Over a longer link it sends eight beats per round trip.
 
 L2 answers a request with mask 4'b1111 either raw, as four beats for sectors 0 to 3, or compressed, as one beat per segment of the stream, in segment order. It answers any other mask raw, with one beat for each sector of the mask, in ascending sector order. ``l2_fill_last`` marks the final beat. Beats of different requests may interleave in any way, and responses may come back in any order relative to the requests.
 
@@ -408,7 +408,7 @@ A request counts as a miss when the slice had to send an L2 request for it: a ne
 Configuration and status timing
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The core domain receives ``CTRL`` and the sparse ranges through a transfer that repeats continuously, and reports its status and counters back the same way. A register write takes effect in the core within 40 ``clk`` cycles after its AHB data phase. ``STATUS.configured`` is 0 from a write to ``CTRL`` or a sparse range until the core holds the written value, and is 0 while the core is in reset or has not yet received a copy since its reset. A counter or status read can lag the core by up to 40 ``clk`` cycles.
+The core domain receives ``CTRL`` and the sparse ranges through a transfer that repeats continuously, and reports its status and counters back the same way. A register write takes effect in the core within 40 ``clk`` cycles after its AHB data phase. ``STATUS.configured`` is 0 from a write to ``CTRL`` or a sparse range until the core holds the written value, and is 0 while the core is in reset or has not yet received a copy since its reset. A counter or status read can lag the core by up to 40 ``clk`` cycles. After a fabric reset, ``STATUS`` bits 2 and 3 and the counters read 0 until the first status transfer, at most 40 ``clk`` cycles after the reset ends.
 
 Writing 1 to ``COMMAND`` bit 0 sets ``STATUS`` bit 0 in the same write, and writing 1 to bit 1 sets ``STATUS`` bit 1 and ``MBIST_STATUS.busy`` and clears ``MBIST_STATUS`` bits 3:1 in the same write. A busy bit clears only after the core has received that command and completed it. A read issued right after the write therefore already returns busy.
 
@@ -420,7 +420,7 @@ Invalidate-all stops the crossbar from granting, lets each slice finish every re
 MBIST
 ^^^^^
 
-MBIST start drains the slices in the same way, then tests all 36 macros at once with March C- in two data backgrounds (solid and checkerboard), at the core clock. It ends with every line invalid and every segment free. ``MBIST_STATUS`` then shows done, and either pass, or fail with the failing-macro map and the code of the first failing macro. Requests that wait while MBIST runs are served after it, as misses.
+MBIST start drains the slices in the same way, then tests all 36 macros at once with March C- in two data backgrounds (solid and checkerboard), at the core clock. It ends with each slice walking its tags invalid and freeing every segment, and ``MBIST_STATUS`` shows done only after every slice has finished that walk, so every line is invalid and every segment free when done is read. Done comes with either pass, or fail with the failing-macro map and the code of the first failing macro. Requests that wait while MBIST runs are served after it, as misses.
 
 .. list-table::
    :header-rows: 1
@@ -596,7 +596,7 @@ Run procedure
 2. Poll ``MBIST_STATUS`` until done is 1. During the run exactly one of busy and done is set.
 3. Read pass and fail. After a fail, read ``first`` and the map in ``MBIST_FAIL_LO`` and ``MBIST_FAIL_HI``.
 
-March C- takes 2,560 ``clk`` cycles in each background (256 + 4 x 512 + 256 operations, one a cycle), 5,120 for both, and the drain and the crossings of the command and the result add the rest. At the last bench run a run took 5,167 ``clk`` cycles from the ``COMMAND`` write to the read that returned done (bench figure ``mbist_cycles``, the sign-off runs of both levels in the second full pass), against the specification's 30,000. A core reset during a run ends it, and ``MBIST_STATUS`` then reads done at 0 (see `Clocks and resets`_).
+March C- takes 2,560 ``clk`` cycles in each background (256 + 4 x 512 + 256 operations, one a cycle), 5,120 for both, and the drain, the closing tag walk and the crossings of the command and the result add the rest. A run takes about 5,200 ``clk`` cycles from the ``COMMAND`` write to the read that returns done (bench figure ``mbist_cycles``), against the specification's 30,000. A core reset during a run ends it, and ``MBIST_STATUS`` then reads done at 0 (see `Clocks and resets`_).
 
 Where requests meet
 -------------------
@@ -611,13 +611,13 @@ Where requests meet
    * - Requests to different lines of one set
      - Each line takes its own way. A line held in the set is not fetched again while it stays valid
    * - A miss in a set whose four lines are valid and none pending
-     - It replaces the line picked by a pseudo-LRU tree per set, which every fill and hit in the set updates. After four lines of a set are filled in the order A, B, C, D, a fifth line replaces A. If A and then B are hit before the fifth line arrives, it replaces C. If A and then C are hit, it replaces B
+     - It replaces the line picked by a pseudo-LRU tree per set, which every hit, and every miss when it takes its way, updates. After four lines of a set are missed in the order A, B, C, D, a fifth line replaces A. If A and then B are hit before the fifth line misses, it replaces C. If A and then C are hit, it replaces B
    * - A request to a line whose fill is still in flight
      - It waits for that fill and sends no request of its own if the fill brings its sectors
    * - A sparse request for sectors that a pending sparse request to the same line lacks
      - The sectors are merged into the pending request, or fetched by a later sector request after the fill. Which of the two is free
    * - A request to a sparse line that was partly filled, whether or not the request is sparse now
-     - Sectors that the line lacks are fetched by a sector request. The data is always the line's
+     - The request fetches the sectors that it asks for and the line lacks. The data is always the line's
    * - A request whose sparse range changes while it waits
      - It takes the ranges in force in the cycle in which its port accepted it
    * - More lines in use than a slice's 256 segments hold

@@ -44,7 +44,7 @@ Clocks, modes and resets
 
 The core period of 0.888 ns gives 1.126 GHz, which meets the required 1.125 GHz. Setup uncertainty is 27 ps and hold uncertainty 10 ps in every mode. Timing is signed off at SS, 0.63 V, 100 C with 5 % on-chip variation, and hold also at FF.
 
-There are three modes, each with one SDC per level. In ``func`` the MBIST select register is held at 0 by case analysis and in ``mbist`` at 1, so each mode times only its own macro input paths. The select changes only while every macro is idle, which an assertion in the RTL checks, because the case analysis leaves that switch untimed. In ``shift`` both ``scan_en`` and ``test_mode`` are held at 1.
+There are three modes, each with one SDC per level. The MBIST collar select is registered at each slice's pins like the rest of the MBIST broadcast and is timed like any other path in every mode, with no case analysis or false path on it. It changes only while every macro is idle, which an assertion in the RTL checks. In ``shift`` both ``scan_en`` and ``test_mode`` are held at 1.
 
 Each reset is asserted asynchronously into a ``reset_synchronizer`` and released synchronously. The synchronizer output then passes through two plain flops before any logic uses it. Without them, an assertion at an arbitrary time would reach the synchronous-reset flops untimed, and the outputs to L2, which stays out of reset and serves twelve cores, could glitch or go metastable. With them, assertion and release are both launched by the clock and timed. Every other flop has a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset. The slices receive a registered synchronous ``rst_n`` from the spine.
 
@@ -135,7 +135,7 @@ Spine
    * - Clock and reset
      - Reset synchronizers, configuration and status crossings
 
-The slice request link is a valid pulse with a registered ``req_ready`` from the slice. The crossbar registers that ready again next to its arbiters, because the wire from the east slices crosses the spine, so it sees ready two cycles late and each slice takes two more requests after it lowers ready. The slice's input buffer holds four requests and raises ready while it holds at most one, so a slice still takes one request a cycle. A slice's misses leave as a one-cycle pulse into its miss queue. Fill beats go to a slice with no back-pressure, because a slice always writes a fill beat in the cycle it arrives. The fill buffer therefore never holds more than one beat. It has two entries, and the eight fill credits that L2 holds cover the link's round trip.
+The slice request link is a valid pulse with a registered ``req_ready`` from the slice. The crossbar registers that ready again next to its arbiters, because the wire from the east slices crosses the spine, so it sees ready two cycles late and each slice takes two more requests after it lowers ready. The slice's input buffer holds four requests and raises ready while it holds at most one, so a slice still takes one request a cycle. A slice's misses leave as a one-cycle pulse into its miss queue. Fill beats go to a slice with no back-pressure, because a slice always writes a fill beat in the cycle it arrives. The fill buffer therefore never holds more than one beat. It has two entries. The fill rate that the eight credits allow is given in Interface, Fills.
 
 Slice
 -----
@@ -259,12 +259,12 @@ The request handshake is cycle 0. Each row gives the cycle in which a register's
      - ``tu_rsp`` output register
      - First beat valid at the port
 
-A whole raw line gives 9 for sector 0 and 10 for any other first sector, and a sparse line 10. A compressed line reads its segments along the chain, one a cycle, so a first sector whose sub-blocks end in the fourth segment gives 12 at ``DECODE_TEXELS`` 8. The sub-block starts of sectors 2 and 3 are summed one cycle after those of sectors 0 and 1, so a first sector 1 gives at least 10 and a first sector 2 or 3 at least 11. At 4 the first beat takes one more decode cycle, so the bound is 13, which is the texture unit's FIFO depth. The Interface chapter gives the latency of every case. The delta add was moved behind the decompressor register, because extraction and add in one cycle missed the period at the slow corner by far. Each chain hop is one side read whose data is the side macro's own next address in the same cycle. That loop is kept short in the channel at the side macro's pins.
+A whole raw line gives 9 for sector 0 and 10 for any other first sector, and a sparse line 9 for its head sector and 10 for any other. A compressed line reads its segments along the chain, one a cycle, so a first sector whose sub-blocks end in the fourth segment gives 12 at ``DECODE_TEXELS`` 8. The sub-block starts of sectors 2 and 3 are summed one cycle after those of sectors 0 and 1, so a first sector 1 gives at least 10 and a first sector 2 or 3 at least 11. At 4 the first beat takes one more decode cycle, so the bound is 13, which is the texture unit's FIFO depth. The Interface chapter gives the latency of every case. The delta add was moved behind the decompressor register, because extraction and add in one cycle missed the period at the slow corner by far. Each chain hop is one side read whose data is the side macro's own next address in the same cycle. That loop is kept short in the channel at the side macro's pins.
 
 Throughput
 ^^^^^^^^^^
 
-A raw line reads one segment a cycle, so a slice returns a whole raw line every four cycles. The decompressor decodes ``DECODE_TEXELS`` texels a cycle, one sub-block per four texels, so a compressed line also takes four cycles at 8, and eight at 4. ``DECODE_TEXELS`` is a parameter in ``vinson_tc_pkg``, accepted from 4 to 8.
+A raw line reads one segment a cycle, so a slice returns a whole raw or sparse line every four cycles. The decompressor decodes ``DECODE_TEXELS`` texels a cycle, one sub-block per four texels, so a compressed line also takes four cycles at 8, and eight at 4. ``DECODE_TEXELS`` is a parameter in ``vinson_tc_pkg``, accepted from 4 to 8.
 
 Misses and fills
 ^^^^^^^^^^^^^^^^
@@ -280,12 +280,12 @@ The macros are single-port, so the data and side arrays are shared by fill write
 Invalidate-all and MBIST drain
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Invalidate-all and MBIST start take the same path. The slice stops accepting requests, drains its hit queue, miss entries, fills and reclaim, then clears (or is tested), walks its tags invalid, frees every segment, and reopens. Each command has a busy bit readable over AHB-Lite.
+Invalidate-all and MBIST start take the same path. The slice stops accepting requests, drains its hit queue, miss entries, fills and reclaim, then clears (or is tested), walks its tags invalid, frees every segment, and reopens. MBIST reports done only after every slice has finished that walk. Each command has a busy bit readable over AHB-Lite.
 
 MBIST and scan
 --------------
 
-Each macro wrapper contains its collar: one 2:1 mux in front of every macro input pin and a registered comparator on the read data with a sticky fail flag, so no functional macro pin path gains more than one gate. The controller broadcasts address, operation and background to all 36 collars, and each slice registers the broadcast at its pins, so that the wires across the spine end on flops and the tag macros, which are clocked early, are driven from within the slice. The 32-word tag macros take part only at addresses below 32, which keeps each March element's order. One background of March C- takes 10 x 256 = 2,560 cycles, so two backgrounds and the drain take about 5,200 cycles of the 30,000 allowed. The status reports busy, done, pass, the 36-bit failing-macro map and the first failing macro's index.
+Each macro wrapper contains its collar: one 2:1 mux in front of every macro input pin and a registered comparator on the read data with a sticky fail flag, so no functional macro pin path gains more than one gate. The controller broadcasts the select, address, operation and background to all 36 collars, and each slice registers the broadcast at its pins, so that the wires across the spine end on flops and the tag macros, which are clocked early, are driven from within the slice. The 32-word tag macros take part only at addresses below 32, which keeps each March element's order. One background of March C- takes 10 x 256 = 2,560 cycles, so two backgrounds, the drain and the closing tag walk take about 5,200 cycles of the 30,000 allowed. The status reports busy, done, pass, the 36-bit failing-macro map and the first failing macro's index.
 
 Scan flops are swapped in and stitched by the project's own odb script, because ``scan_replace`` fails on ASAP7. Chains hold at most 400 flops, never cross a slice boundary and never mix clock domains. Each slice has its own chains on its ``scan_in`` and ``scan_out`` ports, and the spine has chains per domain. The counts were fixed after the first synthesis at about 300 flops a chain: 14 chains in each slice (4,176 flops) and 21 in the spine (6,055 flops, shared between the two clocks in proportion to their flops). Reset synchronizers and first synchronizer stages are left out of the chains. The chains are stitched after global placement, so that the CI gate can check them, and stitched again after the clock tree, leaf by leaf on the same ports: a hop between two registers on one clock leaf meets hold at the fast corner without a delay cell, and in the slice 3,734 of the 4,105 hops now join two registers on one leaf (run record "Hold repair with delay cells and chains by clock leaf"). Clock gates (wrapper ``clock_gate``, ASAP7 ICG) take ``scan_en`` on their test enable. ASAP7's scan flop has only an inverted output, so the chains invert at every stage.
 
@@ -615,5 +615,5 @@ The RTL was frozen at commit 05b1818. Every later change to ``rtl/`` must give i
      - The core reset's synchronous fan-out into the port column missed by up to 125.4 ps at a trial top's global route (seven placement buffers on 250 um of wire)
    * - ``DECODE_TEXELS`` is 4 (it was 8)
      - The first synthesis gave 27,762 cells a slice at 4 and 30,387 at 8, against about 24,000 planned, and 4 keeps the hit latency at 13 cycles and the compressed line interval at 8.0 cycles, both within their bounds
-   * - Each slice registers the MBIST broadcast (clear, enable, write, address, invert, background) at its pins
+   * - Each slice registers the MBIST broadcast (select, clear, enable, write, address, invert, background) at its pins
      - The flat mbist run missed setup by 20.2 ps at the slow corner on 45 paths from the controller's broadcast registers into the tag macros' collars, since the tag macros are clocked ahead of the slice's registers

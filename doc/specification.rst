@@ -615,5 +615,11 @@ The RTL was frozen at commit 05b1818. Every later change to ``rtl/`` must give i
      - The core reset's synchronous fan-out into the port column missed by up to 125.4 ps at a trial top's global route (seven placement buffers on 250 um of wire)
    * - ``DECODE_TEXELS`` is 4 (it was 8)
      - The first synthesis gave 27,762 cells a slice at 4 and 30,387 at 8, against about 24,000 planned, and 4 keeps the hit latency at 13 cycles and the compressed line interval at 8.0 cycles, both within their bounds
-   * - Each slice registers the MBIST broadcast (select, clear, enable, write, address, invert, background) at its pins
+   * - Each slice registers the MBIST broadcast (clear, enable, write, address, invert, background) at its pins
      - The flat mbist run missed setup by 20.2 ps at the slow corner on 45 paths from the controller's broadcast registers into the tag macros' collars, since the tag macros are clocked ahead of the slice's registers
+   * - The MBIST controller shows done only after every slice has walked its tags invalid and parked again, a slice reads idle while it waits after that walk, and the controller's drain takes the slices' idle only after seeing every slice leave its park
+     - A start written right after done hung the block: the controller had gone idle two cycles after the select fell, before the slices' walk, so a new drain kept every slice waiting after its walk and the controller waited for ever (bench run ``mbist_restart``)
+   * - The core holds an MBIST start that finds a run still going and shows busy until the later run is done
+     - A start written after a fabric reset that cut into a run was dropped, and the fabric side reported the earlier run's result as its own (bench run ``mbist_restart``)
+   * - The collar select is registered at each slice's pins with the rest of the MBIST broadcast, for the collars and the slice control alike, and is timed in every mode
+     - The select reached each slice's control flops straight from the spine while case analysis and a false path left it untimed, so a fall taken in different cycles by one slice's flops could leave it closed or skip its walk

@@ -38,6 +38,12 @@ def header_of(codes):
     return value
 
 
+# Headers of the line pairs that the workload run streams on one slice: a sector over segments 1
+# to 3 beside a sector 0 over segments 0 and 1, and sectors 1 and 2 that end in segments 1 and 3.
+# They take the places of the last random headers, so that every other line keeps its contents.
+PAIR_HEADERS = [0xFDE8D8, 0x00003F, 0xBB80AF, 0xE77DB6, 0x03FDB6]
+
+
 def chosen_headers(source):
     """Headers that reach every width code, every segment count and the segment edges."""
     headers = [
@@ -62,7 +68,9 @@ def chosen_headers(source):
         codes = [source.below(8) for _ in range(8)]
         if sum(lf.WIDTHS[c] for c in codes) <= 48:
             headers.append(codes)
-    return [header_of(codes) for codes in headers]
+    values = [header_of(codes) for codes in headers]
+    values[-len(PAIR_HEADERS):] = PAIR_HEADERS
+    return values
 
 
 def compressed_line(source, header, extremes):

@@ -85,6 +85,7 @@
       "+test=resets",
       "+test=link",
       "+test=mbist",
+      "+test=mbist_restart",
       "+test=workload"
     ]
   },

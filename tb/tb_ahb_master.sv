@@ -93,6 +93,68 @@ module tb_ahb_master (
     end
   endtask
 
+  function automatic bit okay(ahb_command_t command);
+    if (hreadyout && !hresp) begin
+      return 1'b1;
+    end
+    error($sformatf("AHB %s at %h in a restart chain: hreadyout %b hresp %b, expected a zero-wait OKAY",
+                    command.write ? "write" : "read", command.offset, hreadyout, hresp));
+    return 1'b0;
+  endfunction
+
+  // MBIST starts with no idle cycle between transfers. Each run writes COMMAND and then reads
+  // MBIST_STATUS in every following transfer until it returns the expected value. The read data is
+  // sampled at the falling edge that also drives the next address phase, so the next run's write
+  // can follow the done read directly, or after its own count of idle cycles. A run that is not done
+  // within the limit in clk cycles ends the chain.
+  task automatic restart(ahb_command_t chain);
+    ahb_command_t write_command;
+    ahb_command_t read_command;
+    restart_t record;
+    logic [31:0] data;
+    write_command = chain;
+    write_command.kind = AHB_TRANSFER;
+    write_command.trans = 2'b10;
+    read_command = write_command;
+    read_command.write = 1'b0;
+    read_command.offset = MBIST_STATUS;
+    for (int run = 0; run < int'(chain.runs); run++) begin
+      if (run > 0) begin
+        repeat (int'(chain.gaps[4 * run +: 4])) begin
+          idle();
+          @(negedge hclk);
+        end
+      end
+      address_phase(write_command);
+      record = '0;
+      record.written = 64'(cycle);
+      @(negedge hclk);
+      hwdata = chain.data;
+      void'(okay(write_command));
+      address_phase(read_command);
+      forever begin
+        @(negedge hclk);
+        hwdata = $urandom();
+        data = hrdata;
+        if (!okay(read_command) || data == chain.expected || cycle - longint'(record.written) > longint'(chain.limit)) begin
+          break;
+        end
+        if (data != 32'h0000_0001) begin
+          record.odd_reads++;
+          record.odd_value = data;
+        end
+        address_phase(read_command);
+      end
+      record.seen = 64'(cycle);
+      record.status = data;
+      restarts.push_back(record);
+      if (data != chain.expected) begin
+        break;
+      end
+    end
+    idle();
+  endtask
+
   initial begin
     ahb_command_t command;
     hold_ready = 1'b0;
@@ -107,6 +169,7 @@ module tb_ahb_master (
         case (command.kind)
           AHB_TRANSFER: transfer(command);
           AHB_WAITED: waited(command);
+          AHB_RESTART: restart(command);
           default: begin
             address_phase(command);
             @(negedge hclk);

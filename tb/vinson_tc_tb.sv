@@ -102,7 +102,6 @@ module vinson_tc_tb;
   real period_ns = 0.888;
   real hclk_period_ns = 2.0;
   string test = "";
-  longint cycle_limit = 100000;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -114,10 +113,13 @@ module vinson_tc_tb;
   end
 
   initial begin
+    real slip;
     hclk = 1'b0;
     #0.37;
     forever begin
-      #(hclk_period_ns / 2.0);
+      slip = hclk_slip_ns;
+      hclk_slip_ns = 0.0;
+      #(hclk_period_ns / 2.0 + slip);
       hclk = ~hclk;
     end
   end

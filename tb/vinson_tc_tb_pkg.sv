@@ -49,7 +49,8 @@ package vinson_tc_tb_pkg;
   typedef enum logic [1:0] {
     AHB_TRANSFER,
     AHB_NOT_TAKEN,
-    AHB_WAITED
+    AHB_WAITED,
+    AHB_RESTART
   } ahb_kind_t;
 
   typedef struct packed {
@@ -63,7 +64,19 @@ package vinson_tc_tb_pkg;
     logic refused;
     logic check;
     logic [31:0] expected;
+    logic [3:0] runs;
+    logic [31:0] gaps;
+    logic [15:0] limit;
   } ahb_command_t;
+
+  // one MBIST run of an AHB_RESTART chain, with the clk cycles of its write and of its last read
+  typedef struct packed {
+    logic [63:0] written;
+    logic [63:0] seen;
+    logic [31:0] status;
+    logic [31:0] odd_reads;
+    logic [31:0] odd_value;
+  } restart_t;
 
   // shared state of the agents
   ahb_command_t ahb_queue [$];
@@ -72,8 +85,14 @@ package vinson_tc_tb_pkg;
   logic [31:0] ahb_read_data = '0;
   bit dump_request = 1'b0;
   longint cycle = 0;
+  longint cycle_limit = 100000;
   real time_ns = 0.0;
   int errors = 0;
+  restart_t restarts [$];
+
+  // added once to the next half period of hclk, to move its phase against clk
+  real hclk_slip_ns = 0.0;
+
   request_t port_queue [4][$];
   accepted_t expected [4][4][$];
   int accepted_total = 0;

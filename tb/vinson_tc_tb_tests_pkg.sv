@@ -32,7 +32,8 @@ package vinson_tc_tb_tests_pkg;
         trans = 2'b11;
       end
       ahb_queue.push_back('{kind: kind, write: write, offset: offset, data: data, size: size,
-                            select: select, trans: trans, refused: refused, check: check, expected: value});
+                            select: select, trans: trans, refused: refused, check: check, expected: value,
+                            runs: 4'd0, gaps: 32'h0, limit: 16'd0});
       ahb_issued++;
       while (ahb_completed != ahb_issued) begin
         @(negedge vif.hclk);
@@ -1166,6 +1167,169 @@ package vinson_tc_tb_tests_pkg;
       $display("FIGURE mbist_cycles %0d", first_taken);
     endtask
 
+    // a run reads busy alone until done and pass, and March C- in both backgrounds takes 5,120 cycles
+    localparam int MARCH_CYCLES = 5120;
+    localparam int RUN_LIMIT = 12000;
+
+    // MBIST runs of one restart chain of the AHB master, each checked for its own result
+    task mbist_chain(string name, int runs, logic [31:0] gaps, output bit passed);
+      restart_t record;
+      longint taken;
+      restarts.delete();
+      ahb_queue.push_back('{kind: AHB_RESTART, write: 1'b1, offset: COMMAND, data: 32'h2, size: 3'b010,
+                            select: 1'b1, trans: 2'b10, refused: 1'b0, check: 1'b0, expected: 32'h6,
+                            runs: 4'(runs), gaps: gaps, limit: 16'(RUN_LIMIT)});
+      ahb_issued++;
+      while (ahb_completed != ahb_issued) begin
+        @(negedge vif.hclk);
+      end
+
+      passed = restarts.size() == runs;
+      foreach (restarts[n]) begin
+        record = restarts[n];
+        taken = longint'(record.seen) - longint'(record.written);
+        if (record.status != 32'h6) begin
+          error($sformatf("%s, run %0d: MBIST_STATUS %h %0d cycles after the COMMAND write, not done and pass (0x6) within %0d cycles",
+                          name, n, record.status, taken, RUN_LIMIT));
+          passed = 1'b0;
+        end else begin
+          $display("%s, run %0d: done and pass %0d cycles after the COMMAND write%s", name, n, taken,
+                   n == 0 ? "" : $sformatf(", written %0d idle hclk cycles after the done read", int'(gaps[4 * n +: 4])));
+          if (taken < MARCH_CYCLES) begin
+            error($sformatf("%s, run %0d: done and pass %0d cycles after the COMMAND write, at least %0d expected",
+                            name, n, taken, MARCH_CYCLES));
+            passed = 1'b0;
+          end
+        end
+        if (record.odd_reads != 0) begin
+          error($sformatf("%s, run %0d: %0d reads of MBIST_STATUS before done showed neither busy alone (0x1) nor done and pass, the last %h",
+                          name, n, record.odd_reads, record.odd_value));
+          passed = 1'b0;
+        end
+      end
+    endtask
+
+    // requests on every slice are answered and an invalidate-all completes
+    task check_working(string name, output bit passed);
+      logic [31:0] status;
+      int waited;
+      int polls;
+      passed = 1'b1;
+      for (int n = 0; n < 8; n++) begin
+        send(n % 4, fresh_line(n % 3, n % 4, n), 4'b0000);
+      end
+      waited = 0;
+      while ((pending_returns() != 0 || l2_open != 0) && waited < 3000) begin
+        @(posedge vif.clk);
+        waited++;
+      end
+      if (pending_returns() != 0) begin
+        error($sformatf("after %s: %0d of 8 requests still unanswered %0d cycles after they were sent",
+                        name, pending_returns(), waited));
+        passed = 1'b0;
+        return;
+      end
+
+      ahb_write(COMMAND, 32'h1);
+      polls = 0;
+      do begin
+        repeat (4) @(posedge vif.hclk);
+        ahb_read(STATUS, status);
+        polls++;
+      end while (status[0] && polls < 300);
+      if (status[0]) begin
+        error($sformatf("after %s: invalidate-all still busy, STATUS %h about 2,000 cycles after its write", name, status));
+        passed = 1'b0;
+      end
+    endtask
+
+    // a hung block is brought back by a core reset, so that the next case starts clean
+    task recover();
+      $display("core reset to recover the block");
+      pulse_core_reset(4);
+      wait_link();
+      wait_ready();
+      wait_idle(3000);
+    endtask
+
+    // A start written right after done hangs the block when it reaches the MBIST controller before
+    // the slices have finished their walk after the run. Each chain restarts with no idle cycle on
+    // the bus and with one to three, at two phases of hclk against clk.
+    task mbist_back_to_back();
+      real period_ns;
+      string name;
+      bit passed;
+      bit working;
+      if (!$value$plusargs("period_ns=%f", period_ns)) begin
+        period_ns = 0.888;
+      end
+      for (int phase = 0; phase < 2; phase++) begin
+        if (phase == 1) begin
+          hclk_slip_ns = period_ns / 2.0;
+          repeat (2) @(posedge vif.hclk);
+        end
+        name = $sformatf("back-to-back MBIST, hclk %0.3f ns later", phase * period_ns / 2.0);
+        mbist_chain(name, 7, 32'h0320_1000, passed);
+        check_working(name, working);
+        if (!passed || !working) begin
+          recover();
+        end
+      end
+    endtask
+
+    // A fabric reset in a run clears the AHB registers while the core goes on. A start written after
+    // it must run its own March C- and report its own result.
+    task mbist_after_fabric_reset();
+      int delays [3] = '{100, 1500, 3000};
+      int widths [3] = '{4, 8, 6};
+      logic [31:0] data;
+      int reads;
+      bit passed;
+      bit working;
+      for (int trial = 0; trial < 3; trial++) begin
+        ahb_write(COMMAND, 32'h2);
+        cycles(delays[trial]);
+        @(negedge vif.hclk);
+        vif.hresetn = 1'b0;
+        repeat (widths[trial]) @(negedge vif.hclk);
+        vif.hresetn = 1'b1;
+        reads = 0;
+        do begin
+          ahb_read(ID, data);
+          reads++;
+        end while (data != ID_VALUE && reads < 3);
+        if (data != ID_VALUE) begin
+          error($sformatf("ID reads %h after the fabric reset", data));
+        end
+
+        // software writes COMMAND only while busy reads 0
+        reads = 0;
+        do begin
+          ahb_read(MBIST_STATUS, data);
+          reads++;
+        end while (data[0] && reads < RUN_LIMIT / 4);
+        $display("MBIST start %0d cycles before a fabric reset of %0d hclk cycles, MBIST_STATUS %h after it",
+                 delays[trial], widths[trial], data);
+        if (data[0]) begin
+          error($sformatf("MBIST_STATUS %h, still busy %0d reads after the fabric reset", data, reads));
+        end
+        mbist_chain($sformatf("MBIST start after a fabric reset %0d cycles into a run", delays[trial]), 1, 32'h0, passed);
+        configure(1'b1);
+        check_working("MBIST after a fabric reset", working);
+        if (!passed || !working) begin
+          recover();
+        end
+      end
+    endtask
+
+    task test_mbist_restart();
+      cycle_limit = 250000;
+      configure(1'b1);
+      wait_ready();
+      mbist_after_fabric_reset();
+      mbist_back_to_back();
+    endtask
+
     // Three ports queue whole compressed lines on slice 0, and the fourth, with one request held behind
     // them and a gap before its next, toggles its tu_req_ready. The core reset falls in a cycle in which
     // no port is ready, so that port 3 rises again before the reset has taken effect.
@@ -1532,6 +1696,7 @@ package vinson_tc_tb_tests_pkg;
         "resets": test_resets();
         "link": test_link();
         "mbist": test_mbist();
+        "mbist_restart": test_mbist_restart();
         "workload": test_workload();
         default: error($sformatf("unknown test %s", test));
       endcase

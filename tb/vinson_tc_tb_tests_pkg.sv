@@ -1599,6 +1599,96 @@ package vinson_tc_tb_tests_pkg;
       end
     endtask
 
+    function int entry_with_header(logic [23:0] header);
+      for (int e = RAW_LINES; e < LINES; e++) begin
+        if (line_meta[e][23:0] == header) begin
+          return e;
+        end
+      end
+      error($sformatf("no compressed line with header %h in the line table", header));
+      return RAW_LINES;
+    endfunction
+
+    // a sparse line whose head, its first fill, is the given sector, then the other three one by one
+    task fill_sparse(logic [32:0] address, int head);
+      send(0, address, 4'b0001 << head);
+      wait_idle();
+      for (int k = 0; k < 4; k++) begin
+        if (k != head) begin
+          send(0, address, 4'b0001 << k);
+          wait_idle();
+        end
+      end
+    endtask
+
+    // whole-line hits from port 0 to slice 0, the two held lines in turn, with L2 idle
+    task pair_interval(string name, logic [32:0] first, logic [32:0] second, output real interval);
+      int requests;
+      starts[0].delete();
+      offer_end = 0;
+      requests = l2_requests;
+      if (l2_open != 0) begin
+        error($sformatf("%s: %0d L2 responses outstanding before the stream", name, l2_open));
+      end
+      measure_starts = 1'b1;
+      for (int i = 0; i < 48; i++) begin
+        send(0, i % 2 == 0 ? first : second, 4'b1111);
+      end
+      wait_idle();
+      measure_starts = 1'b0;
+      interval = line_interval(0);
+      $display("%s: %0.2f cycles a line, lines %h and %h in turn", name, interval, first, second);
+      if (l2_requests != requests) begin
+        error($sformatf("%s: %0d L2 requests during the stream, but both lines were held", name, l2_requests - requests));
+      end
+    endtask
+
+    // Pairs whose sustained hits depend on how two lines share the segment buffer and the head read,
+    // each giving the longest interval of its kind
+    task line_pairs(output real compressed_pairs, output real mixed_pairs, output real sparse_pairs);
+      logic [23:0] partner_headers [3] = '{24'h00003f, 24'hbb80af, 24'h03ffff};
+      logic [23:0] mixed_headers [2] = '{24'he77db6, 24'h03fdb6};
+      logic [32:0] first;
+      logic [32:0] second;
+      logic [32:0] sparse [3];
+      real interval;
+      compressed_pairs = 0.0;
+      mixed_pairs = 0.0;
+      sparse_pairs = 0.0;
+
+      // a sector 3 over segments 1 to 3, beside lines whose sector 0 covers segments 0 and 1
+      first = line_with_entry(REGION_COMPRESSED, 0, 20, entry_with_header(24'hfde8d8), 60000);
+      send(0, first, 4'b1111);
+      for (int n = 0; n < 3; n++) begin
+        second = line_with_entry(REGION_COMPRESSED, 0, 21 + n, entry_with_header(partner_headers[n]), 60000);
+        send(0, second, 4'b1111);
+        wait_idle();
+        pair_interval($sformatf("compressed lines fde8d8 and %h", partner_headers[n]), first, second, interval);
+        compressed_pairs = interval > compressed_pairs ? interval : compressed_pairs;
+      end
+
+      // sectors 1 and 2 of the compressed line end in segments 1 and 3
+      for (int n = 0; n < 2; n++) begin
+        first = fresh_line(REGION_RAW, 0, 24 + 2 * n);
+        second = line_with_entry(REGION_COMPRESSED, 0, 25 + 2 * n, entry_with_header(mixed_headers[n]), 60000);
+        send(0, first, 4'b1111);
+        send(0, second, 4'b1111);
+        wait_idle();
+        pair_interval($sformatf("raw line and compressed line %h", mixed_headers[n]), first, second, interval);
+        mixed_pairs = interval > mixed_pairs ? interval : mixed_pairs;
+      end
+
+      for (int n = 0; n < 3; n++) begin
+        sparse[n] = fresh_line(REGION_SPARSE, 0, 28 + n);
+        fill_sparse(sparse[n], n + 1);
+      end
+      for (int n = 0; n < 3; n++) begin
+        pair_interval($sformatf("sparse lines with head sectors %0d and %0d", n + 1, (n + 1) % 3 + 1),
+                      sparse[n], sparse[(n + 1) % 3], interval);
+        sparse_pairs = interval > sparse_pairs ? interval : sparse_pairs;
+      end
+    endtask
+
     // sustained hits for the line intervals, then a mixed load for power
     task test_workload();
       logic [32:0] raw [4][16];
@@ -1608,6 +1698,12 @@ package vinson_tc_tb_tests_pkg;
       real raw_interval;
       real compressed_interval;
       real largest_interval;
+      real compressed_pairs;
+      real mixed_pairs;
+      real sparse_pairs;
+      real raw_figure;
+      real compressed_figure;
+      real compressed_bound;
       configure(1'b1);
       wait_ready();
       l2_latency_min = 4;
@@ -1643,9 +1739,17 @@ package vinson_tc_tb_tests_pkg;
       end
       wait_idle();
       sustained(largest, largest_interval);
+      line_pairs(compressed_pairs, mixed_pairs, sparse_pairs);
 
-      $display("FIGURE raw_line_interval_cycles %0.2f", raw_interval);
-      $display("FIGURE compressed_line_interval_cycles %0.2f", compressed_interval);
+      // Each pair counts toward the figure of its kind. A raw and compressed pair counts toward the
+      // compressed figure as twice its interval less the raw line's four cycles.
+      raw_figure = sparse_pairs > raw_interval ? sparse_pairs : raw_interval;
+      compressed_figure = compressed_pairs > compressed_interval ? compressed_pairs : compressed_interval;
+      if (2.0 * mixed_pairs - 4.0 > compressed_figure) begin
+        compressed_figure = 2.0 * mixed_pairs - 4.0;
+      end
+      $display("FIGURE raw_line_interval_cycles %0.2f", raw_figure);
+      $display("FIGURE compressed_line_interval_cycles %0.2f", compressed_figure);
 
       // sustained hits give a raw line every four cycles, a compressed one every 32 / DECODE_TEXELS
       if (raw_interval > 4.001) begin
@@ -1658,6 +1762,21 @@ package vinson_tc_tb_tests_pkg;
       if (largest_interval > 32.0 / real'(DECODE_TEXELS) + 0.001) begin
         error($sformatf("four-segment compressed lines %0.2f cycles apart under sustained hits, not %0.2f",
                         largest_interval, 32.0 / real'(DECODE_TEXELS)));
+      end
+
+      // a pair of lines takes the mean of the two lines' own intervals
+      compressed_bound = 32.0 / real'(DECODE_TEXELS);
+      if (compressed_pairs > compressed_bound + 0.001) begin
+        error($sformatf("compressed line pairs: line interval %0.2f cycles under sustained hits, at most %0.2f",
+                        compressed_pairs, compressed_bound));
+      end
+      if (mixed_pairs > (4.0 + compressed_bound) / 2.0 + 0.001) begin
+        error($sformatf("raw and compressed line pairs: line interval %0.2f cycles under sustained hits, at most %0.2f",
+                        mixed_pairs, (4.0 + compressed_bound) / 2.0));
+      end
+      if (sparse_pairs > 4.001) begin
+        error($sformatf("sparse line pairs with a head sector above 0: line interval %0.2f cycles under sustained hits, at most 4.00",
+                        sparse_pairs));
       end
 
       lines.delete();

@@ -74,6 +74,7 @@ module slice_data_stage #(
   logic         accept;
   logic [3:0]   dq_below_head;
   logic         dq_head_beat;
+  logic         dq_side_only;
   logic [3:0]   dq_reads;
   logic         dq_last_read;
 
@@ -93,6 +94,7 @@ module slice_data_stage #(
   logic [1:0]   entry_chain;
 
   logic         side_fill;
+  logic         head_from_entry;
   logic         head_want;
   logic         head_issue;
   logic         head_beat;
@@ -101,6 +103,8 @@ module slice_data_stage #(
   logic         follow_want;
   logic         follow_issue;
   logic         follow_last;
+  logic         follow_side;
+  logic         handover;
   logic [1:0]   follow_sector;
   logic [1:0]   follow_next;
   logic [3:0]   follow_rest;
@@ -167,12 +171,15 @@ module slice_data_stage #(
     return first;
   endfunction
 
-  // queue head
-  assign dq_ready = !entry_valid && line_space;
+  // A raw head that is not the first beat reads only its side word, so it is taken in the
+  // cycle of the entry's last read when that read leaves the side macro free. Otherwise its
+  // extra cycle would cost every such line a cycle under sustained hits.
+  assign dq_ready = line_space && (!entry_valid || (handover && dq_side_only));
   assign accept = dq_valid && dq_ready;
 
   assign dq_below_head = dq_mask & ((4'b0001 << dq_head_sector) - 4'b0001);
   assign dq_head_beat = dq_compressed || (dq_mask[dq_head_sector] && dq_below_head == 4'd0);
+  assign dq_side_only = !dq_evict && !dq_head_beat;
   assign dq_reads = dq_compressed ? 4'd0 : dq_mask & ~(dq_head_beat ? 4'b0001 << dq_head_sector : 4'd0);
   assign dq_last_read = dq_compressed ? dq_segment_count == 2'd0 : dq_reads == 4'd0;
 
@@ -180,10 +187,11 @@ module slice_data_stage #(
   assign side_fill = (fw_valid && fw_side_we) || fs_valid;
 
   // head read; for hit latency the accepted head's address goes straight to the macros
-  assign head_want = (accept && !dq_evict) || (entry_valid && !entry_evict && !entry_head_done);
+  assign head_from_entry = entry_valid && !entry_head_done;
+  assign head_want = (accept && !dq_evict) || (head_from_entry && !entry_evict);
   assign head_issue = head_want && !fw_valid && !side_fill && seg_space;
-  assign head_segment = entry_valid ? entry_head_segment : dq_head_segment;
-  assign head_beat = entry_valid ? entry_head_beat : dq_head_beat;
+  assign head_segment = head_from_entry ? entry_head_segment : dq_head_segment;
+  assign head_beat = head_from_entry ? entry_head_beat : dq_head_beat;
   assign head_last = entry_compressed ? entry_segment_count == 2'd0 : entry_reads == 4'd0;
 
   // reads after the head: raw sectors through the head's map, compressed segments along the chain
@@ -192,6 +200,10 @@ module slice_data_stage #(
   assign follow_rest = entry_reads & ~(4'b0001 << follow_sector);
   assign follow_next = lowest(follow_rest);
   assign follow_last = entry_compressed ? entry_chain == 2'd1 : follow_rest == 4'd0;
+
+  // the last segment's next field is unused, so its side word is not read
+  assign follow_side = entry_compressed && !follow_last;
+  assign handover = follow_issue && follow_last && !side_fill;
   assign head_again = !entry_compressed && follow_sector == entry_head_sector;
 
   // the side word read in the last cycle addresses this read without a register in between
@@ -200,11 +212,12 @@ module slice_data_stage #(
   assign held_segment = side_held[8*hop_index +: 8];
   assign follow_segment = head_again ? entry_head_segment : held_segment;
   assign data_hop = follow_issue && side_arrives && !head_again;
-  assign side_hop = follow_issue && entry_compressed && side_arrives;
-  assign engine_side = head_issue || (follow_issue && entry_compressed);
+  assign side_hop = follow_issue && follow_side && side_arrives;
+  assign engine_side = head_issue || (follow_issue && follow_side);
 
   // the walk yields to any entry that may want the side macro in this cycle, granted or not
-  assign engine_side_need = entry_valid ? !entry_evict && (!entry_head_done || entry_compressed) : dq_valid && line_space;
+  assign engine_side_need = entry_valid ? !entry_evict && (!entry_head_done || entry_compressed || (dq_valid && dq_side_only && line_space))
+                                        : dq_valid && line_space;
 
   // data macros
   assign data_ce = fw_valid || head_issue || follow_issue;
@@ -224,7 +237,7 @@ module slice_data_stage #(
       side_addr_other = fw_segment;
     end else if (walk_issue) begin
       side_addr_other = walk_segment;
-    end else if (follow_want) begin
+    end else if (follow_want && follow_side) begin
       side_addr_other = held_segment;
     end else begin
       side_addr_other = head_segment;
@@ -347,10 +360,10 @@ module slice_data_stage #(
     .seg_valid       (seg_arrives),
     .seg_data        (data_rdata),
     .line_valid      (head_issue),
-    .line_compressed (entry_valid ? entry_compressed : dq_compressed),
-    .line_port       (entry_valid ? entry_port : dq_port),
-    .line_mask       (entry_valid ? entry_mask : dq_mask),
-    .line_count      (entry_valid ? entry_segment_count : dq_segment_count),
+    .line_compressed (head_from_entry ? entry_compressed : dq_compressed),
+    .line_port       (head_from_entry ? entry_port : dq_port),
+    .line_mask       (head_from_entry ? entry_mask : dq_mask),
+    .line_count      (head_from_entry ? entry_segment_count : dq_segment_count),
     .line_space      (line_space),
     .header_valid    (line_arrives),
     .header          (side_rdata[23:0]),

@@ -47,6 +47,8 @@ module slice_decompressor #(
   logic [2:0]    write_ptr;
   logic [2:0]    tail_ptr;
   logic [2:0]    tail_next;
+  logic [2:0]    tail_written;
+  logic          tail_behind;
 
   // line queue
   logic [1:0]    queue_count;
@@ -109,6 +111,7 @@ module slice_decompressor #(
   // sequencing
   logic [3:0]    rest;
   logic [1:0]    next_sector;
+  logic [1:0]    first_segment;
   logic [1:0]    next_first_segment;
   logic [2:0]    arrived;
   logic [6:0]    sector_end;
@@ -119,6 +122,7 @@ module slice_decompressor #(
   logic          finish;
   logic          finish_known;
   logic          done_known;
+  logic          done_next;
   logic          empty;
 
   // state of the next cycle
@@ -412,13 +416,18 @@ module slice_decompressor #(
   assign arrived = have + {2'b0, seg_valid};
   assign sector_ready = (sector[1] ? upper_known : 1'b1) && {arrived, 4'd0} >= sector_end;
 
+  // A compressed line that leaves sectors out can release slots that its last reads have not
+  // written yet. A raw line taken meanwhile waits until the tail slot holds its own segment.
+  assign tail_written = write_ptr - tail_ptr;
+  assign tail_behind = tail_written[2] && tail_written[1:0] != 2'd0;
+
   // a compressed sector waits for the segment holding its last bit; before the head's
   // header is registered only sector 0 can go, and only if it ends in the head segment
   always_comb begin
     if (!active || mask == 4'd0) begin
       ready_known = 1'b0;
     end else if (!compressed) begin
-      ready_known = seg_valid || write_ptr != tail_ptr;
+      ready_known = (seg_valid || tail_written != 3'd0) && !tail_behind;
     end else begin
       ready_known = known && placed && sector_ready;
     end
@@ -432,24 +441,39 @@ module slice_decompressor #(
   assign done_known = finish_known && rest == 4'd0;
   assign empty = active && mask == 4'd0;
 
-  // segment holding the first halfword of the next sector
+  // The last sector of a compressed line is extracted in the next cycle for certain once its
+  // segments have all arrived, or at 4 texels once its first half is out. Its slots are
+  // released a cycle early, so that a read reserved in that cycle writes its slot after the
+  // last use.
+  assign done_next = compressed && (DUAL ? finish_known && rest != 4'd0 && (rest & (rest - 4'd1)) == 4'd0
+                                           && arrived == {1'b0, count} + 3'd1 && (!next_sector[1] || upper_known || upper_pending)
+                                         : ready_known && !half && rest == 4'd0);
+
+  // segments holding the first halfword of the current and the next sector; sector 2's start
+  // stands in for sector 3's until the upper starts are known
   always_comb begin
+    case (sector)
+      2'd0: first_segment = 2'd0;
+      2'd1: first_segment = lower_start[2][5:4];
+      2'd2: first_segment = lower_start[4][5:4];
+      default: first_segment = upper_known ? upper_start[6][5:4] : lower_start[4][5:4];
+    endcase
     case (next_sector)
       2'd1: next_first_segment = lower_start[2][5:4];
       2'd2: next_first_segment = lower_start[4][5:4];
-      default: next_first_segment = upper_start[6][5:4];
+      default: next_first_segment = upper_known ? upper_start[6][5:4] : lower_start[4][5:4];
     endcase
   end
 
-  // slots behind the next sector's first halfword are released
+  // slots behind the first halfword still to be extracted are released
   always_comb begin
     tail_next = tail_ptr;
     if (finish_known && !compressed) begin
       tail_next = tail_ptr + 3'd1;
-    end else if (done_known || empty) begin
+    end else if (done_known || done_next || empty) begin
       tail_next = base_ptr + {1'b0, count} + 3'd1;
-    end else if (finish_known && (!next_sector[1] || upper_known)) begin
-      tail_next = base_ptr + {1'b0, next_first_segment};
+    end else if (active && compressed && known) begin
+      tail_next = base_ptr + {1'b0, finish_known ? next_first_segment : first_segment};
     end
   end
 

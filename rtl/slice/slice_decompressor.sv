@@ -111,7 +111,6 @@ module slice_decompressor #(
   // sequencing
   logic [3:0]    rest;
   logic [1:0]    next_sector;
-  logic [1:0]    first_segment;
   logic [1:0]    next_first_segment;
   logic [2:0]    arrived;
   logic [6:0]    sector_end;
@@ -449,15 +448,9 @@ module slice_decompressor #(
                                            && arrived == {1'b0, count} + 3'd1 && (!next_sector[1] || upper_known || upper_pending)
                                          : ready_known && !half && rest == 4'd0);
 
-  // segments holding the first halfword of the current and the next sector; sector 2's start
-  // stands in for sector 3's until the upper starts are known
+  // segment holding the first halfword of the next sector; sector 2's start stands in for
+  // sector 3's until the upper starts are known
   always_comb begin
-    case (sector)
-      2'd0: first_segment = 2'd0;
-      2'd1: first_segment = lower_start[2][5:4];
-      2'd2: first_segment = lower_start[4][5:4];
-      default: first_segment = upper_known ? upper_start[6][5:4] : lower_start[4][5:4];
-    endcase
     case (next_sector)
       2'd1: next_first_segment = lower_start[2][5:4];
       2'd2: next_first_segment = lower_start[4][5:4];
@@ -465,15 +458,15 @@ module slice_decompressor #(
     endcase
   end
 
-  // slots behind the first halfword still to be extracted are released
+  // slots behind the next sector's first halfword are released
   always_comb begin
     tail_next = tail_ptr;
     if (finish_known && !compressed) begin
       tail_next = tail_ptr + 3'd1;
     end else if (done_known || done_next || empty) begin
       tail_next = base_ptr + {1'b0, count} + 3'd1;
-    end else if (active && compressed && known) begin
-      tail_next = base_ptr + {1'b0, finish_known ? next_first_segment : first_segment};
+    end else if (finish_known) begin
+      tail_next = base_ptr + {1'b0, next_first_segment};
     end
   end
 

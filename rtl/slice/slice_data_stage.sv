@@ -96,6 +96,7 @@ module slice_data_stage #(
   logic         side_fill;
   logic         head_from_entry;
   logic         head_want;
+  logic         head_start;
   logic         head_issue;
   logic         head_beat;
   logic [7:0]   head_segment;
@@ -171,10 +172,11 @@ module slice_data_stage #(
     return first;
   endfunction
 
-  // A raw head that is not the first beat reads only its side word, so it is taken in the
-  // cycle of the entry's last read when that read leaves the side macro free. Otherwise its
-  // extra cycle would cost every such line a cycle under sustained hits.
-  assign dq_ready = line_space && (!entry_valid || (handover && dq_side_only));
+  // The queue head is taken in the cycle of the entry's last read, while that read leaves the
+  // side macro free. A raw head that is not the first beat needs only its side word, which is
+  // read then, so such a line costs no extra cycle under sustained hits. Any other head reads
+  // in the next cycle, as it would have without the handover.
+  assign dq_ready = line_space && (!entry_valid || handover);
   assign accept = dq_valid && dq_ready;
 
   assign dq_below_head = dq_mask & ((4'b0001 << dq_head_sector) - 4'b0001);
@@ -188,8 +190,12 @@ module slice_data_stage #(
 
   // head read; for hit latency the accepted head's address goes straight to the macros
   assign head_from_entry = entry_valid && !entry_head_done;
-  assign head_want = (accept && !dq_evict) || (head_from_entry && !entry_evict);
-  assign head_issue = head_want && !fw_valid && !side_fill && seg_space;
+  assign head_want = (accept && !entry_valid && !dq_evict) || (head_from_entry && !entry_evict);
+  assign head_start = head_want && !fw_valid && !side_fill && seg_space;
+
+  // the side word read at a handover serves only a head that needs nothing else; the macro
+  // enables leave the head's format out, which keeps it off the paths from the tag compare
+  assign head_issue = head_start || (accept && entry_valid && dq_side_only);
   assign head_segment = head_from_entry ? entry_head_segment : dq_head_segment;
   assign head_beat = head_from_entry ? entry_head_beat : dq_head_beat;
   assign head_last = entry_compressed ? entry_segment_count == 2'd0 : entry_reads == 4'd0;
@@ -213,14 +219,13 @@ module slice_data_stage #(
   assign follow_segment = head_again ? entry_head_segment : held_segment;
   assign data_hop = follow_issue && side_arrives && !head_again;
   assign side_hop = follow_issue && follow_side && side_arrives;
-  assign engine_side = head_issue || (follow_issue && follow_side);
+  assign engine_side = head_start || (accept && entry_valid) || (follow_issue && follow_side);
 
   // the walk yields to any entry that may want the side macro in this cycle, granted or not
-  assign engine_side_need = entry_valid ? !entry_evict && (!entry_head_done || entry_compressed || (dq_valid && dq_side_only && line_space))
-                                        : dq_valid && line_space;
+  assign engine_side_need = entry_valid ? !entry_evict && (!entry_head_done || entry_compressed || follow_last) : dq_valid && line_space;
 
   // data macros
-  assign data_ce = fw_valid || head_issue || follow_issue;
+  assign data_ce = fw_valid || head_start || follow_issue;
   assign data_we = fw_valid;
   assign data_addr_other = fw_valid ? fw_segment : (follow_want ? follow_segment : head_segment);
   assign data_addr = data_hop ? hop_segment : data_addr_other;
@@ -291,7 +296,7 @@ module slice_data_stage #(
     if (!rst_n) begin
       entry_valid <= 1'b0;
     end else if (accept) begin
-      entry_valid <= dq_evict || !(head_issue && dq_last_read);
+      entry_valid <= dq_evict || !(head_start && dq_last_read);
     end else if (entry_valid && entry_evict && !walk_valid) begin
       entry_valid <= 1'b0;
     end else if (head_issue && head_last) begin
@@ -329,7 +334,7 @@ module slice_data_stage #(
   end
 
   // reads arrive in the next cycle
-  assign seg_reserve = (head_issue && head_beat) || follow_issue;
+  assign seg_reserve = (head_start && head_beat) || follow_issue;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

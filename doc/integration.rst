@@ -799,9 +799,9 @@ Resets
 
 ``rst_n`` (core) and ``hresetn`` (fabric) may be asserted at any time. Each must stay low for at least 4 cycles of its own clock. Each is asserted asynchronously into a reset synchronizer and released synchronously. A reset takes effect within four cycles after its pin falls and ends within six cycles after it rises. The paths from both pins to their synchronizers are bounded to one core period. In shift, ``test_mode`` takes both resets from their pins directly, past the synchronizers, so the tester drives them.
 
-A core reset alone clears the slices, the crossbar, the return path, the fill and miss paths and the L2 link state. Requests already accepted are dropped, a return in progress stops, and ``tu_req_ready``, ``l2_req_valid``, ``l2_fill_credit`` and ``l2_link_active`` are low from the cycle in which the reset takes effect. After the reset each slice walks its 32 sets to mark every line invalid, and ``tu_req_ready`` stays low until every slice has done so and the core has taken a fresh copy of the AHB configuration. The AHB registers keep their values. An invalidate-all or MBIST run in progress is dropped.
+A core reset alone clears the slices, the crossbar, the return path, the fill and miss paths and the L2 link state. Requests already accepted are dropped, a return in progress stops, and ``tu_req_ready``, ``l2_req_valid``, ``l2_fill_credit`` and ``l2_link_active`` are low from the cycle in which the reset takes effect. After the reset each slice walks its 32 sets to mark every line invalid, and ``tu_req_ready`` stays low until every slice has done so and the core has taken a fresh copy of the AHB configuration. The AHB registers keep their values. An invalidate-all or MBIST run in progress is dropped, and so is a command that the core receives while it is in reset.
 
-A fabric reset alone returns every AHB register to its default and leaves the core domain running with its lines and in-flight work. Since ``CTRL.enable`` resets to 0, the crossbar stops granting once the core has taken the default configuration, and accepted requests wait until software sets ``CTRL.enable`` again. During the fabric reset ``ahb_hreadyout`` is high and every transfer is ignored.
+A fabric reset alone returns every AHB register to its default and leaves the core domain running with its lines and in-flight work. Since ``CTRL.enable`` resets to 0, the crossbar stops granting once the core has taken the default configuration, and accepted requests wait until software sets ``CTRL.enable`` again. A command that the core had already received runs to completion, but the result of an MBIST run that the reset cut into is not reported. A start written while that run is still going is held in the core and runs after it. During the fabric reset ``ahb_hreadyout`` is high and every transfer is ignored.
 
 After a core reset the L2 link restarts by handshake, as the Interface chapter specifies in section L2 link restart. The block holds ``l2_link_active`` low through the reset and for at least 32 cycles after it, then raises it when it sees ``l2_link_clear`` high. L2 must keep these rules for the restart to be safe:
 

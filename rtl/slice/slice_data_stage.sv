@@ -15,6 +15,11 @@ module slice_data_stage #(
   input  logic [1:0]   dq_head_sector,
   input  logic [1:0]   dq_segment_count,
   input  logic [3:0]   dq_sector_mask,
+  input  logic         queued_valid,
+  input  logic         queued_evict,
+  input  logic [3:0]   queued_mask,
+  input  logic         queued_compressed,
+  input  logic [1:0]   queued_head_sector,
 
   // segments of evicted lines
   output logic         rc_valid,
@@ -72,9 +77,8 @@ module slice_data_stage #(
 
   // queue head taken in this cycle
   logic         accept;
-  logic [3:0]   dq_below_head;
   logic         dq_head_beat;
-  logic         dq_side_only;
+  logic         queued_side_only;
   logic [3:0]   dq_reads;
   logic         dq_last_read;
 
@@ -161,6 +165,11 @@ module slice_data_stage #(
     return (sector > head) ? sector - 2'd1 : sector;
   endfunction
 
+  // the head read returns a beat when the line is compressed or its head is the lowest requested sector
+  function automatic logic first_beat(input logic compressed, input logic [3:0] mask, input logic [1:0] head);
+    return compressed || (mask[head] && (mask & ((4'b0001 << head) - 4'b0001)) == 4'd0);
+  endfunction
+
   function automatic logic [1:0] lowest(input logic [3:0] sectors);
     logic [1:0] first;
     first = 2'd0;
@@ -179,9 +188,11 @@ module slice_data_stage #(
   assign dq_ready = line_space && (!entry_valid || handover);
   assign accept = dq_valid && dq_ready;
 
-  assign dq_below_head = dq_mask & ((4'b0001 << dq_head_sector) - 4'b0001);
-  assign dq_head_beat = dq_compressed || (dq_mask[dq_head_sector] && dq_below_head == 4'd0);
-  assign dq_side_only = !dq_evict && !dq_head_beat;
+  assign dq_head_beat = first_beat(dq_compressed, dq_mask, dq_head_sector);
+
+  // taken from the held queue head alone, so that the tag compare stays off the head's issue
+  assign queued_side_only = queued_valid && !queued_evict && !first_beat(queued_compressed, queued_mask, queued_head_sector);
+
   assign dq_reads = dq_compressed ? 4'd0 : dq_mask & ~(dq_head_beat ? 4'b0001 << dq_head_sector : 4'd0);
   assign dq_last_read = dq_compressed ? dq_segment_count == 2'd0 : dq_reads == 4'd0;
 
@@ -195,7 +206,7 @@ module slice_data_stage #(
 
   // the side word read at a handover serves only a head that needs nothing else; the macro
   // enables leave the head's format out, which keeps it off the paths from the tag compare
-  assign head_issue = head_start || (accept && entry_valid && dq_side_only);
+  assign head_issue = head_start || (accept && entry_valid && queued_side_only);
   assign head_segment = head_from_entry ? entry_head_segment : dq_head_segment;
   assign head_beat = head_from_entry ? entry_head_beat : dq_head_beat;
   assign head_last = entry_compressed ? entry_segment_count == 2'd0 : entry_reads == 4'd0;

@@ -15,11 +15,6 @@ module slice_data_stage #(
   input  logic [1:0]   dq_head_sector,
   input  logic [1:0]   dq_segment_count,
   input  logic [3:0]   dq_sector_mask,
-  input  logic         queued_valid,
-  input  logic         queued_evict,
-  input  logic [3:0]   queued_mask,
-  input  logic         queued_compressed,
-  input  logic [1:0]   queued_head_sector,
 
   // segments of evicted lines
   output logic         rc_valid,
@@ -77,8 +72,8 @@ module slice_data_stage #(
 
   // queue head taken in this cycle
   logic         accept;
+  logic [3:0]   dq_below_head;
   logic         dq_head_beat;
-  logic         queued_side_only;
   logic [3:0]   dq_reads;
   logic         dq_last_read;
 
@@ -98,9 +93,7 @@ module slice_data_stage #(
   logic [1:0]   entry_chain;
 
   logic         side_fill;
-  logic         head_from_entry;
   logic         head_want;
-  logic         head_start;
   logic         head_issue;
   logic         head_beat;
   logic [7:0]   head_segment;
@@ -108,8 +101,6 @@ module slice_data_stage #(
   logic         follow_want;
   logic         follow_issue;
   logic         follow_last;
-  logic         follow_side;
-  logic         handover;
   logic [1:0]   follow_sector;
   logic [1:0]   follow_next;
   logic [3:0]   follow_rest;
@@ -165,11 +156,6 @@ module slice_data_stage #(
     return (sector > head) ? sector - 2'd1 : sector;
   endfunction
 
-  // the head read returns a beat when the line is compressed or its head is the lowest requested sector
-  function automatic logic first_beat(input logic compressed, input logic [3:0] mask, input logic [1:0] head);
-    return compressed || (mask[head] && (mask & ((4'b0001 << head) - 4'b0001)) == 4'd0);
-  endfunction
-
   function automatic logic [1:0] lowest(input logic [3:0] sectors);
     logic [1:0] first;
     first = 2'd0;
@@ -181,18 +167,12 @@ module slice_data_stage #(
     return first;
   endfunction
 
-  // The queue head is taken in the cycle of the entry's last read, while that read leaves the
-  // side macro free. A raw head that is not the first beat needs only its side word, which is
-  // read then, so such a line costs no extra cycle under sustained hits. Any other head reads
-  // in the next cycle, as it would have without the handover.
-  assign dq_ready = line_space && (!entry_valid || handover);
+  // queue head
+  assign dq_ready = !entry_valid && line_space;
   assign accept = dq_valid && dq_ready;
 
-  assign dq_head_beat = first_beat(dq_compressed, dq_mask, dq_head_sector);
-
-  // taken from the held queue head alone, so that the tag compare stays off the head's issue
-  assign queued_side_only = queued_valid && !queued_evict && !first_beat(queued_compressed, queued_mask, queued_head_sector);
-
+  assign dq_below_head = dq_mask & ((4'b0001 << dq_head_sector) - 4'b0001);
+  assign dq_head_beat = dq_compressed || (dq_mask[dq_head_sector] && dq_below_head == 4'd0);
   assign dq_reads = dq_compressed ? 4'd0 : dq_mask & ~(dq_head_beat ? 4'b0001 << dq_head_sector : 4'd0);
   assign dq_last_read = dq_compressed ? dq_segment_count == 2'd0 : dq_reads == 4'd0;
 
@@ -200,15 +180,10 @@ module slice_data_stage #(
   assign side_fill = (fw_valid && fw_side_we) || fs_valid;
 
   // head read; for hit latency the accepted head's address goes straight to the macros
-  assign head_from_entry = entry_valid && !entry_head_done;
-  assign head_want = (accept && !entry_valid && !dq_evict) || (head_from_entry && !entry_evict);
-  assign head_start = head_want && !fw_valid && !side_fill && seg_space;
-
-  // the side word read at a handover serves only a head that needs nothing else; the macro
-  // enables leave the head's format out, which keeps it off the paths from the tag compare
-  assign head_issue = head_start || (accept && entry_valid && queued_side_only);
-  assign head_segment = head_from_entry ? entry_head_segment : dq_head_segment;
-  assign head_beat = head_from_entry ? entry_head_beat : dq_head_beat;
+  assign head_want = (accept && !dq_evict) || (entry_valid && !entry_evict && !entry_head_done);
+  assign head_issue = head_want && !fw_valid && !side_fill && seg_space;
+  assign head_segment = entry_valid ? entry_head_segment : dq_head_segment;
+  assign head_beat = entry_valid ? entry_head_beat : dq_head_beat;
   assign head_last = entry_compressed ? entry_segment_count == 2'd0 : entry_reads == 4'd0;
 
   // reads after the head: raw sectors through the head's map, compressed segments along the chain
@@ -217,10 +192,6 @@ module slice_data_stage #(
   assign follow_rest = entry_reads & ~(4'b0001 << follow_sector);
   assign follow_next = lowest(follow_rest);
   assign follow_last = entry_compressed ? entry_chain == 2'd1 : follow_rest == 4'd0;
-
-  // the last segment's next field is unused, so its side word is not read
-  assign follow_side = entry_compressed && !follow_last;
-  assign handover = follow_issue && follow_last && !side_fill;
   assign head_again = !entry_compressed && follow_sector == entry_head_sector;
 
   // the side word read in the last cycle addresses this read without a register in between
@@ -229,14 +200,14 @@ module slice_data_stage #(
   assign held_segment = side_held[8*hop_index +: 8];
   assign follow_segment = head_again ? entry_head_segment : held_segment;
   assign data_hop = follow_issue && side_arrives && !head_again;
-  assign side_hop = follow_issue && follow_side && side_arrives;
-  assign engine_side = head_start || (accept && entry_valid) || (follow_issue && follow_side);
+  assign side_hop = follow_issue && entry_compressed && side_arrives;
+  assign engine_side = head_issue || (follow_issue && entry_compressed);
 
   // the walk yields to any entry that may want the side macro in this cycle, granted or not
-  assign engine_side_need = entry_valid ? !entry_evict && (!entry_head_done || entry_compressed || follow_last) : dq_valid && line_space;
+  assign engine_side_need = entry_valid ? !entry_evict && (!entry_head_done || entry_compressed) : dq_valid && line_space;
 
   // data macros
-  assign data_ce = fw_valid || head_start || follow_issue;
+  assign data_ce = fw_valid || head_issue || follow_issue;
   assign data_we = fw_valid;
   assign data_addr_other = fw_valid ? fw_segment : (follow_want ? follow_segment : head_segment);
   assign data_addr = data_hop ? hop_segment : data_addr_other;
@@ -253,7 +224,7 @@ module slice_data_stage #(
       side_addr_other = fw_segment;
     end else if (walk_issue) begin
       side_addr_other = walk_segment;
-    end else if (follow_want && follow_side) begin
+    end else if (follow_want) begin
       side_addr_other = held_segment;
     end else begin
       side_addr_other = head_segment;
@@ -307,7 +278,7 @@ module slice_data_stage #(
     if (!rst_n) begin
       entry_valid <= 1'b0;
     end else if (accept) begin
-      entry_valid <= dq_evict || !(head_start && dq_last_read);
+      entry_valid <= dq_evict || !(head_issue && dq_last_read);
     end else if (entry_valid && entry_evict && !walk_valid) begin
       entry_valid <= 1'b0;
     end else if (head_issue && head_last) begin
@@ -345,7 +316,7 @@ module slice_data_stage #(
   end
 
   // reads arrive in the next cycle
-  assign seg_reserve = (head_start && head_beat) || follow_issue;
+  assign seg_reserve = (head_issue && head_beat) || follow_issue;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -376,10 +347,10 @@ module slice_data_stage #(
     .seg_valid       (seg_arrives),
     .seg_data        (data_rdata),
     .line_valid      (head_issue),
-    .line_compressed (head_from_entry ? entry_compressed : dq_compressed),
-    .line_port       (head_from_entry ? entry_port : dq_port),
-    .line_mask       (head_from_entry ? entry_mask : dq_mask),
-    .line_count      (head_from_entry ? entry_segment_count : dq_segment_count),
+    .line_compressed (entry_valid ? entry_compressed : dq_compressed),
+    .line_port       (entry_valid ? entry_port : dq_port),
+    .line_mask       (entry_valid ? entry_mask : dq_mask),
+    .line_count      (entry_valid ? entry_segment_count : dq_segment_count),
     .line_space      (line_space),
     .header_valid    (line_arrives),
     .header          (side_rdata[23:0]),

@@ -33,13 +33,7 @@ module slice_hit_queue
   output logic [1:0]  dq_segment_count,
   output logic [3:0]  dq_sector_mask,
   output logic        dq_fetch,
-  output logic [1:0]  dq_entry,
-  // the held head alone, never the bypass, for decisions kept off the compare's path
-  output logic        queued_valid,
-  output logic        queued_evict,
-  output logic [3:0]  queued_mask,
-  output logic        queued_compressed,
-  output logic [1:0]  queued_head_sector
+  output logic [1:0]  dq_entry
 );
 
   localparam int DEPTH = 4;
@@ -94,12 +88,6 @@ module slice_hit_queue
   assign dq_evict = head.kind != KIND_READ;
   assign dq_fetch = head.kind == KIND_FETCH;
   assign dq_entry = head.entry;
-
-  assign queued_valid = held != 3'd0 && !entry[0].wait_fill;
-  assign queued_evict = entry[0].kind != KIND_READ;
-  assign queued_mask = entry[0].mask;
-  assign queued_compressed = entry[0].compressed;
-  assign queued_head_sector = entry[0].head_sector;
   assign dq_port = head.port;
   assign dq_mask = head.mask;
   assign dq_compressed = head.compressed;

@@ -151,11 +151,6 @@ module vinson_tc_slice
   logic [3:0]   dq_sector_mask;
   logic         dq_fetch;
   logic [1:0]   dq_entry;
-  logic         queued_valid;
-  logic         queued_evict;
-  logic [3:0]   queued_mask;
-  logic         queued_compressed;
-  logic [1:0]   queued_head_sector;
   logic         rc_valid;
   logic [7:0]   rc_segment;
   logic         fw_valid;
@@ -311,12 +306,7 @@ module vinson_tc_slice
     .dq_segment_count (dq_segment_count),
     .dq_sector_mask   (dq_sector_mask),
     .dq_fetch         (dq_fetch),
-    .dq_entry           (dq_entry),
-    .queued_valid       (queued_valid),
-    .queued_evict       (queued_evict),
-    .queued_mask        (queued_mask),
-    .queued_compressed  (queued_compressed),
-    .queued_head_sector (queued_head_sector)
+    .dq_entry         (dq_entry)
   );
 
   slice_miss_entries u_miss (
@@ -429,11 +419,6 @@ module vinson_tc_slice
     .dq_head_sector   (dq_head_sector),
     .dq_segment_count (dq_segment_count),
     .dq_sector_mask   (dq_sector_mask),
-    .queued_valid       (queued_valid),
-    .queued_evict       (queued_evict),
-    .queued_mask        (queued_mask),
-    .queued_compressed  (queued_compressed),
-    .queued_head_sector (queued_head_sector),
     .rc_valid         (rc_valid),
     .rc_segment       (rc_segment),
     .fw_valid         (fw_valid),

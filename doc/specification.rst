@@ -625,5 +625,3 @@ The RTL was frozen at commit 05b1818. Every later change to ``rtl/`` must give i
      - The select reached each slice's control flops straight from the spine while case analysis and a false path left it untimed, so a fall taken in different cycles by one slice's flops could leave it closed or skip its walk
    * - The decompressor releases a compressed line's slots a cycle before its last extraction, once that extraction is certain, and sector 2's start stands in for sector 3's until the upper starts are summed. A raw line waits while the buffer's tail is ahead of the write pointer
      - Alternating compressed lines lost a cycle at every change of line, because the next line's second segment could be reserved only after the last extraction (8.5 cycles a line at ``DECODE_TEXELS`` 4, 4.5 at 8), and a raw and a compressed line in turn gave 4.5 at 8 (bench run ``workload``, line pairs)
-   * - The data stage takes the next queue head in the cycle of the entry's last read, and a raw head that reads only its side word counts as issued there. The last segment of a compressed chain reads no side word
-     - A raw line pieced from sector fills whose head is not sector 0 took a cycle of its own for the head's side word, so four beats took five cycles (bench run ``workload``, line pairs)

@@ -904,4 +904,4 @@ Scan needs ``test_mode`` and ``scan_en`` high and shifts at 10 ns. Both are 0 in
 
 The 77 chains hold 22,763 flops, so a load takes 373 shift cycles. ASAP7's scan flop has only an inverted output, so a chain inverts at every stage, and a chain of an odd number of flops returns its input inverted. The scan shift simulation of the closure run's final databases gives every chain's length, clock and polarity. Reset synchronizers and first synchronizer stages are not on any chain.
 
-MBIST runs at the core clock and is started and read over AHB-Lite. Software writes 0x0000_0002 to ``COMMAND``, polls ``MBIST_STATUS`` until done, and then reads pass, or fail with the code of the first failing macro and the failing-macro map in ``MBIST_FAIL_LO`` and ``MBIST_FAIL_HI``. The registers, the code of each of the 36 macros and the run procedure are in the Interface chapter, section MBIST. A run took 5,167 ``clk`` cycles from the start write to done in the bench and gate-level runs of both closure sign-off runs, against the specification's 30,000.
+MBIST runs at the core clock and is started and read over AHB-Lite. Software writes 0x0000_0002 to ``COMMAND``, polls ``MBIST_STATUS`` until done, and then reads pass, or fail with the code of the first failing macro and the failing-macro map in ``MBIST_FAIL_LO`` and ``MBIST_FAIL_HI``. The registers, the code of each of the 36 macros and the run procedure are in the Interface chapter, section MBIST. A run takes about 5,200 ``clk`` cycles from the start write to done (5,201 in the bench on the RTL of commit 76baff5), against the specification's 30,000.

@@ -58,3 +58,38 @@ Collar select
 -------------
 
 Each slice took ``bist_select`` straight from its pin into the slice control's flops and acted on its fall in the next cycle, while case analysis in ``func`` and ``mbist`` held it constant and the flow false-pathed its setup. The select is now registered at the slice pins with the rest of the MBIST broadcast and drives the collars and the slice control from that register. The case analysis and the false paths are removed, so every select path is timed in every mode, and ``mbist.sdc`` reads ``func.sdc``. On a trial slice of commit 2cc56fc at global route (placement parasitics), the worst setup path from the select register had +264.7 ps and the pin to the register +179.3 ps.
+
+Slice layout
+------------
+
+The slice of commit 76baff5 was built from synthesis in a clean clone at 8 threads (``make slice-final slice-views``) and then run through ``signoff run signoff/vinson_tc_slice.toml``. The top was not laid out with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst setup (SS)
+     - Note
+   * - Placement
+     - -0.6 ps
+     - ideal clocks
+   * - Clock tree
+     - -3.6 ps
+     - after repair
+   * - Global route
+     - -56.2 ps, -17.3 ps after repair
+     - tag macro read data to the side macro's address
+   * - ECO on the routed slice
+     - -15.0 ps
+     - 32 cells to SLVT in the first round, none in the second; hold +5.3 ps
+
+Sign-off printed:
+
+::
+
+   fail setup/func/SS: -0.015 ns (at least 0), u_tag.g_tag[1].u_tag.u_macro/rd_out[20] to u_data.u_side.u_macro/addr_in[7]; 30 of 8799 endpoints miss, by 0.1484 ns in all
+   SIGNOFF FAIL vinson_tc_slice (not signed off): 19 passed; failed: gatesim, power, ir, slack; open: bench, coverage, mutants
+
+Everything else passed: electrical, clocks (clock slew 21.3 ps, port skew 28.5 ps), DRC, LVS, equivalence, routing (0 router violations), placement and grid. Standard-cell area 4,231.4 um2 at 51.7 % utilization, 27,874 cells at synthesis. The gate-level runs fail on the sparse pairs as the RTL bench does, and power and IR drop could not run, since both take the workload run's activity. The slice of commit 2cc56fc, with release 1.1's decompressor, reached +5.5 ps after global-route repair on the same paths, so the side-address paths, which start at the tag macros' read data and end at the side macro's pins, vary by about 20 ps between placements and have too little margin. That is the next work, together with the sparse pairs and the top's layout.
+
+Bench figures on the RTL of commit 76baff5: hit latency 13 cycles, MBIST 5,201 cycles, compressed interval 8.00 cycles at ``DECODE_TEXELS`` 4, every run passing except the workload run's sparse pairs. Coverage and mutants cannot run while the workload run fails. In a scratch copy of the bench with only the sparse pairs' bound moved to 5.0 they passed at both levels, with slice survivors 7, 90 and 100 (the earlier survivor 21, the decompressor's slot release, is now killed by the line pairs).

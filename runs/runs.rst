@@ -548,6 +548,15 @@ Slack is in ps at the slow corner (SS Liberty, the SRAMs' typical view derated b
      - 0
      - 0 router violations; DRC passed at both levels
      - slice 31,386, 4,232.9 um2; top 27,670, 4,455.6 um2
+   * - Repairs to release 1.1, slice of commit 76baff5 from synthesis
+     - slice
+     - routed, ECO, sign-off
+     - -15.0 / -15.0
+     - -148.4
+     - +4.6 (FF)
+     - 0
+     - 0 router violations; DRC passed
+     - 27,874 at synthesis, 4,231.4 um2
 
 Records of the runs that decided something:
 
@@ -575,3 +584,4 @@ Records of the runs that decided something:
 - Hold repair with delay cells and chains by clock leaf (``hold_repair_trial.rst``)
 - Outline of release 1.1 (``outline_release_1_1.rst``)
 - Release 1.1 runs (``release_1_1.rst``)
+- Repairs to release 1.1 (``repairs_1_1.rst``)

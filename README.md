@@ -10,9 +10,12 @@ The routed top level (slices blue, cells yellow, the clock trunk, root, branch a
 
 ## Status
 
-Release 1.1 is the design of commit 31ee167: the function and targets of release 1.0 with fewer cells, less power and a smaller die. `make signoff` in a build started empty at commit 6c97707 and completed at 31ee167 ended with "signoff: every step passed": SIGNOFF PASS at both levels and every own check passing. `signoff run --release` on the same databases then gave SIGNOFF PASS at both levels (section Release 1.1). Release 1.1 is released at commit 31ee167.
+Release 1.1 (design commit 31ee167) is the released and signed-off design. The current RTL (commit 76baff5) repairs defects of release 1.1 and is not signed off (section Repairs to release 1.1):
+- MBIST: a start written right after done no longer hangs the block, done comes only after every slice has walked its tags invalid, and a start written after a fabric reset that cut into a run waits for that run and reports its own result.
+- Hit rate: alternating compressed lines, and raw and compressed lines in turn, now give 8.0 and 6.0 cycles a line at `DECODE_TEXELS` 4 (4.0 at 8). Lines pieced from sector fills whose head is not sector 0 still take 5.00 cycles against 4.0: a listed miss.
+- The MBIST collar select is registered at the slice pins and timed in every mode, with no case analysis or false path on it.
 
-Both releases stay buildable from their design commits (table Releases). `signoff lock` matches the locked limits and the locked testbench, and `signoff/pending` is empty.
+The slice of commit 76baff5 was laid out and misses setup by 15.0 ps at SS. The top has not been laid out with the repairs. `signoff lock` matches the locked files, and every miss stands in `signoff/pending` with its figure.
 
 ## Releases
 
@@ -58,6 +61,30 @@ Power by class at TT (sign-off's figures, estimates):
 | slice 1.1 | 40.27 mW | 5.32 mW | 4.77 mW | 3.31 mW | 53.66 mW |
 | spine 1.0 | | 5.61 mW | 9.32 mW | 6.62 mW | 21.55 mW |
 | spine 1.1 | | 5.82 mW | 9.19 mW | 6.05 mW | 21.05 mW |
+
+## Repairs to release 1.1
+
+Run record "Repairs to release 1.1". Each defect has a bench check that failed on the RTL of release 1.1: the run `mbist_restart` (MBIST starts after a fabric reset and back-to-back starts) and, in the workload run, sustained line pairs on one slice that count toward the interval figures. `scripts/bench_decode_texels.sh` runs the bench at `DECODE_TEXELS` 8 from a copy of the tree. No metal change or ECO patch of the release 1.1 databases was made.
+
+| figure | bound | release 1.1 | commit 76baff5 | source |
+|---|---|---|---|---|
+| MBIST start after a fabric reset in a run | its own run, at least 5,120 cycles | earlier run's result after 2,131 to 5,033 cycles | own run, 7,333 to 10,241 cycles after the write (the earlier run ends first) | bench `mbist_restart` |
+| Back-to-back MBIST starts | every run completes | hang (`MBIST_STATUS` 0x1) | 5,195 to 5,205 cycles each | bench `mbist_restart` |
+| MBIST run | at most 30,000 cycles | 5,167 | 5,201 | bench |
+| Compressed pairs (0xfde8d8 with 0x00003f, 0xbb80af or 0x03ffff) | 8.0 at 4, 4.0 at 8 | 8.50, 4.50 | 8.00, 4.00 | bench workload |
+| Raw and compressed pairs (0xe77db6, 0x03fdb6) | 6.0 at 4, 4.0 at 8 | 6.00, 4.48 | 6.00, 4.00 | bench workload |
+| Sparse pairs, head sector 1 to 3 | 4.0 | 5.00 | 5.00 (miss) | bench workload |
+| Hit latency | at most 13 cycles | 13 | 13 | bench |
+| Slice setup, SS | 0 | +10.9 ps | -15.0 ps (miss) | slice sign-off of commit 76baff5 |
+| Slice hold, FF | 0 | +3.0 ps | +4.6 ps | slice sign-off of commit 76baff5 |
+| Slice standard-cell area, utilization | 52 % | 4,232.9 um2, 51.7 % | 4,231.4 um2, 51.7 % | slice sign-off of commit 76baff5 |
+| Top | | signed off | not laid out | |
+
+Open, in `signoff/pending`:
+- Lines pieced from sector fills whose head is not sector 0 take 5.00 cycles. A data stage that takes the next queue head at the entry's last read gives 4.0 and passes both benches (commits 9a7a11a and f995277), but it lengthens the paths from the tag macros into the side macro and the decompressor (-61.1 ps after the ECO), so it was taken out. While the workload run fails, coverage, mutants, the gate-level runs, power and IR drop cannot run at either level; coverage and mutants passed on a copy of the bench with only that bound moved.
+- The slice of commit 76baff5 misses setup by 15.0 ps at SS on 30 paths from the tag macros' read data into the side macro's address and enable. The same paths reached +5.5 ps after global-route repair in a slice of commit 2cc56fc.
+- The top is not laid out with the repairs, so the top's figures in the targets table and the hand-off views are release 1.1's.
+- `duplicates` finds, besides the repeats listed for release 1.1, two repeats in the new bench code: the read of `ID` after a fabric reset in `mbist_restart` and in the reset run, and two structures of the same shape in the bench package and the L2 model.
 
 ## Release 1.1
 

@@ -16,6 +16,16 @@ module slice_data_stage #(
   input  logic [1:0]   dq_segment_count,
   input  logic [3:0]   dq_sector_mask,
 
+  // held queue head, whose sector map is read while the entry before it streams
+  input  logic         held_valid,
+  input  logic [3:0]   held_mask,
+  input  logic         held_compressed,
+  input  logic [7:0]   held_head,
+  input  logic [1:0]   held_head_sector,
+  output logic         remap_valid,
+  output logic [7:0]   remap_head,
+  output logic [1:0]   remap_sector,
+
   // segments of evicted lines
   output logic         rc_valid,
   output logic [7:0]   rc_segment,
@@ -91,6 +101,7 @@ module slice_data_stage #(
   logic         entry_head_beat;
   logic [3:0]   entry_reads;
   logic [1:0]   entry_chain;
+  logic         entry_mapped;
 
   logic         side_fill;
   logic         head_want;
@@ -115,6 +126,17 @@ module slice_data_stage #(
   logic [7:0]   side_addr_other;
   logic         engine_side;
   logic         engine_side_need;
+
+  // sector map of the held head, read ahead
+  logic         held_head_beat;
+  logic         map_want;
+  logic         map_issue;
+  logic         map_arrives;
+  logic         map_held;
+  logic         mapped_head;
+  logic [1:0]   map_first;
+  logic [23:0]  map_rebased;
+  logic [23:0]  map_next;
 
   // reads in flight
   logic         seg_reserve;
@@ -181,7 +203,7 @@ module slice_data_stage #(
 
   // head read; for hit latency the accepted head's address goes straight to the macros
   assign head_want = (accept && !dq_evict) || (entry_valid && !entry_evict && !entry_head_done);
-  assign head_issue = head_want && !fw_valid && !side_fill && seg_space;
+  assign head_issue = head_want && !fw_valid && !side_fill && !walk_issue && seg_space;
   assign head_segment = entry_valid ? entry_head_segment : dq_head_segment;
   assign head_beat = entry_valid ? entry_head_beat : dq_head_beat;
   assign head_last = entry_compressed ? entry_segment_count == 2'd0 : entry_reads == 4'd0;
@@ -203,8 +225,37 @@ module slice_data_stage #(
   assign side_hop = follow_issue && entry_compressed && side_arrives;
   assign engine_side = head_issue || (follow_issue && entry_compressed);
 
-  // the walk yields to any entry that may want the side macro in this cycle, granted or not
-  assign engine_side_need = entry_valid ? !entry_evict && (!entry_head_done || entry_compressed) : dq_valid && line_space;
+  // The walk yields to an entry or a held queue head that may want the side macro in this cycle, but not
+  // to a head passed straight from the tag compare, whose read waits a cycle instead. The compare then
+  // stays out of the side macro's enable and address selects.
+  assign engine_side_need = entry_valid ? !entry_evict && (!entry_head_done || entry_compressed) : held_valid && line_space;
+
+  // A raw head whose first beat is not its head sector reads the head only for its map. That read is
+  // made ahead, in a cycle in which the side macro is free, and the held head then starts at its lowest
+  // sector with the map rebased on that sector, so that every read carries a beat.
+  assign held_head_beat = held_mask[held_head_sector] && (held_mask & ((4'b0001 << held_head_sector) - 4'b0001)) == 4'd0;
+  assign map_want = held_valid && !held_compressed && !held_head_beat && !map_held && !map_arrives
+                    && ((follow_want && !entry_compressed) || (!entry_valid && !line_space));
+  assign map_issue = map_want && !side_fill && !walk_issue;
+  assign mapped_head = entry_valid ? entry_mapped : map_held;
+
+  assign map_first = lowest(held_mask);
+  assign remap_valid = map_arrives;
+  assign remap_head = side_rdata[8*map_slot(map_first, held_head_sector) +: 8];
+  assign remap_sector = map_first;
+
+  always_comb begin
+    map_rebased = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (2'(k) != map_first) begin
+        if (2'(k) == held_head_sector) begin
+          map_rebased[8*map_slot(2'(k), map_first) +: 8] = held_head;
+        end else begin
+          map_rebased[8*map_slot(2'(k), map_first) +: 8] = side_rdata[8*map_slot(2'(k), held_head_sector) +: 8];
+        end
+      end
+    end
+  end
 
   // data macros
   assign data_ce = fw_valid || head_issue || follow_issue;
@@ -213,7 +264,7 @@ module slice_data_stage #(
   assign data_addr = data_hop ? hop_segment : data_addr_other;
 
   // side macro, eviction walk last
-  assign side_ce = side_fill || engine_side || walk_issue;
+  assign side_ce = side_fill || engine_side || walk_issue || map_issue;
   assign side_we = side_fill;
   assign side_wdata = fs_valid ? fs_side : fw_side;
 
@@ -225,7 +276,7 @@ module slice_data_stage #(
     end else if (walk_issue) begin
       side_addr_other = walk_segment;
     end else if (follow_want) begin
-      side_addr_other = held_segment;
+      side_addr_other = entry_compressed ? held_segment : held_head;
     end else begin
       side_addr_other = head_segment;
     end
@@ -303,6 +354,7 @@ module slice_data_stage #(
       entry_reads <= dq_reads;
       follow_sector <= lowest(dq_reads);
       entry_chain <= dq_segment_count;
+      entry_mapped <= map_held;
     end else begin
       if (head_issue) begin
         entry_head_done <= 1'b1;
@@ -323,15 +375,32 @@ module slice_data_stage #(
       seg_arrives <= 1'b0;
       line_arrives <= 1'b0;
       side_arrives <= 1'b0;
+      map_arrives <= 1'b0;
+      map_held <= 1'b0;
     end else begin
       seg_arrives <= seg_reserve;
       line_arrives <= head_issue;
-      side_arrives <= engine_side;
+      side_arrives <= engine_side && !(head_issue && mapped_head);
+      map_arrives <= map_issue;
+      if (accept) begin
+        map_held <= 1'b0;
+      end else if (map_arrives) begin
+        map_held <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (side_arrives) begin
+    if (map_arrives) begin
+      map_next <= map_rebased;
+    end
+  end
+
+  // a mapped head's own side read is not its map
+  always_ff @(posedge clk) begin
+    if (accept && map_held) begin
+      side_held[23:0] <= map_next;
+    end else if (side_arrives) begin
       side_held <= side_rdata;
     end
   end
@@ -460,6 +529,9 @@ module slice_data_stage #(
     rc_segment <= emit_segment;
   end
 
-  assign ds_idle = !entry_valid && !walk_valid && !rc_valid && !seg_arrives && !line_arrives && decoder_idle && !rsp_valid;
+  assign ds_idle = !entry_valid && !walk_valid && !rc_valid && !seg_arrives && !line_arrives && !map_arrives && decoder_idle && !rsp_valid;
+
+  mapped_head_beat: assert property (@(posedge clk) disable iff (!rst_n)
+    accept && map_held |-> !dq_evict && !dq_compressed && dq_head_beat);
 
 endmodule

@@ -33,7 +33,19 @@ module slice_hit_queue
   output logic [1:0]  dq_segment_count,
   output logic [3:0]  dq_sector_mask,
   output logic        dq_fetch,
-  output logic [1:0]  dq_entry
+  output logic [1:0]  dq_entry,
+
+  // held queue head, for the data stage's read of its sector map ahead of its turn
+  output logic        held_valid,
+  output logic [3:0]  held_mask,
+  output logic        held_compressed,
+  output logic [7:0]  held_head,
+  output logic [1:0]  held_head_sector,
+
+  // the held head restarts at its lowest requested sector, read through that map
+  input  logic        remap_valid,
+  input  logic [7:0]  remap_head,
+  input  logic [1:0]  remap_sector
 );
 
   localparam int DEPTH = 4;
@@ -41,6 +53,7 @@ module slice_hit_queue
   hq_entry_t  entry [DEPTH];
   logic [2:0] held;
   hq_entry_t  head;
+  hq_entry_t  first;
   hq_entry_t  placed [DEPTH];
   logic       pop;
   logic       bypass;
@@ -96,7 +109,21 @@ module slice_hit_queue
   assign dq_segment_count = head.count;
   assign dq_sector_mask = head.sectors;
 
+  assign held_valid = held != 3'd0 && !entry[0].wait_fill && entry[0].kind == KIND_READ;
+  assign held_mask = entry[0].mask;
+  assign held_compressed = entry[0].compressed;
+  assign held_head = entry[0].head;
+  assign held_head_sector = entry[0].head_sector;
+
   assign kept = held - 3'(pop);
+
+  always_comb begin
+    first = entry[0];
+    if (remap_valid) begin
+      first.head = remap_head;
+      first.head_sector = remap_sector;
+    end
+  end
 
   // a completion resolves waiting reads wherever they are, including one
   // pushed in the cycle of the completion
@@ -124,6 +151,8 @@ module slice_hit_queue
     for (int i = 0; i < DEPTH; i++) begin
       if (pop && i < DEPTH - 1) begin
         placed[i] = entry[i+1];
+      end else if (i == 0) begin
+        placed[i] = first;
       end else begin
         placed[i] = entry[i];
       end

@@ -61,6 +61,8 @@ module vinson_tc_slice
   output logic [SLICE_SCAN_CHAINS-1:0] scan_out
 );
 
+  logic        reset_n;
+
   // input buffer
   logic        open;
   logic        head_valid;
@@ -151,6 +153,14 @@ module vinson_tc_slice
   logic [3:0]   dq_sector_mask;
   logic         dq_fetch;
   logic [1:0]   dq_entry;
+  logic         held_valid;
+  logic [3:0]   held_mask;
+  logic         held_compressed;
+  logic [7:0]   held_head;
+  logic [1:0]   held_head_sector;
+  logic         remap_valid;
+  logic [7:0]   remap_head;
+  logic [1:0]   remap_sector;
   logic         rc_valid;
   logic [7:0]   rc_segment;
   logic         fw_valid;
@@ -163,12 +173,19 @@ module vinson_tc_slice
   logic [31:0]  fs_side;
   logic         ds_idle;
 
+  // The reset is registered once more at the slice pin, so that its fan-out to every register of the slice
+  // has a whole cycle. Straight from the pin it had what the spine's side of the path leaves, and missed
+  // setup on the free-segment bitmap. The slice therefore enters and leaves reset a cycle after the spine.
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // The MBIST broadcast is registered at the slice's pins. Straight from the spine, its wires ended on the
   // tag macros, which are clocked ahead of the registers, and missed the period in the flat mbist run.
   // The collar select is registered with it, so that the collars and the slice control take it in the same
   // cycle and its fan-out is a timed path inside the slice.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       bist_select_q <= 1'b0;
       bist_clear_q <= 1'b0;
       bist_ce_q <= 1'b0;
@@ -187,11 +204,11 @@ module vinson_tc_slice
     bist_checker_q <= bist_checker;
   end
 
-  assign bist_reset = bist_clear_q || !rst_n;
+  assign bist_reset = bist_clear_q || !reset_n;
 
   slice_input_buffer u_input (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .req_valid   (req_valid),
     .req_line    (req_line),
     .req_port    (req_port),
@@ -210,7 +227,7 @@ module vinson_tc_slice
 
   slice_control u_control (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .inval_start (inval_start),
     .inval_busy  (inval_busy),
     .bist_drain  (bist_drain),
@@ -225,7 +242,7 @@ module vinson_tc_slice
 
   slice_tag_stage u_tag (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .head_valid       (head_valid),
     .head_line        (head_line),
     .head_port        (head_port),
@@ -281,7 +298,7 @@ module vinson_tc_slice
 
   slice_hit_queue u_hit_queue (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .push_count       (push_count),
     .push_bypass      (push_bypass),
     .push0            (push0),
@@ -306,12 +323,20 @@ module vinson_tc_slice
     .dq_segment_count (dq_segment_count),
     .dq_sector_mask   (dq_sector_mask),
     .dq_fetch         (dq_fetch),
-    .dq_entry         (dq_entry)
+    .dq_entry         (dq_entry),
+    .held_valid       (held_valid),
+    .held_mask        (held_mask),
+    .held_compressed  (held_compressed),
+    .held_head        (held_head),
+    .held_head_sector (held_head_sector),
+    .remap_valid      (remap_valid),
+    .remap_head       (remap_head),
+    .remap_sector     (remap_sector)
   );
 
   slice_miss_entries u_miss (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .alloc_valid      (alloc_valid),
     .alloc_entry      (alloc_entry),
     .alloc_line       (alloc_line),
@@ -367,7 +392,7 @@ module vinson_tc_slice
 
   slice_free_pool u_pool (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .free_all        (free_all),
     .take_count      (take_count),
     .cand_count      (cand_count),
@@ -381,7 +406,7 @@ module vinson_tc_slice
 
   slice_reclaim u_reclaim (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .walk_push        (dq_valid && dq_ready && dq_evict),
     .walk_fetch       (dq_fetch),
     .walk_entry       (dq_entry),
@@ -408,7 +433,7 @@ module vinson_tc_slice
     .DECODE_TEXELS (DECODE_TEXELS)
   ) u_data (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .dq_valid         (dq_valid),
     .dq_ready         (dq_ready),
     .dq_evict         (dq_evict),
@@ -419,6 +444,14 @@ module vinson_tc_slice
     .dq_head_sector   (dq_head_sector),
     .dq_segment_count (dq_segment_count),
     .dq_sector_mask   (dq_sector_mask),
+    .held_valid       (held_valid),
+    .held_mask        (held_mask),
+    .held_compressed  (held_compressed),
+    .held_head        (held_head),
+    .held_head_sector (held_head_sector),
+    .remap_valid      (remap_valid),
+    .remap_head       (remap_head),
+    .remap_sector     (remap_sector),
     .rc_valid         (rc_valid),
     .rc_segment       (rc_segment),
     .fw_valid         (fw_valid),

@@ -133,8 +133,10 @@ module slice_data_stage #(
   logic         map_issue;
   logic         map_arrives;
   logic         map_held;
+  logic         map_late;
   logic         mapped_head;
   logic [1:0]   map_first;
+  logic [1:0]   map_sector [3];
   logic [23:0]  map_rebased;
   logic [23:0]  map_next;
 
@@ -178,6 +180,11 @@ module slice_data_stage #(
     return (sector > head) ? sector - 2'd1 : sector;
   endfunction
 
+  // sector held in map slot k, the inverse of map_slot
+  function automatic logic [1:0] slot_sector(input logic [1:0] slot, input logic [1:0] head);
+    return (slot >= head) ? slot + 2'd1 : slot;
+  endfunction
+
   function automatic logic [1:0] lowest(input logic [3:0] sectors);
     logic [1:0] first;
     first = 2'd0;
@@ -194,8 +201,8 @@ module slice_data_stage #(
   assign accept = dq_valid && dq_ready;
 
   assign dq_below_head = dq_mask & ((4'b0001 << dq_head_sector) - 4'b0001);
-  assign dq_head_beat = dq_compressed || (dq_mask[dq_head_sector] && dq_below_head == 4'd0);
-  assign dq_reads = dq_compressed ? 4'd0 : dq_mask & ~(dq_head_beat ? 4'b0001 << dq_head_sector : 4'd0);
+  assign dq_head_beat = dq_compressed || map_late || (dq_mask[dq_head_sector] && dq_below_head == 4'd0);
+  assign dq_reads = dq_compressed ? 4'd0 : dq_mask & ~(map_late ? 4'b0001 << map_first : (dq_head_beat ? 4'b0001 << dq_head_sector : 4'd0));
   assign dq_last_read = dq_compressed ? dq_segment_count == 2'd0 : dq_reads == 4'd0;
 
   // port use, fill writes first
@@ -218,12 +225,14 @@ module slice_data_stage #(
 
   // the side word read in the last cycle addresses this read without a register in between
   assign hop_index = entry_compressed ? 2'd3 : map_slot(follow_sector, entry_head_sector);
-  assign hop_segment = side_rdata[8*hop_index +: 8];
+  assign hop_segment = map_late ? remap_head : side_rdata[8*hop_index +: 8];
   assign held_segment = side_held[8*hop_index +: 8];
   assign follow_segment = head_again ? entry_head_segment : held_segment;
-  assign data_hop = follow_issue && side_arrives && !head_again;
-  assign side_hop = follow_issue && entry_compressed && side_arrives;
-  assign engine_side = head_issue || (follow_issue && entry_compressed);
+  assign data_hop = (follow_issue && side_arrives && !head_again) || (map_late && !fw_valid);
+  assign side_hop = follow_issue && entry_compressed && side_arrives && !follow_last;
+
+  // the last segment of a chain needs no next pointer, so its cycle leaves the side macro free
+  assign engine_side = head_issue || (follow_issue && entry_compressed && !follow_last);
 
   // The walk yields to an entry or a held queue head that may want the side macro in this cycle, but not
   // to a head passed straight from the tag compare, whose read waits a cycle instead. The compare then
@@ -232,12 +241,15 @@ module slice_data_stage #(
 
   // A raw head whose first beat is not its head sector reads the head only for its map. That read is
   // made ahead, in a cycle in which the side macro is free, and the held head then starts at its lowest
-  // sector with the map rebased on that sector, so that every read carries a beat.
+  // sector with the map rebased on that sector, so that every read carries a beat. A map that arrives
+  // with no entry in progress addresses that first read directly, since the head can be taken in the
+  // same cycle.
   assign held_head_beat = held_mask[held_head_sector] && (held_mask & ((4'b0001 << held_head_sector) - 4'b0001)) == 4'd0;
   assign map_want = held_valid && !held_compressed && !held_head_beat && !map_held && !map_arrives
-                    && ((follow_want && !entry_compressed) || (!entry_valid && !line_space));
+                    && ((follow_want && (!entry_compressed || follow_last)) || (!entry_valid && !line_space));
   assign map_issue = map_want && !side_fill && !walk_issue;
-  assign mapped_head = entry_valid ? entry_mapped : map_held;
+  assign map_late = map_arrives && !entry_valid;
+  assign mapped_head = entry_valid ? entry_mapped : map_held || map_arrives;
 
   assign map_first = lowest(held_mask);
   assign remap_valid = map_arrives;
@@ -245,14 +257,12 @@ module slice_data_stage #(
   assign remap_sector = map_first;
 
   always_comb begin
-    map_rebased = '0;
-    for (int k = 0; k < 4; k++) begin
-      if (2'(k) != map_first) begin
-        if (2'(k) == held_head_sector) begin
-          map_rebased[8*map_slot(2'(k), map_first) +: 8] = held_head;
-        end else begin
-          map_rebased[8*map_slot(2'(k), map_first) +: 8] = side_rdata[8*map_slot(2'(k), held_head_sector) +: 8];
-        end
+    for (int j = 0; j < 3; j++) begin
+      map_sector[j] = slot_sector(2'(j), map_first);
+      if (map_sector[j] == held_head_sector) begin
+        map_rebased[8*j +: 8] = held_head;
+      end else begin
+        map_rebased[8*j +: 8] = side_rdata[8*map_slot(map_sector[j], held_head_sector) +: 8];
       end
     end
   end
@@ -276,7 +286,7 @@ module slice_data_stage #(
     end else if (walk_issue) begin
       side_addr_other = walk_segment;
     end else if (follow_want) begin
-      side_addr_other = entry_compressed ? held_segment : held_head;
+      side_addr_other = entry_compressed && !follow_last ? held_segment : held_head;
     end else begin
       side_addr_other = head_segment;
     end
@@ -345,8 +355,8 @@ module slice_data_stage #(
       entry_port <= dq_port;
       entry_mask <= dq_mask;
       entry_compressed <= dq_compressed;
-      entry_head_segment <= dq_head_segment;
-      entry_head_sector <= dq_head_sector;
+      entry_head_segment <= map_late ? remap_head : dq_head_segment;
+      entry_head_sector <= map_late ? map_first : dq_head_sector;
       entry_segment_count <= dq_segment_count;
       entry_sector_mask <= dq_sector_mask;
       entry_head_beat <= dq_head_beat;
@@ -354,7 +364,7 @@ module slice_data_stage #(
       entry_reads <= dq_reads;
       follow_sector <= lowest(dq_reads);
       entry_chain <= dq_segment_count;
-      entry_mapped <= map_held;
+      entry_mapped <= map_held || map_late;
     end else begin
       if (head_issue) begin
         entry_head_done <= 1'b1;
@@ -400,6 +410,8 @@ module slice_data_stage #(
   always_ff @(posedge clk) begin
     if (accept && map_held) begin
       side_held[23:0] <= map_next;
+    end else if (accept && map_late) begin
+      side_held[23:0] <= map_rebased;
     end else if (side_arrives) begin
       side_held <= side_rdata;
     end
@@ -532,6 +544,6 @@ module slice_data_stage #(
   assign ds_idle = !entry_valid && !walk_valid && !rc_valid && !seg_arrives && !line_arrives && !map_arrives && decoder_idle && !rsp_valid;
 
   mapped_head_beat: assert property (@(posedge clk) disable iff (!rst_n)
-    accept && map_held |-> !dq_evict && !dq_compressed && dq_head_beat);
+    accept && (map_held || map_late) |-> !dq_evict && !dq_compressed && dq_head_beat);
 
 endmodule

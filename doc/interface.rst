@@ -104,7 +104,7 @@ Returns of one request port from one slice keep request order. Returns from diff
 Hit latency
 ^^^^^^^^^^^
 
-The request handshake is cycle 0. The hit latency is the cycle in which the first return beat is valid on ``tu_rsp``, for a request that hits and meets no contention. For a compressed line, ``s`` is the segment of the line's stream that holds the last bit of the first requested sector (0 to 3), and ``m`` is 0 when the first requested sector is sector 0, 1 when it is sector 1, and 2 when it is sector 2 or 3.
+The request handshake is cycle 0. The hit latency is the cycle in which the first return beat is valid on ``tu_rsp``, for a request that hits and meets no contention. A fill write, or a reclaim read of an evicted line, in the cycle of a hit's read delays that read by a cycle. For a compressed line, ``s`` is the segment of the line's stream that holds the last bit of the first requested sector (0 to 3), and ``m`` is 0 when the first requested sector is sector 0, 1 when it is sector 1, and 2 when it is sector 2 or 3.
 
 .. list-table::
    :header-rows: 1

@@ -46,7 +46,7 @@ The core period of 0.888 ns gives 1.126 GHz, which meets the required 1.125 GHz.
 
 There are three modes, each with one SDC per level. The MBIST collar select is registered at each slice's pins like the rest of the MBIST broadcast and is timed like any other path in every mode, with no case analysis or false path on it. It changes only while every macro is idle, which an assertion in the RTL checks. In ``shift`` both ``scan_en`` and ``test_mode`` are held at 1.
 
-Each reset is asserted asynchronously into a ``reset_synchronizer`` and released synchronously. The synchronizer output then passes through two plain flops before any logic uses it. Without them, an assertion at an arbitrary time would reach the synchronous-reset flops untimed, and the outputs to L2, which stays out of reset and serves twelve cores, could glitch or go metastable. With them, assertion and release are both launched by the clock and timed. Every other flop has a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset. The slices receive a registered synchronous ``rst_n`` from the spine.
+Each reset is asserted asynchronously into a ``reset_synchronizer`` and released synchronously. The synchronizer output then passes through two plain flops before any logic uses it. Without them, an assertion at an arbitrary time would reach the synchronous-reset flops untimed, and the outputs to L2, which stays out of reset and serves twelve cores, could glitch or go metastable. With them, assertion and release are both launched by the clock and timed. Every other flop has a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset. The slices receive a registered synchronous ``rst_n`` from the spine and register it once more at their pins, so that its fan-out to every slice register has a whole cycle. A slice therefore enters and leaves reset one cycle after the spine. In the first cycle after the spine's reset ends, the slice still holds its outputs at their reset values, which the spine reads as a closed and idle slice.
 
 A core reset alone clears every slice, the crossbar, the return stations and the fill and miss paths, and drops in-flight misses. The tag macros keep their contents through a reset, so each slice then walks its 32 sets and writes every way invalid, and frees every segment. The spine keeps ``tu_req_ready`` low until every slice has finished and the core domain has taken a complete copy of the configuration. The configuration transfer runs continuously, so after a core reset the core simply takes the next copy, and a core reset never leaves the core on defaults that differ from the AHB registers. The L2 link restarts by handshake.
 
@@ -264,7 +264,7 @@ A whole raw line gives 9 for sector 0 and 10 for any other first sector, and a s
 Throughput
 ^^^^^^^^^^
 
-A raw line reads one segment a cycle, so a slice returns a whole raw or sparse line every four cycles. The decompressor decodes ``DECODE_TEXELS`` texels a cycle, one sub-block per four texels, so a compressed line also takes four cycles at 8, and eight at 4. ``DECODE_TEXELS`` is a parameter in ``vinson_tc_pkg``, accepted from 4 to 8.
+A raw line reads one segment a cycle, so a slice returns a whole raw or sparse line every four cycles. A raw or sparse line whose lowest requested sector is not its head sector needs the head's map before its first beat, so its head read would carry no beat. While such a line waits at the head of the hit queue, the data stage reads its head's side word in a cycle in which the side macro is free: during a raw line's later reads, at the last segment of a compressed chain, which needs no next pointer, or while the decompressor has no room. The queued line then starts at its lowest requested sector, with its map rebased on that sector, so every read carries a beat. A map that arrives in the cycle in which the line is taken addresses that first read directly. The decompressor decodes ``DECODE_TEXELS`` texels a cycle, one sub-block per four texels, so a compressed line also takes four cycles at 8, and eight at 4. ``DECODE_TEXELS`` is a parameter in ``vinson_tc_pkg``, accepted from 4 to 8.
 
 Misses and fills
 ^^^^^^^^^^^^^^^^
@@ -275,7 +275,7 @@ Before its L2 request leaves, a miss reserves from the free pool every segment i
 
 The data stage keeps request order. A request behind a pending line waits for its fill. Every eviction, forced or not, passes through the hit queue, and its chain goes to the reclaim engine only when it reaches the data stage, after every earlier hit to that line has read its segments. A segment is at every cycle free, reserved for one miss, in one line, or being reclaimed, never two of these. The free-segment bitmap (256 flops) feeds a four-pick allocator that finds up to four free segments a cycle.
 
-The macros are single-port, so the data and side arrays are shared by fill writes, hit reads and reclaim reads, in that priority. A fill beat writes its segment and the segment's side word in one cycle, because the reserved segments of its miss are known before the fill arrives.
+The macros are single-port, so the data and side arrays are shared by fill writes, hit reads and reclaim reads, in that priority. A head that comes straight from the tag compare, with the hit queue empty, is the one exception: a reclaim read of the side macro in that cycle goes first, and the head's read follows a cycle later. The compare's outcome then never selects the side macro's address or enable, which keeps the compare's path into the side macro within the cycle. A fill beat writes its segment and the segment's side word in one cycle, because the reserved segments of its miss are known before the fill arrives.
 
 Invalidate-all and MBIST drain
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -625,3 +625,9 @@ The RTL was frozen at commit 05b1818. Every later change to ``rtl/`` must give i
      - The select reached each slice's control flops straight from the spine while case analysis and a false path left it untimed, so a fall taken in different cycles by one slice's flops could leave it closed or skip its walk
    * - The decompressor releases a compressed line's slots a cycle before its last extraction, once that extraction is certain, and sector 2's start stands in for sector 3's until the upper starts are summed. A raw line waits while the buffer's tail is ahead of the write pointer
      - Alternating compressed lines lost a cycle at every change of line, because the next line's second segment could be reserved only after the last extraction (8.5 cycles a line at ``DECODE_TEXELS`` 4, 4.5 at 8), and a raw and a compressed line in turn gave 4.5 at 8 (bench run ``workload``, line pairs)
+   * - The data stage reads the map of a raw head held in the hit queue ahead of its turn, and starts that head at its lowest requested sector
+     - Lines pieced together by sector fills whose head is not sector 0 took five reads for four beats, 5.00 cycles a line at both ``DECODE_TEXELS`` values against 4.0 (bench run ``workload``, line pairs). Taking the next head at the last read of the one before it met the interval but missed setup on the tag compare's paths into the side macro, by 61.1 ps on a routed slice
+   * - A head straight from the tag compare waits a cycle for a reclaim read of the side macro, where the reclaim read used to wait for it
+     - The slice of commit 76baff5 missed setup by 15.0 ps at the slow corner on paths from the tag macros through the compare into the walk's side macro selects
+   * - The slice registers its reset at its pin
+     - The same slice missed setup by 8.4 ps on the reset's fan-out from the pin into the free-segment bitmap

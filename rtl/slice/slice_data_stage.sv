@@ -544,6 +544,6 @@ module slice_data_stage #(
   assign ds_idle = !entry_valid && !walk_valid && !rc_valid && !seg_arrives && !line_arrives && !map_arrives && decoder_idle && !rsp_valid;
 
   mapped_head_beat: assert property (@(posedge clk) disable iff (!rst_n)
-    accept && (map_held || map_late) |-> !dq_evict && !dq_compressed && dq_head_beat);
+    !(accept && (map_held || map_late)) || (!dq_evict && !dq_compressed && dq_head_beat));
 
 endmodule

@@ -53,6 +53,7 @@ module slice_hit_queue
   hq_entry_t  entry [DEPTH];
   logic [2:0] held;
   hq_entry_t  head;
+  hq_entry_t  front;
   hq_entry_t  first;
   hq_entry_t  placed [DEPTH];
   logic       pop;
@@ -109,16 +110,17 @@ module slice_hit_queue
   assign dq_segment_count = head.count;
   assign dq_sector_mask = head.sectors;
 
-  assign held_valid = held != 3'd0 && !entry[0].wait_fill && entry[0].kind == KIND_READ;
-  assign held_mask = entry[0].mask;
-  assign held_compressed = entry[0].compressed;
-  assign held_head = entry[0].head;
-  assign held_head_sector = entry[0].head_sector;
+  assign front = entry[0];
+  assign held_valid = held != 3'd0 && !front.wait_fill && front.kind == KIND_READ;
+  assign held_mask = front.mask;
+  assign held_compressed = front.compressed;
+  assign held_head = front.head;
+  assign held_head_sector = front.head_sector;
 
   assign kept = held - 3'(pop);
 
   always_comb begin
-    first = entry[0];
+    first = front;
     if (remap_valid) begin
       first.head = remap_head;
       first.head_sector = remap_sector;

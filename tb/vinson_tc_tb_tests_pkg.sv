@@ -1650,6 +1650,7 @@ package vinson_tc_tb_tests_pkg;
       logic [23:0] mixed_headers [2] = '{24'he77db6, 24'h03fdb6};
       logic [32:0] first;
       logic [32:0] second;
+      logic [32:0] four_segments;
       logic [32:0] sparse [3];
       real interval;
       compressed_pairs = 0.0;
@@ -1657,13 +1658,13 @@ package vinson_tc_tb_tests_pkg;
       sparse_pairs = 0.0;
 
       // a sector 3 over segments 1 to 3, beside lines whose sector 0 covers segments 0 and 1
-      first = line_with_entry(REGION_COMPRESSED, 0, 20, entry_with_header(24'hfde8d8), 60000);
-      send(0, first, 4'b1111);
+      four_segments = line_with_entry(REGION_COMPRESSED, 0, 20, entry_with_header(24'hfde8d8), 60000);
+      send(0, four_segments, 4'b1111);
       for (int n = 0; n < 3; n++) begin
         second = line_with_entry(REGION_COMPRESSED, 0, 21 + n, entry_with_header(partner_headers[n]), 60000);
         send(0, second, 4'b1111);
         wait_idle();
-        pair_interval($sformatf("compressed lines fde8d8 and %h", partner_headers[n]), first, second, interval);
+        pair_interval($sformatf("compressed lines fde8d8 and %h", partner_headers[n]), four_segments, second, interval);
         compressed_pairs = interval > compressed_pairs ? interval : compressed_pairs;
       end
 
@@ -1686,6 +1687,15 @@ package vinson_tc_tb_tests_pkg;
         pair_interval($sformatf("sparse lines with head sectors %0d and %0d", n + 1, (n + 1) % 3 + 1),
                       sparse[n], sparse[(n + 1) % 3], interval);
         sparse_pairs = interval > sparse_pairs ? interval : sparse_pairs;
+      end
+
+      // the last segment of fde8d8's four-segment chain, which reads no next pointer, beside a raw head
+      // that is not sector 0 and so waits for its sector map; each line takes its own format's interval,
+      // so these pairs count as mixed pairs
+      for (int n = 0; n < 3; n++) begin
+        pair_interval($sformatf("compressed line fde8d8 and sparse line with head sector %0d", n + 1),
+                      four_segments, sparse[n], interval);
+        mixed_pairs = interval > mixed_pairs ? interval : mixed_pairs;
       end
     endtask
 

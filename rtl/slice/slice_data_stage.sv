@@ -107,7 +107,6 @@ module slice_data_stage #(
   logic         head_want;
   logic         head_issue;
   logic         head_beat;
-  logic [7:0]   head_segment;
   logic         head_last;
   logic         follow_want;
   logic         follow_issue;
@@ -122,7 +121,9 @@ module slice_data_stage #(
   logic [7:0]   follow_segment;
   logic         data_hop;
   logic         side_hop;
+  logic         data_queue_head;
   logic [7:0]   data_addr_other;
+  logic         side_queue_head;
   logic [7:0]   side_addr_other;
   logic         engine_side;
   logic         engine_side_need;
@@ -211,7 +212,6 @@ module slice_data_stage #(
   // head read; for hit latency the accepted head's address goes straight to the macros
   assign head_want = (accept && !dq_evict) || (entry_valid && !entry_evict && !entry_head_done);
   assign head_issue = head_want && !fw_valid && !side_fill && !walk_issue && seg_space;
-  assign head_segment = entry_valid ? entry_head_segment : dq_head_segment;
   assign head_beat = entry_valid ? entry_head_beat : dq_head_beat;
   assign head_last = entry_compressed ? entry_segment_count == 2'd0 : entry_reads == 4'd0;
 
@@ -270,16 +270,23 @@ module slice_data_stage #(
   // data macros
   assign data_ce = fw_valid || head_issue || follow_issue;
   assign data_we = fw_valid;
-  assign data_addr_other = fw_valid ? fw_segment : (follow_want ? follow_segment : head_segment);
-  assign data_addr = data_hop ? hop_segment : data_addr_other;
+  // The queue head's segment comes from the tag compare and takes the last select, whose condition is
+  // known early, so that it passes one multiplexer to the macros.
+  assign data_queue_head = !data_hop && !fw_valid && !follow_want && !entry_valid;
+  assign data_addr_other = data_hop ? hop_segment : (fw_valid ? fw_segment : (follow_want ? follow_segment : entry_head_segment));
+  assign data_addr = data_queue_head ? dq_head_segment : data_addr_other;
 
   // side macro, eviction walk last
   assign side_ce = side_fill || engine_side || walk_issue || map_issue;
   assign side_we = side_fill;
   assign side_wdata = fs_valid ? fs_side : fw_side;
 
+  assign side_queue_head = !side_hop && !side_fill && !walk_issue && !follow_want && !entry_valid;
+
   always_comb begin
-    if (fs_valid) begin
+    if (side_hop) begin
+      side_addr_other = side_rdata[31:24];
+    end else if (fs_valid) begin
       side_addr_other = fs_segment;
     end else if (side_fill) begin
       side_addr_other = fw_segment;
@@ -288,11 +295,11 @@ module slice_data_stage #(
     end else if (follow_want) begin
       side_addr_other = entry_compressed && !follow_last ? held_segment : held_head;
     end else begin
-      side_addr_other = head_segment;
+      side_addr_other = entry_head_segment;
     end
   end
 
-  assign side_addr = side_hop ? side_rdata[31:24] : side_addr_other;
+  assign side_addr = side_queue_head ? dq_head_segment : side_addr_other;
 
   assign bist_reset = bist_clear || !rst_n;
 

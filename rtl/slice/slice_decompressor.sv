@@ -44,6 +44,8 @@ module slice_decompressor #(
   logic [1023:0] view;
   logic [2:0]    reserve_ptr;
   logic [2:0]    reserve_next;
+  logic          space_kept;
+  logic          space_taken;
   logic [2:0]    write_ptr;
   logic [2:0]    tail_ptr;
   logic [2:0]    tail_next;
@@ -217,6 +219,10 @@ module slice_decompressor #(
 
   assign reserve_next = reserve_ptr + {2'b0, seg_reserve};
 
+  // the reservation comes late from the tag compare, so the room is compared for both outcomes ahead of it
+  assign space_kept = tail_next != (reserve_ptr ^ 3'b100);
+  assign space_taken = tail_next != ((reserve_ptr + 3'd1) ^ 3'b100);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserve_ptr <= '0;
@@ -227,7 +233,7 @@ module slice_decompressor #(
       reserve_ptr <= reserve_next;
       write_ptr <= write_ptr + {2'b0, seg_valid};
       tail_ptr <= tail_next;
-      seg_space <= tail_next != (reserve_next ^ 3'b100);
+      seg_space <= seg_reserve ? space_taken : space_kept;
     end
   end
 

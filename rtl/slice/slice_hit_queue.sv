@@ -94,7 +94,7 @@ module slice_hit_queue
 
   // an empty queue passes a hit straight to the data stage, so the compare
   // drives the head segment address in the cycle the tag data arrive
-  assign head = held != 3'd0 ? entry[0] : bypass_entry;
+  assign head = held == 3'd0 ? bypass_entry : entry[0];
   assign bypass = count == 3'd0 && push_bypass && dq_ready;
   assign dq_valid = held != 3'd0 ? !head.wait_fill : count == 3'd0 && push_bypass;
   assign pop = held != 3'd0 && dq_valid && dq_ready;

@@ -73,9 +73,22 @@ proc spine_mean_arrival {clock} {
 
 # constraints
 set clock_tree_built [expr {$env(CLOCKS) eq "propagated"}]
-set channel [open constraints/vinson_tc/$mode.sdc]
-set constraints [read $channel]
-close $channel
+# a mode that sources another mode's file takes that file's text, so that its references are replaced too
+proc constraints_text {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    set lines {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^source (constraints/\S+\.sdc)$} $line -> included]} {
+            lappend lines [constraints_text $included]
+        } else {
+            lappend lines $line
+        }
+    }
+    return [join $lines "\n"]
+}
+set constraints [constraints_text constraints/vinson_tc/$mode.sdc]
 if {![string match {*\[at_mean_arrival *} $constraints]} {
     puts "flat timing $mode $corner: the SDC takes no reference from at_mean_arrival  FAIL"
     exit 1

@@ -557,6 +557,24 @@ Slack is in ps at the slow corner (SS Liberty, the SRAMs' typical view derated b
      - 0
      - 0 router violations; DRC passed
      - 27,874 at synthesis, 4,231.4 um2
+   * - Repairs to release 1.1, slice of commit 3edc5a2 from synthesis, stopped after global route
+     - slice
+     - global route
+     - -69.6 after repair (tag compare through the segment reservation)
+     - -520.7
+     - not read
+     - 0
+     - not routed
+     - not read
+   * - Repairs to release 1.1, ``make signoff`` at commit 711c63c from an empty build, slice verdict run again without its stale pending rows
+     - slice and top
+     - ``make signoff``: SIGNOFF PASS at both levels, own checks pass after the flat timing script's fix (skew 58.1 ps)
+     - slice +4.2, top +12.3 signed off
+     - 0.0
+     - +6.7 slice, +5.1 top (FF)
+     - 0
+     - 0 router violations; DRC passed at both levels
+     - slice 31,576, 4,263.5 um2; top 27,677, 4,476.9 um2
 
 Records of the runs that decided something:
 

@@ -10,12 +10,12 @@ The routed top level (slices blue, cells yellow, the clock trunk, root, branch a
 
 ## Status
 
-Release 1.1 (design commit 31ee167) is the released and signed-off design. The current RTL (commit 76baff5) repairs defects of release 1.1 and is not signed off (section Repairs to release 1.1):
+The design of commit 711c63c repairs these defects of release 1.1 (section Repairs to release 1.1) and is signed off at both levels:
 - MBIST: a start written right after done no longer hangs the block, done comes only after every slice has walked its tags invalid, and a start written after a fabric reset that cut into a run waits for that run and reports its own result.
-- Hit rate: alternating compressed lines, and raw and compressed lines in turn, now give 8.0 and 6.0 cycles a line at `DECODE_TEXELS` 4 (4.0 at 8). Lines pieced from sector fills whose head is not sector 0 still take 5.00 cycles against 4.0: a listed miss.
+- Hit rate: alternating compressed lines, raw and compressed lines in turn, and lines pieced from sector fills whose head is not sector 0 give their format's interval (4.0 cycles a raw line, 8.0 a compressed line at `DECODE_TEXELS` 4, 4.0 at 8).
 - The MBIST collar select is registered at the slice pins and timed in every mode, with no case analysis or false path on it.
 
-The slice of commit 76baff5 was laid out and misses setup by 15.0 ps at SS. The top has not been laid out with the repairs. `signoff lock` matches the locked files, and every miss stands in `signoff/pending` with its figure.
+`make signoff` rebuilt both levels from synthesis in a clean clone at that commit. The slice's verdict was run again on the same databases once its pending rows, which no longer failed, had been removed. The top was laid out on the repaired slice and signed off in the same run, and the project's own checks (`make checks CHECKS_STAGE=signoff`) pass on the netlists and parasitics of both verdicts, after a fix to the flat timing script that was made during the run (commit 9d87933). `signoff/pending` is empty, and `signoff lock` matches the locked files. Release 1.1 stays the last release, since no release run was made on the repaired design.
 
 ## Releases
 
@@ -26,32 +26,32 @@ The slice of commit 76baff5 was laid out and misses setup by 15.0 ps at SS. The 
 
 ## Targets and results
 
-Release 1.0's figures are from `make signoff` at commit 2894cee (run record "Top sign-off with the taps balanced on M6"), and release 1.1's from the third run of the run record "Release 1.1 runs": the sign-off of both levels, `make checks CHECKS_STAGE=signoff` on their netlists and parasitics, and `scripts/cell_counts.py` on the final databases.
+Release 1.0's figures are from `make signoff` at commit 2894cee (run record "Top sign-off with the taps balanced on M6"), and release 1.1's from the third run of the run record "Release 1.1 runs": the sign-off of both levels, `make checks CHECKS_STAGE=signoff` on their netlists and parasitics, and `scripts/cell_counts.py` on the final databases. The figures of commit 711c63c come from the same steps of its `make signoff` (run record "Repairs to release 1.1").
 
-| target | requirement | release 1.0 | release 1.1 | source |
-|---|---|---|---|---|
-| Core clock, slice | 0.888 ns, every mode, SS and FF | setup +10.2 ps (SS), +227.0 ps (FF); hold +16.4 ps (SS), +7.9 ps (FF) | setup +10.9 ps (SS), +124.9 ps (FF); hold +22.0 ps (SS), +3.0 ps (FF); the same in `mbist`, `shift` +6,082 ps | slice sign-off |
-| Core clock, top | 0.888 ns | setup +12.3 ps (SS), +198.0 ps (FF); hold +24.2 ps (SS), +7.2 ps (FF) | setup +10.5 ps (SS), +228.5 ps (FF); hold +13.1 ps (SS), +2.5 ps (FF); the same in `mbist`, `shift` +505.9 ps | top sign-off |
-| Hit latency | at most 13 cycles | 13 | 13 | bench |
-| Raw and compressed line interval | at most 4.0 and 8.0 cycles | 4.00 and 8.00 | 4.00 and 8.00 | bench, workload run |
-| MBIST | all 36 macros, at most 30,000 cycles | 5,167 cycles, planted faults reported | 5,167 cycles, planted faults reported on RTL and both netlists | bench and gatesim |
-| Hold cells | 1.1: at most half of 1.0's, in count and area | slice 4,326 (315.5 um2), spine 3,776 (275.6 um2) | slice 632 (43.9 um2), spine 1,360 (106.1 um2) | `cell_counts.py` |
-| Standard-cell area | 1.1: under 1.0's | slice 4,487.1 um2, spine 4,531.0 um2 | slice 4,232.9 um2, spine 4,455.6 um2 | `cell_counts.py` |
-| Power at TT on the workload | 1.1: at most 1.0's | 53.7 mW a slice, 236.3 mW in all | 53.66 mW a slice, 235.69 mW in all (spine 21.05 mW) | sign-off power (estimate) |
-| Utilization | 52 % per slice, within 1 point | 51.4 % of 204.6 x 75.9 um | 51.7 % of 199.9 x 74.8 um | `check_floorplan.py` |
-| Die | 2:1, at most 106,000 um2, 1.1 under 1.0's | 452.9 x 226.5 um (102,595 um2), spine 66 um | 443.5 x 221.9 um (98,431 um2, 2.00:1), spine 63.5 um | top floorplan |
-| Channels | at most 12 um | 10.0 um | 10.0 um | `check_floorplan.py` |
-| Slew | 0.320 ns; 1.1: at most 0.304 ns at SS | 0.320 ns (top) | slice 0.2665 ns, top 0.2913 ns | sign-off electrical |
-| Clock insertion and skew | 595 ps, 100 ps across both levels | 509.9 ps, 92.7 ps (SS) | 518.2 ps, 98.1 ps (SS); 371.0 ps, 73.9 ps (FF) | `clock_tree_check.tcl` |
-| Port registers against their mean | 44.4 ps | 23.3 ps (`clk`), 88.5 ps (`hclk`) | top 32.7 ps (`clk`), 67.7 ps (`hclk`); slice 33.5 ps | sign-off clocks |
-| Clock slew | 60 ps at TT | 40.1 ps | 39.9 ps top, 55.9 ps slice | sign-off clocks |
-| Static IR drop | 1 % slice, 2 % top | 0.745 %, 1.61 % | 0.740 %, 1.82 % (VSS; VDD 1.32 %) | sign-off (estimate) |
-| DRC | no class beyond a stock block's | passed | passed at both levels | sign-off drc |
-| Flat timing, every mode, SS and FF | met | setup +10.2 ps, hold +7.2 ps (FF) | setup +10.5 ps (SS), hold +2.5 ps (FF), `shift` hold +2.8 ps (FF) | `flat_timing.tcl` |
-| SLVT share | at most 35 % | 7.4 % in all | 8.7 % slice, 7.6 % spine, 8.5 % in all | `check_slvt.py` |
-| One gate on macro pins | at most one | 0 of 2,236 over | 0 of 2,236 over | `check_macro_pins.py` |
-| Scan chains | at most 400 flops, no slice crossing | slice 14 x 294 to 295, spine 21 x 291 to 373 | the same; shift simulation through all 77 chains passes | `check_floorplan.py`, `scan_shift_sim.py` |
-| Routing | slice M1-M6, top M1-M7 | 0 router violations | 0 router violations | sign-off routing |
+| target | requirement | release 1.0 | release 1.1 | commit 711c63c | source |
+|---|---|---|---|---|---|
+| Core clock, slice | 0.888 ns, every mode, SS and FF | setup +10.2 ps (SS), +227.0 ps (FF); hold +16.4 ps (SS), +7.9 ps (FF) | setup +10.9 ps (SS), +124.9 ps (FF); hold +22.0 ps (SS), +3.0 ps (FF); the same in `mbist`, `shift` +6,082 ps | setup +4.2 ps (SS), +126.2 ps (FF); hold +25.6 ps (SS), +6.7 ps (FF); the same in `mbist`, `shift` +6,517 ps | slice sign-off |
+| Core clock, top | 0.888 ns | setup +12.3 ps (SS), +198.0 ps (FF); hold +24.2 ps (SS), +7.2 ps (FF) | setup +10.5 ps (SS), +228.5 ps (FF); hold +13.1 ps (SS), +2.5 ps (FF); the same in `mbist`, `shift` +505.9 ps | setup +12.3 ps (SS), +197.1 ps (FF); hold +21.5 ps (SS), +5.1 ps (FF); the same in `mbist`, `shift` +504.4 ps | top sign-off |
+| Hit latency | at most 13 cycles | 13 | 13 | 13 | bench |
+| Raw and compressed line interval | at most 4.0 and 8.0 cycles | 4.00 and 8.00 | 4.00 and 8.00 | 4.00 and 8.00, every line pair within its bound | bench, workload run |
+| MBIST | all 36 macros, at most 30,000 cycles | 5,167 cycles, planted faults reported | 5,167 cycles, planted faults reported on RTL and both netlists | 5,211 cycles, planted faults reported on RTL and both netlists | bench and gatesim |
+| Hold cells | 1.1: at most half of 1.0's, in count and area | slice 4,326 (315.5 um2), spine 3,776 (275.6 um2) | slice 632 (43.9 um2), spine 1,360 (106.1 um2) | slice 653 (44.0 um2), spine 1,371 (105.4 um2) | `cell_counts.py` |
+| Standard-cell area | 1.1: under 1.0's | slice 4,487.1 um2, spine 4,531.0 um2 | slice 4,232.9 um2, spine 4,455.6 um2 | slice 4,263.5 um2, spine 4,476.9 um2 | `cell_counts.py` |
+| Power at TT on the workload | 1.1: at most 1.0's | 53.7 mW a slice, 236.3 mW in all | 53.66 mW a slice, 235.69 mW in all (spine 21.05 mW) | 53.44 mW a slice, 232.2 mW in all | sign-off power (estimate) |
+| Utilization | 52 % per slice, within 1 point | 51.4 % of 204.6 x 75.9 um | 51.7 % of 199.9 x 74.8 um | 51.6 % of 200.4 x 75.1 um | `check_floorplan.py` |
+| Die | 2:1, at most 106,000 um2, 1.1 under 1.0's | 452.9 x 226.5 um (102,595 um2), spine 66 um | 443.5 x 221.9 um (98,431 um2, 2.00:1), spine 63.5 um | 444.5 x 222.5 um (98,899 um2, 2.00:1), spine 63.5 um | top floorplan |
+| Channels | at most 12 um | 10.0 um | 10.0 um | 10.0 um | `check_floorplan.py` |
+| Slew | 0.320 ns; 1.1: at most 0.304 ns at SS | 0.320 ns (top) | slice 0.2665 ns, top 0.2913 ns | slice 0.2743 ns, top 0.2878 ns | sign-off electrical |
+| Clock insertion and skew | 595 ps, 100 ps across both levels | 509.9 ps, 92.7 ps (SS) | 518.2 ps, 98.1 ps (SS); 371.0 ps, 73.9 ps (FF) | 484.5 ps, 58.1 ps (SS); 348.8 ps, 59.5 ps (FF) | `clock_tree_check.tcl` |
+| Port registers against their mean | 44.4 ps | 23.3 ps (`clk`), 88.5 ps (`hclk`) | top 32.7 ps (`clk`), 67.7 ps (`hclk`); slice 33.5 ps | top 14.7 ps (`clk`), 74.8 ps (`hclk`); slice 16.7 ps | sign-off clocks |
+| Clock slew | 60 ps at TT | 40.1 ps | 39.9 ps top, 55.9 ps slice | 41.2 ps top, 22.3 ps slice | sign-off clocks |
+| Static IR drop | 1 % slice, 2 % top | 0.745 %, 1.61 % | 0.740 %, 1.82 % (VSS; VDD 1.32 %) | 0.747 %, 1.78 % (VSS; VDD 1.33 %) | sign-off (estimate) |
+| DRC | no class beyond a stock block's | passed | passed at both levels | passed at both levels | sign-off drc |
+| Flat timing, every mode, SS and FF | met | setup +10.2 ps, hold +7.2 ps (FF) | setup +10.5 ps (SS), hold +2.5 ps (FF), `shift` hold +2.8 ps (FF) | setup +4.2 ps (SS), hold +5.1 ps (FF), `shift` hold +7.2 ps (FF) | `flat_timing.tcl` |
+| SLVT share | at most 35 % | 7.4 % in all | 8.7 % slice, 7.6 % spine, 8.5 % in all | 8.3 % slice, 6.9 % spine, 8.1 % in all | `check_slvt.py` |
+| One gate on macro pins | at most one | 0 of 2,236 over | 0 of 2,236 over | 0 of 2,236 over | `check_macro_pins.py` |
+| Scan chains | at most 400 flops, no slice crossing | slice 14 x 294 to 295, spine 21 x 291 to 373 | the same; shift simulation through all 77 chains passes | slice 14 x 296 to 297, spine 21 x 291 to 373; shift simulation through all 77 chains passes | `check_floorplan.py`, `scan_shift_sim.py` |
+| Routing | slice M1-M6, top M1-M7 | 0 router violations | 0 router violations | 0 router violations | sign-off routing |
 
 Power by class at TT (sign-off's figures, estimates):
 
@@ -64,27 +64,26 @@ Power by class at TT (sign-off's figures, estimates):
 
 ## Repairs to release 1.1
 
-Run record "Repairs to release 1.1". Each defect has a bench check that failed on the RTL of release 1.1: the run `mbist_restart` (MBIST starts after a fabric reset and back-to-back starts) and, in the workload run, sustained line pairs on one slice that count toward the interval figures. `scripts/bench_decode_texels.sh` runs the bench at `DECODE_TEXELS` 8 from a copy of the tree. No metal change or ECO patch of the release 1.1 databases was made.
+Run record "Repairs to release 1.1". Each defect has a bench check that failed on the RTL of release 1.1 (or, for the last line pair, on the RTL of commit 76baff5): the run `mbist_restart` (MBIST starts after a fabric reset and back-to-back starts) and, in the workload run, sustained line pairs on one slice that count toward the interval figures. `scripts/bench_decode_texels.sh` runs the bench at `DECODE_TEXELS` 8 from a copy of the tree. Both levels were laid out again, so no metal change or ECO patch of the release 1.1 databases exists.
 
-| figure | bound | release 1.1 | commit 76baff5 | source |
+| figure | bound | release 1.1 | commit 711c63c | source |
 |---|---|---|---|---|
 | MBIST start after a fabric reset in a run | its own run, at least 5,120 cycles | earlier run's result after 2,131 to 5,033 cycles | own run, 7,333 to 10,241 cycles after the write (the earlier run ends first) | bench `mbist_restart` |
 | Back-to-back MBIST starts | every run completes | hang (`MBIST_STATUS` 0x1) | 5,195 to 5,205 cycles each | bench `mbist_restart` |
-| MBIST run | at most 30,000 cycles | 5,167 | 5,201 | bench |
+| MBIST run | at most 30,000 cycles | 5,167 | 5,211 | bench |
 | Compressed pairs (0xfde8d8 with 0x00003f, 0xbb80af or 0x03ffff) | 8.0 at 4, 4.0 at 8 | 8.50, 4.50 | 8.00, 4.00 | bench workload |
 | Raw and compressed pairs (0xe77db6, 0x03fdb6) | 6.0 at 4, 4.0 at 8 | 6.00, 4.48 | 6.00, 4.00 | bench workload |
-| Sparse pairs, head sector 1 to 3 | 4.0 | 5.00 | 5.00 (miss) | bench workload |
+| Sparse pairs, head sector 1 to 3 | 4.0 | 5.00 | 4.00 at 4 and 8 | bench workload |
+| Compressed 0xfde8d8 with each sparse line | 6.0 at 4, 4.0 at 8 | 4.50 at 8 (commit 76baff5) | 6.00, 4.00 | bench workload |
 | Hit latency | at most 13 cycles | 13 | 13 | bench |
-| Slice setup, SS | 0 | +10.9 ps | -15.0 ps (miss) | slice sign-off of commit 76baff5 |
-| Slice hold, FF | 0 | +3.0 ps | +4.6 ps | slice sign-off of commit 76baff5 |
-| Slice standard-cell area, utilization | 52 % | 4,232.9 um2, 51.7 % | 4,231.4 um2, 51.7 % | slice sign-off of commit 76baff5 |
-| Top | | signed off | not laid out | |
+| Collar select | timed in every mode | case analysis and false paths | registered at the slice pins, timed, no exception | both levels' sign-off |
 
-Open, in `signoff/pending`:
-- Lines pieced from sector fills whose head is not sector 0 take 5.00 cycles. A data stage that takes the next queue head at the entry's last read gives 4.0 and passes both benches (commits 9a7a11a and f995277), but it lengthens the paths from the tag macros into the side macro and the decompressor (-61.1 ps after the ECO), so it was taken out. While the workload run fails, coverage, mutants, the gate-level runs, power and IR drop cannot run at either level; coverage and mutants passed on a copy of the bench with only that bound moved.
-- The slice of commit 76baff5 misses setup by 15.0 ps at SS on 30 paths from the tag macros' read data into the side macro's address and enable. The same paths reached +5.5 ps after global-route repair in a slice of commit 2cc56fc.
-- The top is not laid out with the repairs, so the top's figures in the targets table and the hand-off views are release 1.1's.
-- `duplicates` finds, besides the repeats listed for release 1.1, two repeats in the new bench code: the read of `ID` after a fabric reset in `mbist_restart` and in the reset run, and two structures of the same shape in the bench package and the L2 model.
+Open items and limits of what was checked:
+- The slice meets setup at SS by 4.2 ps, on the path from a tag write enable through the forwarding compare into the decompressor's room flag, and hold at FF by 6.7 ps. The top meets hold at FF by 5.1 ps.
+- `signoff run --release` was not run on these databases, and `make handoff` and `make port-budgets` were not run, so the hand-off views, the integration notes' clock insertion table and the per-slice port budget table are release 1.1's.
+- The sign-off runs were made in a clone outside the project's folder, where `signoff` finds no lock to compare (lock N/A). `signoff lock` in the project's checkout passes.
+- The slice's first verdict in that run failed only on its four pending rows, which no longer failed; the rows were removed and the slice's verdict ran again on the same databases (SIGNOFF PASS, 26 passed).
+- `duplicates` finds, besides the repeats listed for release 1.1, the port connections of the held queue head at the hit queue and the data stage, and the repeats in the bench code listed before: the read of `ID` after a fabric reset in `mbist_restart` and in the reset run, and two structures of the same shape in the bench package and the L2 model.
 
 ## Release 1.1
 
